@@ -1,0 +1,143 @@
+====================================
+Integration notes: resets and clocks
+====================================
+
+Sirtaki-DUC has three clock domains, each with its own reset pin, and any of them
+may stop while the others run. clk_fab (100 MHz) carries the AXI4-Stream and
+AHB-Lite ports, clk_dsp (120 MHz, from the converter clock) carries the IF output,
+and clk_ref (10 MHz, from the station reference) carries ``pps``. Inside clk_dsp each
+carrier has its own gated branch, which software stops and starts through
+``CARRIER_CTRL``. The cycle-level rules are in the Sirtaki-DUC specification,
+Carrier states and Clock and reset scheme, and the register behaviour in the
+Sirtaki-DUC interface specification.
+
+Resets
+======
+
+Each reset pin is active low and may be asserted at any time, with or without its
+clock. It takes effect at once and is released through a two-flop synchronizer in
+its own clock, so a reset released while its clock is stopped ends when the clock
+returns. The other domains see each reset through their own synchronizers and go on
+running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - what it resets
+     - what keeps running
+   * - ``rst_fab_n``
+     - fabric registers (both carriers requested stopped, so the IF output goes to
+       0), counters, playout buffers, the fabric sides of every crossing
+     - DSP time, reference time, DSP registers, tables
+   * - ``rst_dsp_n``
+     - DSP time (invalid until stepped again), DSP registers, every carrier branch,
+       the IF output (0), the fabric sides of both carriers
+     - fabric registers and counters, reference time, tables
+   * - ``rst_ref_n``
+     - reference time (invalid until the next PPS)
+     - carriers, which go on transmitting on the DSP time in holdover
+
+After ``rst_dsp_n`` the DSP registers (``NCO_FREQ``, ``GAIN``, ``OFFSET``,
+``STEP`` and the rest) hold their reset values, while ``CARRIER_CTRL`` keeps its
+request. A carrier left in run therefore starts again on its own, with the reset
+values, as soon as a descriptor is ahead on a valid DSP time. Software that expects
+a DSP reset should put the carriers in hold (``CARRIER_CTRL`` = 1) while
+``STATUS.dsp_in_reset`` is 1, write the DSP registers once it reads 0, and then
+request run.
+
+Clock stops
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - stop
+     - what the integrator does
+     - what the block does
+   * - one carrier
+     - write 0 to its ``CARRIER_CTRL``, and read ``CARRIER_STATUS`` until it shows
+       state 0. To restart, write 1 or 2 and wait for ``open``.
+     - masks the carrier at the summer, resets its branch, closes its root gate and
+       drops its packets as stopped. The other carrier is not disturbed.
+   * - clk_dsp (DAC retune)
+     - nothing. ``rst_dsp_n`` may be asserted during the stop but is not needed.
+       Wait for ``STATUS.dsp_running`` before DSP register access, and for
+       ``STATUS.dsp_time_valid`` before expecting output.
+     - answers DSP register accesses with ERROR, keeps receiving packets (overflow
+       drops are counted) and re-steps the DSP time after the restart. A carrier that
+       finds a descriptor more than 1 us late skips to its next descriptor that is
+       ahead.
+   * - clk_ref (holdover)
+     - nothing while it is stopped. If ``STATUS.dsp_time_valid`` is 0 when the
+       reference returns, write ``REF_SEC_LOAD`` before the next PPS.
+     - holds the DSP time over on its learnt frequency, keeps the carriers
+       transmitting, and re-acquires the reference at the first PPS after its return
+
+A clk_dsp or clk_ref stop is reported in ``STATUS`` within 16 or 32 clk_fab cycles.
+
+Before using a port
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - wait for
+   * - AXI4-Stream
+     - ``s_axis_tready`` high. A beat may be presented at any time.
+   * - AHB-Lite, fabric registers
+     - the third rising edge of ``clk_fab`` after ``rst_fab_n`` rises
+   * - AHB-Lite, DSP registers
+     - ``STATUS.dsp_in_reset`` 0 and ``STATUS.dsp_running`` 1
+   * - AHB-Lite, reference registers
+     - ``STATUS.ref_in_reset`` 0 and ``STATUS.ref_running`` 1
+   * - coefficient and sine tables
+     - ``CARRIER_STATUS`` showing hold (state 1) with ``open`` 1
+   * - ``if_data``
+     - ``STATUS.dsp_time_valid`` 1 and a carrier in run with packets ahead
+
+An access that is refused ends with ERROR and has no effect, so it can simply be
+retried. An access that ended with ERROR after wait states leaves its bridge
+recovering for a few cycles of each clock, during which accesses to that domain are
+refused as well.
+
+Test mode
+=========
+
+``test_mode`` holds every asynchronous reset inside the block off, including the
+reset synchronizers, the regional and branch reset flops and every cross-domain
+synchronizer, so a reset pin held low by the tester cannot stop a chain.
+``scan_en`` opens every clock gate, the carrier root gates included, and holds the
+SRAM enables off so that shifted values never reach a memory. In shift the tester
+drives ``test_mode`` and ``scan_en`` at 1 and all three clock pins at 25 MHz. The
+eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) each stay within one clock
+domain. In functional use both pins are tied to 0.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - driven from
+   * - ``clk_fab``, ``rst_fab_n``, AXI4-Stream, AHB-Lite, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - west, between the two playout buffers
+     - the packet engine and the bus fabric on clk_fab, the test controller
+   * - ``clk_ref``, ``rst_ref_n``, ``pps``
+     - north, at about x = 1,700 um
+     - the station reference. ``pps`` is synchronous to ``clk_ref`` and arrives at
+       most 40 ns after its edge.
+   * - ``clk_dsp``, ``rst_dsp_n``, ``if_data[15:0]``
+     - the notch edge (x = 1,680 um), ``clk_dsp`` at its north end
+     - the converter interface, which samples ``if_data`` on ``clk_dsp`` at the pin
+   * - VDD, VSS
+     - vertical TopMetal1 straps
+     - the chip's TopMetal2 straps where they cross them
+
+The port budgets, the drive and load assumed at the pins, and the static drop
+allowed inside the block are given in the Sirtaki-DUC specification, Floorplan,
+Clocking and Power grid.

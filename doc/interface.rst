@@ -1,0 +1,808 @@
+===================================
+Sirtaki-DUC interface specification
+===================================
+
+Sirtaki-DUC takes DIFI signal data packets on a 64-bit AXI4-Stream port, plays each
+carrier's samples out at their presentation time and drives one real 16-bit IF
+sample per clk_dsp cycle. It is controlled through AHB-Lite registers. This document
+gives everything that is seen at the ports and registers. Arithmetic, time base and
+carrier sequencing are in the Sirtaki-DUC specification.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - fabric clock, 100 MHz
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - async
+     - fabric reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - clk_fab
+     - packet data, two 32-bit DIFI words a beat
+   * - ``s_axis_tkeep``
+     - in
+     - 8
+     - clk_fab
+     - byte enables, see Beats and words
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - clk_fab
+     - last beat of a packet
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk_fab
+     - beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk_fab
+     - beat taken when high with ``s_axis_tvalid``
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - clk_fab
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 16
+     - clk_fab
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - clk_fab
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - clk_fab
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - clk_fab
+     - transfer size, must be 3'b010
+   * - ``ahb_hburst``
+     - in
+     - 3
+     - clk_fab
+     - ignored
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - clk_fab
+     - ignored
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - clk_fab
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - clk_fab
+     - bus ready
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - clk_fab
+     - slave ready
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - clk_fab
+     - 1 for ERROR
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - clk_fab
+     - read data
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan, holds every reset off
+   * - ``scan_en``
+     - in
+     - 1
+     - static in func
+     - 1 during scan shift
+   * - ``scan_in``
+     - in
+     - 8
+     - chain clock
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - chain clock
+     - scan chain outputs
+   * - ``clk_ref``
+     - in
+     - 1
+     -
+     - station reference clock, 10 MHz
+   * - ``rst_ref_n``
+     - in
+     - 1
+     - async
+     - reference reset, active low
+   * - ``pps``
+     - in
+     - 1
+     - clk_ref
+     - pulse per second, rising edge marks the second
+   * - ``clk_dsp``
+     - in
+     - 1
+     -
+     - converter clock, 120 MHz
+   * - ``rst_dsp_n``
+     - in
+     - 1
+     - async
+     - DSP reset, active low
+   * - ``if_data``
+     - out
+     - 16
+     - clk_dsp
+     - IF sample, two's complement, registered
+
+In functional use ``test_mode`` and ``scan_en`` are 0. Port delays, pin edges and the
+drive and load assumed at the ports are given in the Sirtaki-DUC specification,
+Floorplan and Port budgets.
+
+Ports during reset
+------------------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - while in reset
+     - first use after the reset is released
+   * - AXI4-Stream
+     - ``s_axis_tready`` is 0 while ``rst_fab_n`` is asserted and until its
+       synchronizer releases
+     - the first cycle in which ``s_axis_tready`` is 1
+   * - AHB-Lite, fabric registers
+     - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, and a transfer is ignored
+       (no register changes, a read returns 0)
+     - a transfer whose address phase is at the third rising edge of ``clk_fab``
+       after ``rst_fab_n`` rises, or later
+   * - AHB-Lite, clk_dsp and clk_ref registers
+     - a transfer ends with ERROR at once while the domain is in reset
+       (``STATUS.dsp_in_reset`` or ``STATUS.ref_in_reset`` is 1)
+     - the first transfer after that status bit reads 0
+   * - ``if_data``
+     - 0 while ``rst_dsp_n`` is asserted and until carriers start again
+     -
+   * - ``pps``
+     - ignored while ``rst_ref_n`` is asserted
+     - the first rising edge after release
+
+DIFI packets
+============
+
+Beats and words
+---------------
+
+The port takes one beat per clk_fab cycle when ``s_axis_tvalid`` and
+``s_axis_tready`` are both 1. DIFI words are 32 bits. Word 2k of a packet is
+``tdata[31:0]`` of beat k and word 2k+1 is ``tdata[63:32]``. Each word is the
+32-bit VITA word with bit 31 the most significant bit of its first byte on the wire,
+since the packet engine orders the bytes. ``s_axis_tkeep`` is 8'hFF on every beat
+but the last. On the last beat it is 8'hFF for an even number of words and 8'h0F for
+an odd number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - ``tdata[31:0]``
+     - ``tdata[63:32]``
+   * - 0
+     - word 0, header
+     - word 1, stream ID
+   * - 1
+     - word 2, class ID word 1
+     - word 3, class ID word 2
+   * - 2
+     - word 4, integer timestamp
+     - word 5, fractional timestamp, high
+   * - 3
+     - word 6, fractional timestamp, low
+     - word 7, payload sample 0
+   * - k (k ≥ 4)
+     - word 2k, payload sample 2k − 7
+     - word 2k+1, payload sample 2k − 6
+
+Packet fields
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+     - required value
+   * - 0
+     - [31:28]
+     - packet type
+     - 4'b0001
+   * - 0
+     - [27]
+     - class ID present (C)
+     - 1
+   * - 0
+     - [26:24]
+     - indicators
+     - ignored
+   * - 0
+     - [23:22]
+     - TSI
+     - 2'b01 (UTC)
+   * - 0
+     - [21:20]
+     - TSF
+     - 2'b10 (real-time picoseconds)
+   * - 0
+     - [19:16]
+     - packet count
+     - per carrier, see Drop rules
+   * - 0
+     - [15:0]
+     - packet size in words, header included
+     - 8 to 2,048
+   * - 1
+     - [31:0]
+     - stream ID
+     - selects the carrier
+   * - 2
+     - [23:0]
+     - OUI
+     - 24'h6A621E, bits [31:24] ignored
+   * - 3
+     - [31:0]
+     - class ID word 2
+     - equal to ``CLASS_CODE``
+   * - 4
+     - [31:0]
+     - integer timestamp
+     - seconds
+   * - 5, 6
+     - 64 bits, word 5 high
+     - fractional timestamp
+     - picoseconds, below 10^12
+   * - 7 to size − 1
+     - [31:16], [15:0]
+     - payload samples
+     - I and Q, two's complement
+
+A packet carries n = size − 7 samples, from 1 to 2,041. The presentation time of its
+first sample is ``{word 4, {word 5, word 6}[39:0]}`` in the time format of the
+Sirtaki-DUC specification, Formats, and sample k is presented k sample periods later.
+
+Carrier selection
+-----------------
+
+Word 1 is compared with the ``STREAM_ID`` register of every carrier, carrier 0
+first, and the first carrier that matches receives the packet. A packet that matches
+no carrier is counted in ``DROP_STREAM``. A packet for a carrier that is not open
+(stopped, or not yet released after a start) is dropped and counted in that
+carrier's ``DROP_STOPPED``.
+
+Drop rules
+----------
+
+A packet is dropped for the first of the causes below that applies, and counts in
+exactly one counter. A dropped packet is still taken beat by beat up to its
+``tlast`` and leaves nothing in the buffer. An accepted packet counts in
+``ACCEPTED``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - priority
+     - cause
+     - counter
+     - condition
+   * - 1
+     - header
+     - ``DROP_HEADER``
+     - packet type, C, TSI or TSF wrong, or the packet ends before word 1
+   * - 2
+     - stream
+     - ``DROP_STREAM``
+     - stream ID matches no carrier
+   * - 3
+     - stopped
+     - ``DROP_STOPPED`` of the carrier
+     - the carrier is not open when word 1 is taken, or closes before the packet's
+       last beat
+   * - 4
+     - class
+     - ``DROP_CLASS``
+     - OUI or class ID word 2 wrong
+   * - 5
+     - sequence
+     - ``DROP_SEQUENCE``
+     - packet count differs from the expected count
+   * - 6
+     - size
+     - ``DROP_SIZE``
+     - size field outside 8 to 2,048, ``tlast`` not on word size − 1, or a
+       ``tkeep`` other than the rule in Beats and words
+   * - 7
+     - late
+     - ``DROP_LATE``
+     - fractional timestamp of 10^12 or more, or presentation time earlier than the
+       DSP time snapshot plus ``LATE_GUARD``
+   * - 8
+     - overflow
+     - ``DROP_OVERFLOW``
+     - n exceeds the carrier's free buffer space
+   * - 9
+     - queue
+     - ``DROP_QUEUE``
+     - a gap packet finds the descriptor queue full
+
+The packet count is checked per carrier. The first packet after the carrier opens
+passes with any count. After that the expected count is the last accepted packet's
+count plus 1 (mod 16). A packet whose count differs is dropped as sequence, and the
+expected count becomes that packet's count plus 1.
+
+The late check is made only while the fabric's snapshot of the DSP time is valid,
+with the snapshot in the cycle in which word 6 is taken. Without a valid snapshot no
+packet is late. The snapshot is at most 32 clk_dsp cycles old, and ``LATE_GUARD``
+covers that age.
+
+The overflow check compares n with the free space (2,048 samples less ``FILL``) in
+the cycle in which word 0 is taken.
+
+A packet is a gap packet if it is the first accepted packet since its carrier opened,
+if any packet of that carrier was dropped since its last accepted packet, or if its
+presentation time differs from the last accepted presentation time plus the last n
+times ``SAMPLE_PERIOD`` ps by more than ``SAMPLE_PERIOD`` / 2 ps (rounded down). Any
+other packet is contiguous. A gap packet needs a descriptor, and is dropped as queue
+when the eight-entry queue is full. A contiguous packet pushes a descriptor only while
+at least two entries are free, and is otherwise accepted without one, its samples
+following the previous packet's. The queue's free count is taken in the cycle of the
+packet's last beat.
+
+Acceptance and flow control
+---------------------------
+
+An accepted packet's samples are committed to the carrier's buffer after its last
+beat, at consecutive buffer indices from the carrier's committed write index, and its
+descriptor (presentation time and the index of its first sample) is pushed at the
+same time. ``FILL`` then grows by n.
+
+``s_axis_tready`` is 1 outside reset, except for single cycles in which the buffer of
+the carrier being written claims its SRAM for a read. While samples flow, that
+happens at most once in twelve cycles. A sample FIFO that refills from empty to its
+low-water mark of eight entries takes at most four such cycles. Dropped packets are
+taken at the same rate.
+
+Registers
+=========
+
+Bus rules
+---------
+
+A transfer starts when ``ahb_hsel`` and ``ahb_hready`` are 1 and ``ahb_htrans`` is
+NONSEQ or SEQ. IDLE and BUSY transfers get OKAY with no wait state. Only 32-bit word
+accesses are served. Every access is a single word, and ``ahb_hburst`` and
+``ahb_hprot`` are not used. Fabric registers answer with no wait state. Registers in
+the clk_dsp and clk_ref domains are reached through a bridge and answer after wait
+states (``ahb_hreadyout`` 0, ``ahb_hresp`` 0). An ERROR is the standard two-cycle
+response, ``ahb_hreadyout`` 0 with ``ahb_hresp`` 1 and then both 1. ``ahb_hrdata`` is
+not defined in an ERROR response.
+
+Unused bits read 0 and ignore writes. Writes to read-only registers are ignored and
+get OKAY. A write of any value to a counter marked RC clears it. Every RC counter is
+16 bits and stops at 0xFFFF.
+
+Fabric registers
+----------------
+
+Global registers lie at 0x000 to 0x0FF. Carrier c has its registers at 0x100 +
+0x40·c, shown below for carrier 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5D0C_0002
+     - [31:8] 0x5D0C00, [7:0] number of carriers
+   * - 0x004
+     - ``STATUS``
+     - RO
+     -
+     - [0] dsp_running, [1] ref_running, [2] dsp_in_reset, [3] ref_in_reset,
+       [4] dsp_time_valid, [5] ref_time_valid
+   * - 0x008
+     - ``CLASS_CODE``
+     - RW
+     - 0
+     - [31:0] expected class ID word 2
+   * - 0x00C
+     - ``LATE_GUARD``
+     - RW
+     - 1,000,000
+     - [31:0] guard of the late check, ps
+   * - 0x010
+     - ``DROP_STREAM``
+     - RC
+     - 0
+     - [15:0] packets dropped as stream
+   * - 0x014
+     - ``DROP_HEADER``
+     - RC
+     - 0
+     - [15:0] packets dropped as header
+   * - 0x100
+     - ``CARRIER_CTRL``
+     - RW
+     - 0
+     - [1:0] requested state, 0 stopped, 1 hold, 2 run, 3 stopped
+   * - 0x104
+     - ``CARRIER_STATUS``
+     - RO
+     - 0
+     - [1:0] state taken by the carrier control (0 stopped, 1 hold, 2 run),
+       [2] open
+   * - 0x108
+     - ``STREAM_ID``
+     - RW
+     - 0
+     - [31:0] stream ID of the carrier
+   * - 0x10C
+     - ``SAMPLE_PERIOD``
+     - RW
+     - 66,667
+     - [19:0] sample period, ps
+   * - 0x110
+     - ``FILL``
+     - RO
+     - 0
+     - [12:0] samples in the buffer, fabric side (0 to 2,048)
+   * - 0x114
+     - ``ACCEPTED``
+     - RC
+     - 0
+     - [15:0] accepted packets
+   * - 0x118
+     - ``DROP_SEQUENCE``
+     - RC
+     - 0
+     - [15:0]
+   * - 0x11C
+     - ``DROP_SIZE``
+     - RC
+     - 0
+     - [15:0]
+   * - 0x120
+     - ``DROP_LATE``
+     - RC
+     - 0
+     - [15:0]
+   * - 0x124
+     - ``DROP_QUEUE``
+     - RC
+     - 0
+     - [15:0]
+   * - 0x128
+     - ``DROP_OVERFLOW``
+     - RC
+     - 0
+     - [15:0]
+   * - 0x12C
+     - ``DROP_CLASS``
+     - RC
+     - 0
+     - [15:0]
+   * - 0x130
+     - ``DROP_STOPPED``
+     - RC
+     - 0
+     - [15:0]
+
+``STATUS.dsp_running`` and ``STATUS.ref_running`` come from the clock monitor, which
+reports a clock stopped after 16 (clk_dsp) or 32 (clk_ref) clk_fab cycles without a
+beacon change. The in-reset bits are the domain's reset seen through a synchronizer
+in clk_fab. ``CARRIER_STATUS`` follows the carrier control through synchronizers, a
+few clk_fab cycles late. ``open`` is 1 while the branch is out of reset and unmasked
+and the request is not stopped.
+
+DSP registers
+-------------
+
+These registers are in clk_dsp and return to their reset values with ``rst_dsp_n``.
+Global registers lie at 0x200 to 0x2FF and carrier c has its registers at 0x400 +
+0x100·c, shown below for carrier 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x200
+     - ``TIME_INC_LO``
+     - RW
+     - 0x08D5_5555
+     - [31:0] time increment bits [31:0], 2^-20 ps
+   * - 0x204
+     - ``TIME_INC_HI``
+     - RW
+     - 0x2
+     - [1:0] time increment bits [33:32]
+   * - 0x208
+     - ``RX_LATENCY``
+     - RW
+     - 25,000
+     - [31:0] receive latency of the reference ticks, ps
+   * - 0x20C
+     - ``DSP_STATUS``
+     - RO
+     -
+     - [0] DSP time valid, [1] holdover
+   * - 0x210
+     - ``DSP_SEC``
+     - RO
+     -
+     - [31:0] DSP time seconds. A read latches the picoseconds of the same instant
+       into ``DSP_PS_HI`` and ``DSP_PS_LO``.
+   * - 0x214
+     - ``DSP_PS_HI``
+     - RO
+     - 0
+     - [7:0] latched picoseconds bits [39:32]
+   * - 0x218
+     - ``DSP_PS_LO``
+     - RO
+     - 0
+     - [31:0] latched picoseconds bits [31:0]
+   * - 0x21C
+     - ``FREQ_CORR``
+     - RO
+     - 0
+     - [31:0] frequency integral, signed, 2^-20 ps per cycle
+   * - 0x400
+     - ``OFFSET``
+     - RW
+     - (L + 14) x 8,333
+     - [31:0] compare offset, ps, with L the built latency (see the latency run)
+   * - 0x404
+     - ``STEP``
+     - RW
+     - 0x10000
+     - [16:0] nominal resampler step, 1.16
+   * - 0x408
+     - ``LOOP_KP``
+     - RW
+     - 0
+     - [15:0] proportional gain, signed
+   * - 0x40C
+     - ``LOOP_KI``
+     - RW
+     - 0
+     - [15:0] integral gain, signed
+   * - 0x410
+     - ``FILL_TARGET``
+     - RW
+     - 1,024
+     - [11:0] fill target of the rate loop, samples
+   * - 0x414
+     - ``NCO_FREQ``
+     - RW
+     - 0
+     - [31:0] NCO phase increment per clk_dsp cycle, 2^-32 turns
+   * - 0x418
+     - ``GAIN``
+     - RW
+     - 0x4000
+     - [15:0] carrier gain at the summer, signed Q2.14
+   * - 0x41C
+     - ``RATE_STATUS``
+     - RO
+     - 0
+     - [16:0] step in use, [31] active
+   * - 0x420
+     - ``UNDERFLOW``
+     - RO
+     - 0
+     - [15:0] underflows since the branch reset, stops at 0xFFFF
+   * - 0x424
+     - ``LATE_SKIP``
+     - RO
+     - 0
+     - [15:0] late skips since the branch reset, stops at 0xFFFF
+   * - 0x4000 + 4·a
+     - ``COEF[a]``, a < 512
+     - RW in hold
+     -
+     - [31:16] coefficient, [15:0] difference to the next phase
+   * - 0x4800 + 4·a
+     - ``SINE[a]``, a < 512
+     - RW in hold
+     -
+     - [31:16] sine, [15:0] cosine
+
+The tables of carrier c lie at 0x4000 + 0x2000·c (coefficients) and 0x4800 +
+0x2000·c (sine). Their contents are not reset, and are kept through every reset and
+clock stop while the supply is on. The two halves of the time increment are not
+written together, so between the two writes the increment holds one new and one old
+half.
+
+Reference registers
+-------------------
+
+These registers are in clk_ref and return to their reset values with ``rst_ref_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x300
+     - ``REF_SEC_LOAD``
+     - RW
+     - 0
+     - [31:0] seconds for the next PPS. A write sets the load pending, and a read
+       returns the last value written.
+   * - 0x304
+     - ``REF_TICK_LOAD``
+     - WO
+     -
+     - [23:0] tick count, 100 ns units, loaded in the next clk_ref cycle. Reads 0.
+   * - 0x308
+     - ``REF_STATUS``
+     - RO
+     - 0
+     - [0] reference valid, [1] seconds load pending
+   * - 0x30C
+     - ``REF_SEC``
+     - RO
+     - 0
+     - [31:0] reference seconds
+
+Every address not listed, and every table or carrier address of a carrier that the
+block does not have, is unmapped.
+
+Table access
+------------
+
+A table word is read or written over the bus only while its carrier is in hold, with
+``CARRIER_STATUS`` showing state 1 and ``open`` 1. The coefficient and sine SRAMs are
+read in every cycle of run, and a stopped carrier's SRAM clock is gated, so in those
+states a table access ends with ERROR at once. The fabric side refuses the access
+when ``CARRIER_CTRL`` does not request hold. The DSP side refuses it, with an ERROR
+after the bridge's wait states, when the carrier has not yet reached hold there. A
+table write that ends with OKAY is read back unchanged in hold, and is kept when the
+carrier later runs, stops or is reset.
+
+ERROR cases
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - response
+   * - ``ahb_hsize`` not 3'b010, or ``ahb_haddr[1:0]`` not 0
+     - ERROR at once
+   * - unmapped address
+     - ERROR, at once or after the far side answers
+   * - table access while ``CARRIER_CTRL`` does not request hold
+     - ERROR at once
+   * - table access while the carrier has not reached hold on the DSP side
+     - ERROR after wait states
+   * - bridged access while its domain is in reset (``STATUS`` bit 2 or 3)
+     - ERROR at once
+   * - bridged access while its clock is reported stopped (``STATUS`` bit 0 or 1)
+     - ERROR at once
+   * - bridged access while its bridge is still recovering from an earlier ERROR
+     - ERROR at once
+   * - bridged access whose domain stops or enters reset during the access
+     - ERROR when the monitor or the reset synchronizer reports it
+   * - bridged access not acknowledged within 64 clk_fab cycles (clk_dsp) or 256
+       clk_fab cycles (clk_ref), counted from its address phase
+     - ERROR at the end of that count
+
+An access refused at once has no effect in any domain. A bridged access that was
+started into its far domain and ends with ERROR resets that bridge on both sides,
+asynchronously on the far side through a reset synchronizer in the far clock. The
+bridge refuses new accesses until both sides have released, which takes a few cycles
+of each clock once the far clock runs. The register or table word targeted by a write
+that ended with ERROR holds either its old value or that write's data, never the data
+of another access. A read that ended with ERROR has no effect, except that a read of
+``DSP_SEC`` may have latched the picoseconds.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - counter event and a clearing write in the same cycle
+     - the clear wins and the event is lost
+   * - parser write and buffer prefetch read on one carrier's SRAM
+     - the write wins, unless the sample FIFO is below its low-water mark of eight
+       entries, in which case the read wins and ``s_axis_tready`` is 0 for that
+       cycle. The other carrier's buffer is not affected.
+   * - descriptor push by the parser and descriptor taken by the branch in one cycle
+     - both happen. A descriptor taken in the cycle of a packet's last beat may or
+       may not count as free for that packet (order free).
+   * - packet in flight and a write of its carrier's ``CARRIER_CTRL`` to stopped
+     - the carrier closes in that cycle and the packet is dropped as stopped
+   * - packet in flight and a write of ``CLASS_CODE``, ``LATE_GUARD``,
+       ``STREAM_ID`` or ``SAMPLE_PERIOD``
+     - the packet is judged with the old or the new value (order free). Later
+       packets use the new value.
+   * - ``FILL`` read and a commit or prefetch in the same cycle
+     - the value before or after the change (order free)
+   * - table access and a running or stopped carrier
+     - ERROR at once, no SRAM access, the running carrier's samples unchanged
+   * - ``CARRIER_CTRL`` written while the carrier's start or stop sequence runs
+     - the sequence finishes, and the new request is taken after it
+   * - ``CARRIER_CTRL`` written from hold to run
+     - the carrier may start from its next frame-phase-0 compare
+   * - bridged write of a DSP register that a running carrier uses
+     - the new value applies from a cycle between the far-side write and the OKAY.
+       The sample at which it applies is not defined.
+   * - bridge timeout and a late acknowledge
+     - the access ends with ERROR. The late acknowledge is discarded by the bridge
+       reset and never completes a later access. A write target holds its old value
+       or that write's data.
+   * - bridged access and a clock stop or reset of its far domain
+     - ERROR, with the write outcome above. The next access after the domain
+       returns and the bridge is idle completes with its own address and data.
+   * - ``REF_TICK_LOAD`` write and a PPS edge in the same clk_ref cycle
+     - the tick count is 0 or the loaded value (order free)
+   * - ``REF_SEC_LOAD`` write and a PPS edge in the same clk_ref cycle
+     - the load applies at this PPS or stays pending for the next one (order free)
+   * - pending seconds load at a PPS while the reference is already valid
+     - the seconds are loaded and the pending flag clears
+   * - ``DSP_SEC`` read while the DSP time advances
+     - seconds and latched picoseconds belong to one clk_dsp cycle
+   * - PPS edge and the reference's own DSP time snapshot updating
+     - the snapshot is held until clk_ref has captured it, so the seconds come from
+       one whole snapshot
+   * - two bus accesses
+     - AHB-Lite has one access at a time, so requests never meet inside a bridge

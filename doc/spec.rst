@@ -1,0 +1,853 @@
+=========================
+Sirtaki-DUC specification
+=========================
+
+Design
+======
+
+Sirtaki-DUC is a two-carrier DIFI (VITA-49.2) transmit IF regenerator for IHP
+SG13G2. DIFI signal data packets arrive from the chip's packet engine on a 64-bit
+AXI4-Stream port on the fabric clock. Each carrier buffers its samples, starts them
+at their presentation time, resamples them to 15 MS/s, interpolates by eight and
+mixes them to its IF. The carriers sum into one real 16-bit sample per clk_dsp cycle
+for the converter interface. Registers sit on AHB-Lite.
+
+The block is one level, ``sirtaki_duc``, implemented flat. At about 32,000 cells a
+partition buys nothing, and the carrier clock branches are gated regions of the flat
+block. Because there is no hierarchy of hardened blocks, flat timing across a
+hierarchy does not apply, and the block's IR-drop limit is its own. The carrier
+count is the package parameter ``CARRIERS``. This specification is written for two
+carriers, which gives six SRAMs. Three carriers need nine SRAMs, which the floorplan
+below cannot hold, so a choice of three requires a new floorplan and outline at the
+same 52% utilization before any placement.
+
+Everything seen at the ports and registers (port list, packet format, drop causes,
+register map, bus responses and the outcome of requests that meet) is specified in
+the Sirtaki-DUC interface specification.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - clocks
+   * - clk_dsp
+     - 8.333 ns (120 MHz)
+     - converter clock, port ``clk_dsp``
+     - DSP time base, DSP registers, carrier control, summer, IF output
+   * - carrier branch c
+     - same clock
+     - root clock gate of carrier c
+     - scheduler, resampler, rate loop, CIC, NCO and mixer of carrier c, its two
+       SRAMs and the read side of its sample crossing
+   * - clk_fab
+     - 10 ns (100 MHz)
+     - fabric, port ``clk_fab``
+     - parser, AHB-Lite registers, clock monitor, playout buffers, crossing write
+       sides
+   * - clk_ref
+     - 100 ns (10 MHz)
+     - station reference, port ``clk_ref``
+     - reference time base, PPS capture
+
+The three clocks are asynchronous to each other. The converter clock is not locked
+to the reference, so clk_dsp may be up to 1,000 ppm off its nominal rate against the
+reference time. A carrier branch is the same clock as clk_dsp behind an integrated
+clock gate, so no clock is defined on a gate output. There are no virtual clocks.
+Port delays are given against the real clocks, referred to the clock's mean arrival
+at the block's registers.
+
+There are two modes, ``func`` and ``shift``. In ``shift`` the tester drives all
+three clock ports at 25 MHz (40 ns), ``test_mode`` and ``scan_en`` are 1, and each
+of the eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) shifts within one domain.
+Chains never mix clk_dsp, clk_fab and clk_ref, so no lockup latch is needed. The
+carrier branches share clk_dsp and may share a chain. The chains are divided among
+the domains by flop count. The setup uncertainty is 3% of the period (0.25 ns on
+clk_dsp, 0.30 ns on clk_fab, 3.0 ns on clk_ref and 1.2 ns on the scan clock), and the
+hold uncertainty is 50 ps. Setup is signed off at the slow corner (1.08 V, 125 C)
+with 5% OCV, and hold at the slow and fast corners.
+
+Units and data flow
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``difi_parser``
+     - clk_fab
+     - AXI4-Stream receive, header, class and stream checks, packet count, size and
+       late checks, sample realignment into buffer words, drop counting
+   * - ``ahb_regs``
+     - clk_fab
+     - AHB-Lite slave, fabric registers and counters, start of bridged accesses
+   * - ``reg_bridge`` (two)
+     - clk_fab to clk_dsp, clk_fab to clk_ref
+     - one register access at a time into the far domain, with abort
+   * - ``dsp_regs``
+     - clk_dsp
+     - DSP-side registers and table access requests
+   * - ``clock_monitor``
+     - clk_fab
+     - reports clk_dsp and clk_ref running or stopped from their beacons
+   * - ``time_snapshot``
+     - clk_dsp to clk_fab and clk_ref
+     - DSP time as held values for the parser's late check and for the reference's
+       seconds
+   * - ``ref_timebase``
+     - clk_ref
+     - seconds and 100 ns ticks, PPS alignment, seconds and tick loads
+   * - ``dsp_timebase``
+     - clk_dsp
+     - seconds and picoseconds, disciplined by reference ticks, holdover
+   * - ``playout_buffer`` (per carrier)
+     - clk_fab
+     - 1024x64 SRAM (2,048 samples), indices, fill, prefetch, eight-entry
+       descriptor queue
+   * - ``sample_crossing`` (per carrier)
+     - clk_fab to branch
+     - 16-entry sample FIFO with Gray pointers, one-entry descriptor handoff,
+       committed write index handshake
+   * - ``carrier_clock_ctrl`` (per carrier)
+     - clk_dsp
+     - state request capture, root gate enable, branch reset, summer mask
+   * - ``carrier_branch`` (per carrier)
+     - branch
+     - scheduler, resampler with a 512x32 coefficient SRAM, rate loop, CIC, NCO with
+       a 512x32 sine SRAM, mixer
+   * - ``if_summer``
+     - clk_dsp
+     - gain, sum of carriers, rounding, saturation, output register
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``sram_1024x64``, ``sram_512x32``, ``clock_gate``, ``sync_bit`` and ``reset_sync``.
+The SRAM wrappers tie ``A_DLY`` to 1, tie the BIST inputs off, and hold the memory
+enable off while ``scan_en`` is 1.
+
+Formats
+-------
+
+A time value is 72 bits, ``{sec[31:0], ps[39:0]}``, with ps from 0 to
+999,999,999,999. Adding a number of picoseconds adds to ps, and when the sum reaches
+10^12 the sum is reduced by 10^12 and sec is incremented. Times are compared as
+72-bit unsigned numbers, which is valid because ps stays below 10^12. A complex
+sample is a 32-bit word with I in bits [31:16] and Q in bits [15:0], both two's
+complement. A buffer sample index is 12 bits, the position in the 2,048-sample
+buffer plus a wrap bit. Index bits [10:1] address the 64-bit buffer word, and index
+bit 0 selects bits [31:0] (0) or bits [63:32] (1) of that word.
+
+Playout buffer and sample crossing
+----------------------------------
+
+Each carrier's buffer holds 2,048 samples in a single-port 1024x64 SRAM. The
+committed write index W advances when the parser commits an accepted packet, and the
+fabric read index R advances as samples are prefetched. The fill is W − R (mod
+4,096) and the free space is 2,048 minus the fill. Whenever the sample FIFO is not
+full and R differs from W, the buffer reads a word and pushes its samples into the
+FIFO, from index R upwards, one per cycle. The SRAM is shared with the parser as the
+interface specification, Requests that meet, describes. The low-water mark of eight
+entries, seen from the write side, covers the Gray-pointer round trip.
+
+The sample FIFO has 16 entries of 32 bits with Gray-coded pointers and two-flop
+synchronizers. The descriptor queue holds eight entries of ``{time[71:0],
+index[11:0]}`` in the fabric domain. Its head is offered to the one-entry descriptor
+handoff (a toggle handshake) whenever the handoff is empty, and the branch
+acknowledges when it has taken the descriptor. The committed write index W is sent to
+the branch through a second toggle handshake at least every ten clk_fab cycles, and
+the branch holds the last value received (``commit_index``), from which the rate
+loop computes the fill.
+
+A carrier needs one buffer read in 13.3 clk_fab cycles at 15 MS/s (two samples a
+word, 100 MHz over 7.5 MS/s words). A read claims the SRAM against the parser only
+when the FIFO is below its low-water mark, which happens at most once in twelve
+cycles during a long packet. The parser therefore keeps at least 11/12 of its
+cycles, against the 30 MS/s of two carriers at two samples a beat (0.15 beats per
+cycle).
+
+Pipeline and latency
+--------------------
+
+The compare-to-output latency is the number of clk_dsp cycles from the frame-phase-0
+cycle in which the scheduler's compare fires to the first ``if_data`` cycle that the
+first sample affects. It is fixed, with no FIFO or variable stall in the path,
+because the rate loop calibrates against it. The limit is 34 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles (plan)
+     - cycles (built)
+   * - compare and start
+     - 2
+     - see the latency run
+   * - history preload
+     - 4
+     - see the latency run
+   * - resampler (8 taps, multiplier pipeline, rounding)
+     - 11
+     - see the latency run
+   * - CIC (4 combs, zero stuffing, 4 integrators, scaling)
+     - 9
+     - see the latency run
+   * - mixer
+     - 3
+     - see the latency run
+   * - summer, saturation, output register
+     - 2
+     - see the latency run
+   * - total
+     - 31
+     - see the latency run
+
+The reset value of each carrier's ``OFFSET`` register is (L + 14) x 8,333 ps, with L
+the latency as built and 14 cycles the CIC group delay, so a sample's response is
+centred on its presentation time. A sample's presentation time is the time at which
+the centre of its filtered response reaches ``if_data``. The centre arrives at the
+presentation time within one clk_dsp cycle.
+
+Time base
+=========
+
+DSP time
+--------
+
+The DSP time is ``{sec, ps}`` plus 20 fraction bits of ps, advanced in every clk_dsp
+cycle by
+
+``ps_frac += TIME_INCREMENT + freq_correction + phase_correction``
+
+in units of 2^-20 ps, with the carry into seconds at 10^12 ps. ``TIME_INCREMENT`` is
+34 bits with the reset value 34'h2_08D5_5555 (8,333.333 ps), which keeps the
+rounding error of a second of holdover under 1 ns.
+
+``ref_timebase`` publishes ``{sec[31:0], tick[23:0], valid}`` with a toggle in every
+clk_ref cycle, where tick counts 100 ns units within the second (0 to 9,999,999).
+``dsp_timebase`` synchronizes the toggle through two flops, detects its change and
+captures the held value. The reference time of a captured tick is ``{sec, tick x
+100,000 ps}``. A captured tick with valid at 0 counts as no tick. The tick error is
+
+``e = ref_time − (dsp_time − RX_LATENCY_PS)``
+
+where ``RX_LATENCY_PS`` (reset 25,000 ps, three cycles) is the receive latency of
+the crossing.
+
+Tracking
+--------
+
+A valid tick with ``|e|`` of 33,333 ps or less while the DSP time is valid is a tracking
+tick. It sets ``phase_correction`` to e/16 (an arithmetic shift of e by four,
+converted to 2^-20 ps) for the next cycle only, which smooths the one-cycle
+quantization of the crossing. It also adds e shifted left by six (in 2^-20 ps per
+cycle) to the frequency integral ``freq_correction``, which is clamped to ±2^24 and
+reset to 0. The integral learns the offset of clk_dsp against the reference from
+valid ticks only, and ±2^24 (±16 ps per cycle) covers the ±1,000 ppm of clk_dsp.
+
+Holdover
+--------
+
+With no valid tick for 16 clk_dsp cycles, or at once when ``rst_ref_n`` asserts
+(through its reset synchronizer in clk_dsp), the DSP time enters holdover. In
+holdover it advances by ``TIME_INCREMENT + freq_correction`` with the integral
+frozen, so a clk_dsp that is off its nominal rate keeps the DSP time on the
+reference's rate. Holdover ends at the next valid tick.
+
+Step rule
+---------
+
+The DSP time is stepped, never slewed, after a reset or a clock stop. A valid tick
+with ``|e|`` above 33,333 ps (four cycles), the first valid tick after reset and the
+first valid tick after holdover each clear ``dsp_time_valid`` and arm a step. The
+next valid tick then loads the DSP time with ``ref_time + RX_LATENCY_PS``, seconds and
+picoseconds together, clears the fraction and the phase correction, and sets
+``dsp_time_valid``. The frequency integral is kept. The first tick after a clk_dsp
+restart is stale by up to its crossing delay (about 30 ns), so it only invalidates
+the time, and the step uses the following tick.
+
+When ``clock_monitor`` reports that clk_dsp stopped while the DSP time is in
+holdover, ``dsp_time_valid`` is cleared, because the time cannot have advanced while
+its clock was stopped. The next valid tick after the reference returns then steps it
+through the rule above. No carrier starts while ``dsp_time_valid`` is 0.
+
+Reference time
+--------------
+
+``pps`` is synchronous to clk_ref. It is registered once and its rising edge is
+detected. At a PPS edge the tick count is zeroed, and the seconds advance by one if
+the tick count was 5,000,000 or more. Without PPS the tick count runs from 0 to
+9,999,999 and wraps with the seconds incremented.
+
+The reference valid bit is cleared by the clk_ref reset and when ``clock_monitor``
+reports clk_ref stopped. It is set at a PPS edge, with the seconds of that PPS taken
+from the first of these that applies:
+
+1. a pending seconds load (``REF_SEC_LOAD`` written since the last PPS), whose
+   pending flag then clears, or
+2. the reference's own snapshot of the DSP time rounded to the nearest second, when
+   that snapshot is valid.
+
+If neither applies, the valid bit stays 0 until software loads the seconds. A write
+of ``REF_TICK_LOAD`` sets the tick count in the next clk_ref cycle and leaves the
+valid bit as it is.
+
+Time snapshots
+--------------
+
+``time_snapshot`` holds the DSP time and its valid bit for the fabric and for the
+reference separately. For clk_fab the clk_dsp side captures a new value every 16
+clk_dsp cycles and toggles a flag, and the fabric side synchronizes the flag and
+captures on its change, so the parser's value is at most 32 clk_dsp cycles old. The
+``LATE_GUARD`` register covers that age. For clk_ref the clk_dsp side holds its value
+until the clk_ref side acknowledges the capture (a request and acknowledge
+handshake), so the reference never sees a value that changes while it is captured.
+
+Clock monitor
+-------------
+
+``dsp_timebase`` drives a beacon that toggles every four clk_dsp cycles and
+``ref_timebase`` one that toggles every clk_ref cycle, each cleared by its domain's
+reset. ``clock_monitor`` synchronizes each beacon through two flops. It reports
+clk_dsp running if a beacon change was seen within the last 16 clk_fab cycles, and
+clk_ref within the last 32. On a change from running to stopped it raises
+``dsp_stop_seen`` or ``ref_stop_seen`` and holds it until the far side's
+acknowledge is seen high, then lowers it, and the far side lowers its acknowledge
+when it sees the request low (a four-phase handshake). A stop therefore reaches the
+far domain when its clock returns, even if the stop was short.
+
+Carrier states
+==============
+
+Each carrier is in one of three states, set by ``CARRIER_CTRL``:
+
+stopped
+   The root gate is closed and the branch is in reset. The fabric side of the
+   carrier is flushed and its packets are dropped and counted.
+hold
+   The branch is clocked, the scheduler does not start, and the resampler and NCO
+   do not read their SRAMs. The coefficient and sine tables are served to the bus
+   only in this state.
+run
+   The carrier starts at its next descriptor that is ahead and transmits.
+
+The requested state is synchronized bit by bit into clk_dsp and taken when two
+consecutive samples agree. ``carrier_clock_ctrl`` then runs the sequences below
+(cycle 0 is the cycle in which the new request is taken).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - sequence in clk_dsp cycles
+   * - stopped to hold or run
+     - cycle 0 opens the root gate. Cycle 2 sets ``branch_run``, and the branch reset
+       releases one edge later through its regional flop. The summer mask stays set
+       until the branch reset is seen released, then for one more cycle. ``open``
+       rises when the mask clears.
+   * - hold to run, run to hold
+     - the ``hold`` output follows at once.
+   * - hold or run to stopped
+     - cycle 0 sets the summer mask and clears ``open``. Cycle 1 clears
+       ``branch_run``, so the branch reset asserts at the following edge. Cycle 3
+       closes the root gate.
+
+The mask makes a stopping carrier add 0 to the IF sum at least one cycle before its
+branch reset asserts. The clear-to-output paths of the branch's reset are not timed
+into the summer, and without the mask a stopping carrier could corrupt the running
+carrier's samples for a cycle. The branch gets at least one clock edge with its reset
+asserted before the gate closes.
+
+The root-gate enable has no asynchronous reset. It is cleared synchronously while
+the shared DSP reset is asserted, because an asynchronous clear could shorten the
+clock pulse in flight and send a runt edge to the branch. The flops that drive SRAM
+pins (address, enable, write, data and mask) also use a synchronous reset only, so
+an asynchronous reset can never change an SRAM input against its hold time. The
+memory enable is cleared no later than any other SRAM input, so the SRAM never sees
+an access with a reset address or data, and the tables are kept through every reset
+and stop.
+
+Clock and reset scheme
+======================
+
+Each domain has its own reset port (``rst_dsp_n``, ``rst_fab_n``, ``rst_ref_n``),
+asserted asynchronously and released through a two-flop ``reset_sync`` in its own
+clock. Every crossing FIFO and handoff is reset from both of its domains. The reset
+of either side is asserted asynchronously in the other domain through a reset
+synchronizer, and each side releases in its own clock.
+
+The clk_dsp reset release reaches several thousand flops in one 8.33 ns cycle. It is
+therefore distributed by regional reset flops (``reset_region``), one for the shared
+DSP logic and one per carrier branch. Each is cleared asynchronously by the raw
+``rst_dsp_n`` and released one edge after the synchronizer, so every region releases
+in the same cycle and drives its own local net. The regional flop of a carrier branch
+is also its branch reset. Its release input is the synchronizer output and
+``branch_run``, so the branch reset asserts synchronously when a carrier stops and
+asynchronously with ``rst_dsp_n``.
+
+The raw reset nets carry no release timing. The first stage of each reset
+synchronizer may go metastable at the release, which its second stage absorbs, and
+every other flop that a raw reset clears has a 0 at its D input until the
+synchronized release, so its release cannot capture a new value. Recovery and removal
+are met on the synchronized, regional and branch reset nets at both corners.
+
+``test_mode`` forces every asynchronous reset net off at the last gate before its
+flops: after each reset synchronizer, after each regional and branch reset flop and
+after each cross-domain reset synchronizer. The raw reset inputs of those flops are
+gated by ``test_mode`` as well, so a reset port held low by the tester cannot stop a
+chain. Every clock gate, the carrier root gates included, takes ``scan_en`` on its
+test enable.
+
+Each reset alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_fab_n``
+     - The fabric registers return to their reset values, so both carriers are
+       requested stopped and stop through the sequence above. Buffers, descriptor
+       queues and the fabric sides of the crossings are flushed, and
+       ``s_axis_tready`` is low. The far sides of the bridges and the crossings'
+       read sides are reset through their synchronizers. The DSP time, the reference
+       time, the DSP registers and the tables are kept.
+   * - ``rst_dsp_n``
+     - The DSP time is invalid until it has stepped again (two valid ticks after
+       release). The DSP registers return to their reset values, every branch is
+       reset, the IF output is 0, and the fabric sides of the carriers are flushed.
+       Table contents are kept. The reference publishes ticks as before, and the
+       reference's own snapshot of the DSP time becomes invalid. After release a
+       carrier whose request is hold or run opens again and waits for a descriptor
+       that is ahead on a valid DSP time.
+   * - ``rst_ref_n``
+     - The reference is invalid until the next PPS, which takes its seconds from the
+       DSP time if that is valid. The DSP time enters holdover at once and the
+       carriers keep transmitting. After holdover the step rule applies.
+
+Clock stop and restart
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - what the block does
+   * - one carrier stopped by register
+     - The carrier runs the stop sequence. The fabric side of that carrier is flushed
+       and its packets are dropped and counted. The other carrier and the IF sum go
+       on unchanged. A restart runs the start sequence and releases the fabric side
+       once the branch is out of reset. The carrier waits for a descriptor whose
+       presentation time is ahead.
+   * - clk_dsp stopped, with or without ``rst_dsp_n``
+     - The fabric side sees the clock stopped through ``clock_monitor`` and bridge
+       accesses into clk_dsp end with ERROR. Buffers fill, and overflow drops are
+       counted. After the restart the first valid tick invalidates the DSP time if
+       the stop was longer than 33 ns (or if the time was in holdover) and the next
+       one steps it. A carrier that meets a descriptor more than 1 us late skips to
+       its next descriptor that is ahead.
+   * - clk_ref stopped
+     - The DSP time holds over on its increment and frequency integral, and the
+       carriers keep transmitting. The reference is invalid until the first PPS after
+       the clock returns, with its seconds from the DSP time if that is valid. The
+       DSP time then re-acquires through the step rule.
+
+Datapath arithmetic
+===================
+
+All operations below are bit-exact. Shifts written ``>>>`` are arithmetic, products
+are exact, and ``sat16`` clamps to [−32,768, 32,767].
+
+Frame and scheduler
+-------------------
+
+A frame is eight clk_dsp cycles. Each carrier has its own frame counter (0 to 7),
+whose phase 0 is the first cycle after its branch reset releases. The scheduler has
+the states IDLE (no descriptor, or not allowed to start), WAIT (a descriptor is
+present and is compared every frame), PRELOAD and RUN. A start is allowed when
+``hold`` is 0 and ``dsp_time_valid`` is 1. The ``active`` output is 1 in PRELOAD and
+RUN.
+
+At frame phase 0 in WAIT the scheduler forms ``now = dsp_time + OFFSET_PS``. If the
+descriptor's time is later than ``now`` it waits. Otherwise ``r = now − desc.time``
+in ps. If r is 66,667 ps (one frame) or more, the descriptor is late. It is skipped,
+``late_skip_count`` is incremented, and FIFO samples are discarded up to the next
+descriptor's index (or, with no next descriptor yet, while waiting for one).
+Otherwise the carrier starts. Samples ahead of the descriptor's index in the FIFO are
+discarded before a start.
+
+At a start the scheduler sets the position ``p0 = min(65535, (r * 1007) >> 10)``
+(16-bit fraction of a frame), clears the NCO phase accumulator, the CIC, the
+resampler state and the history, and shifts the next four samples into the history
+at one per cycle (PRELOAD). The first resampler output uses ``p0`` without an
+advance. In each later frame ``p_next = p + step_now`` (17-bit step, 1.16), ``n =
+p_next >> 16`` samples (0, 1 or 2) are shifted in, and ``p = p_next & 0xFFFF``.
+
+When a sample is needed and the FIFO is empty, ``underflow_count`` is incremented,
+the carrier goes to IDLE, and its mixer output is 0 until the next start.
+
+When the sample at a later descriptor's index is shifted into the history, the
+presentation error ``pterr = (dsp_time + OFFSET_PS) − desc.time`` is measured as a
+signed 32-bit number of ps (saturated). If ``|pterr|`` exceeds 1,000,000 ps the carrier
+skips, increments ``late_skip_count`` and returns to WAIT with the next descriptor,
+discarding samples up to its index.
+
+Resampler
+---------
+
+The history ``h[0..7]`` holds eight complex samples, ``h[7]`` the newest. A shift
+moves ``h[k] <= h[k+1]`` and puts the new sample into ``h[7]``. The position p has 16
+bits, with phase ``φ = p[15:10]`` and interpolation fraction ``f = p[9:0]``. The
+coefficient SRAM word at address ``{φ, k}`` holds the coefficient ``coef`` (signed
+Q2.14) in bits [31:16] and ``diff``, its signed difference to the next phase, in
+bits [15:0]. For each tap k:
+
+| ``c_k = coef + ((diff * f) >>> 10)`` (18 bits, signed)
+| ``acc_I = Σ_k c_k * h[k].I`` and ``acc_Q`` likewise (exact, at least 38 bits)
+| ``y.I = sat16((acc_I + 2^13) >>> 14)`` and ``y.Q`` likewise
+
+The output interpolates the input at history position 4 + p, so ``h[4]`` is at the
+kernel centre when p is 0, and a table entry holds ``c_p[k] ≈ window(k − 4 − p) ·
+sinc(k − 4 − p)``. One coefficient is read per cycle, eight per output.
+
+CIC interpolator
+----------------
+
+The CIC is of order four with rate change eight and differential delay one. The
+combs run once per frame on y (16 bits):
+
+| ``d1 = y − y_prev``, ``d2 = d1 − d1_prev``, then d3 and d4 likewise
+
+with widths of 17 to 20 bits, exact, and zero state at a start. The integrator input
+u is d4 in the first cycle of each frame's output slot and 0 in the other seven. The
+integrators i1 to i4 are 28 bits with wrap-around arithmetic, and each uses the newly
+updated value of the stage before:
+
+| ``i1 += u``, ``i2 += i1``, ``i3 += i2``, ``i4 += i3``
+| ``cic_out = sat16((i4 + 2^8) >>> 9)``
+
+The output index j counts from 0 at the first CIC output cycle after a start (the
+cycle whose u is the first frame's d4). The group delay is 14 cycles, N(RM − 1)/2.
+The integrators and the NCO phase accumulator are the block's one-cycle loops, each
+an adder with a load multiplexer that clears it at a start, with nothing else inside
+the loop.
+
+NCO and mixer
+-------------
+
+The 32-bit phase accumulator gives ``θ_j = j * NCO_FREQ`` (mod 2^32) for output
+sample j. Its fields are the quadrant ``q = θ[31:30]``, the table address ``a =
+θ[29:21]`` and the unsigned 10-bit remainder ``d = θ[20:11]``. The sine SRAM word at
+address a holds ``sin_t`` in bits [31:16] and ``cos_t`` in bits [15:0] (Q1.15), with
+``sin_t = round(32767 · sin(π·a/1024))`` and ``cos_t = round(32767 ·
+cos(π·a/1024))``. The first-order correction is:
+
+| ``s = sin_t + ((cos_t * d * 201) >>> 26)``
+| ``c = cos_t − ((sin_t * d * 201) >>> 26)``
+
+The quadrant maps (sin, cos) to (s, c) for q = 0, (c, −s) for q = 1, (−s, −c) for q
+= 2 and (−c, s) for q = 3. These values are 17 bits signed so that −(−32,768) is
+held, and need no saturation. The mixer output is
+
+``mix = sat16((I * cos − Q * sin + 2^14) >>> 15)``
+
+with I and Q from ``cic_out``. The branch's ``mix_out`` is registered and is 0 when
+the carrier is not active or its branch is in reset.
+
+Rate loop
+---------
+
+The fill is ``commit_index − read_index`` (mod 4,096), where ``read_index`` is the
+index of the next sample to be shifted into the history. The loop updates once per
+descriptor, at the ``pterr`` measurement:
+
+| ``e = (fill − FILL_TARGET) + (pterr >>> 16)``, signed, saturated to 16 bits
+| ``integ <= integ + ((KI * e) >>> 8)``, unless the output is clamped in the
+  direction of e
+| ``corr = ((KP * e) >>> 8) + integ``, clamped to [−256, +256] (units of 2^-16)
+| ``step_now = STEP + corr``, clamped to at least 0 and at most 0x10040
+
+The upper clamp, 1 + 2^-10, lets a 15 MS/s source be held with clk_dsp up to 1,000
+ppm slow. At ``KP = KI = 0`` the correction is 0 and ``step_now = STEP``, which the
+sample-exact runs use. With the source at 15 MS/s and clk_dsp 100 ppm slow the loop
+settles with neither drop nor underflow.
+
+IF summer
+---------
+
+| ``acc = Σ_c (mask_c ? 0 : mix_c * GAIN_c)`` with ``GAIN`` signed Q2.14
+| ``if_data = sat16((acc + 2^13) >>> 14)``, registered
+
+``if_data`` is a flop output.
+
+Table access
+------------
+
+A table access reaches the branch as a single request with a select (0 for the
+coefficient SRAM, 1 for the sine SRAM), a 9-bit address, a write flag and data. The
+branch performs the read or write on the SRAM and returns an acknowledge with the
+read data registered from the SRAM output. Requests are issued only in hold, so a
+table access never competes with the datapath's reads.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The six macros take 0.847 mm2: two 1024x64 SRAMs of 784.48 x 336.46 um (0.264 mm2
+each) and four 512x32 SRAMs of 416.64 x 191.34 um (0.080 mm2 each). The cells are
+expected at about 0.74 mm2 after clock tree and repair. At 52% utilization, counted
+as cells and macros over the L, the L needs (0.847 + 0.74) / 0.52 = 3.05 mm2.
+
+The width is set by the SRAM strips. One carrier's strip is its playout buffer and
+its coefficient and sine SRAMs in a row, 784.48 + 2 x 416.64 = 1,617.76 um long, and
+the south edge of the L is two thirds of the width. A width of 2,520 um gives a
+1,680 um south edge, which leaves 62 um for two 20 um channels between the macros
+and 22 um at the notch. The L covers five sixths of its bounding box, so the height
+is 3.05 mm2 x 6/5 / 2,520 um = 1,453 um, taken as 1,460 um. The floorplan snaps the
+outline to the row and site grid (3.78 um rows, 0.48 um sites), which gives 386 rows
+(1,459.08 um) and a notch of 193 rows (729.54 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - bounding box
+     - 2,520 x 1,460 um
+   * - notch (south-east)
+     - 840 x 730 um (one third wide, half high)
+   * - L area
+     - 3.066 mm2
+   * - utilization
+     - (0.847 + 0.74) / 3.066 = 51.8%
+   * - cell area density outside the macros
+     - 0.74 / (3.066 − 0.847) = 33%
+   * - south edge, north edge
+     - 1,680 um, 2,520 um
+   * - west edge between the playout buffers
+     - 1,460 − 2 x 336.46 = 787.08 um
+   * - band between the coefficient and sine strips
+     - 1,460 − 2 x 191.34 = 1,077.32 um
+   * - notch edge below the inner corner, free of macros
+     - 730 − 191.34 = 538.66 um
+
+The outline is re-derived from the first synthesized area and frozen at RTL freeze.
+
+Macros
+------
+
+The SRAMs lie as strips along the north and south edges with their pins toward the
+middle of the block. The kit's SRAMs have their signal pins on Metal2 along one long
+edge, so the south strip is mirrored about the x axis (MX) and the north strip is
+placed unmirrored (R0). On the south edge, from the west corner, lie the playout
+buffer, the coefficient SRAM and the sine SRAM of carrier 0. The north edge holds the
+same for carrier 1. With the two 20 um channels both strips end at x = 1,657.76 um,
+22 um west of the notch.
+
+The logic fills the middle band. The parser and the AHB registers sit at its west
+end beside the fabric pins. Carrier 0 takes the south arm east of its buffer, and
+carrier 1 the north arm east of its buffer, including the 840 x 730 um above the
+notch, which holds no macro. The summer, the DSP time base, the carrier clock
+controls and the clk_dsp root sit at the inner corner of the L (x = 1,680 um, y = 730
+um). The reference time base sits north of the inner corner, below the reference
+pins, so that its crossings to the DSP time base are short.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - length available
+   * - west, between the playout buffers
+     - clk_fab and its reset, AXI4-Stream, AHB-Lite, test
+     - 2 + 75 + 97 + 18 = 192
+     - 787.08 um, 4.10 um per pin
+   * - north, at the west end of the arm above the notch (about x = 1,700 um)
+     - ``clk_ref``, ``rst_ref_n``, ``pps``
+     - 3
+     - 862 um east of the north strip
+   * - notch edge (x = 1,680 um)
+     - ``clk_dsp``, ``rst_dsp_n``, ``if_data[15:0]``
+     - 18
+     - 538.66 um above the carrier 0 strip
+
+``clk_dsp`` is placed at the north end of the notch edge, next to the root at the
+inner corner. The supply pins are the vertical TopMetal1 straps of the power grid.
+Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF.
+
+Routing layers
+--------------
+
+Signals use Metal1 to Metal5. The SRAMs block Metal1 to Metal4, so routes from the
+middle band reach the other side of a strip only on Metal5, and none needs to.
+
+Clocking
+========
+
+Clock tree
+----------
+
+Each domain, the gated carrier branches included, must have an insertion delay of
+2.7 ns or less and a skew of 0.6 ns or less. clk_dsp enters at the notch edge and
+has to reach both arms of the L. Its trunk runs from the inner corner through the
+middle band on Metal4 and Metal5, so it never crosses an SRAM strip. The carrier root
+gates sit at the root, and each branch's tree starts at its gate. The shared DSP
+logic, most of which lies at the inner corner, is balanced against the branches.
+
+The insertion delay is estimated from the slow-corner cells (about 0.35 ns a stage
+for a buffer driving 300 um of clock wire and the next stage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_dsp path from the pin
+     - estimate
+   * - pin to root, under 300 um, one buffer
+     - 0.3 ns
+   * - root gate of the branch (a balancing buffer for the shared logic)
+     - 0.3 ns
+   * - trunk to the far end of an arm, up to 1,600 um, three repeaters
+     - 1.05 ns
+   * - two distribution levels and the leaf buffer
+     - 0.6 ns
+   * - total
+     - 2.25 ns, 0.45 ns under the limit
+
+The tree is built to a skew target of 0.3 ns, which leaves 0.3 ns of the 0.6 ns limit
+for the difference between the builder's estimate and the extracted tree with OCV.
+clk_fab (parser, registers and both buffers in the west third) and clk_ref (a few
+hundred flops north of the inner corner) are smaller and shorter. These figures are
+estimates until the clock tree run.
+
+SRAM read paths
+---------------
+
+At the slow corner the 512x32 SRAM reads in 6.4 ns (6.45 ns rising) and the 1024x64
+in 7.3 ns (7.35 ns rising), and their inputs need up to 1.38 ns of hold. Every SRAM
+output therefore goes straight into a register with no logic in between. Those
+registers are placed at the SRAM's pin edge, on the same clock leaf as the SRAM's
+clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - period
+     - uncertainty
+     - read with 5% OCV
+     - register setup
+     - left for wire and skew
+   * - 512x32, branch clock
+     - 8.333 ns
+     - 0.25 ns
+     - 6.77 ns
+     - 0.30 ns
+     - 1.01 ns
+   * - 1024x64, clk_fab
+     - 10.0 ns
+     - 0.30 ns
+     - 7.72 ns
+     - 0.30 ns
+     - 1.68 ns
+
+After about 0.1 ns of wire from the SRAM pin, about 0.9 ns (512x32) and 1.6 ns
+(1024x64) remain for skew. The hold requirement means that most of the 586 SRAM
+input pins (four times 76 on the 512x32, twice 141 on the 1024x64) will take hold
+buffers.
+
+Reset release
+-------------
+
+The synchronized release of the clk_dsp reset has one 8.333 ns cycle to reach its
+flops. From the regional flop's clock edge it must arrive before the next edge less
+the uncertainty (0.25 ns), the regional flop's clock-to-output delay (about 0.45 ns),
+the recovery time (about 0.3 ns) and the worst skew (0.6 ns), which leaves 6.7 ns for
+each region's net. Each region drives a few thousand flops through a buffer tree of
+four levels across at most 1,000 um, estimated at 2.5 ns. The branch reset is timed
+the same way into the gated branch clock, whose later arrival adds to the recovery
+slack and takes from the removal slack. The release leaves the regional flop one
+clock-to-output delay (at least 0.13 ns at the fast corner) after the edge and then
+passes its buffer tree, which covers removal against the 0.6 ns skew.
+
+One-cycle loops
+---------------
+
+The NCO phase accumulator and the CIC integrators are an adder of up to 32 bits with
+a load multiplexer. Their budget is 8.333 − 0.25 − 0.45 − 0.3 = 7.3 ns before skew,
+and the adder with its multiplexer is estimated at about 6 ns at the slow corner.
+
+Crossings
+---------
+
+Crossings from each playout buffer to its carrier run east along the band. Their
+Gray pointers and handshake data are bounded by ``set_max_delay`` of 8 ns, against
+about 1.3 ns for the estimated 1,000 um of buffered wire.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay
+     - available in the block
+   * - AXI4-Stream in and out
+     - clk_fab
+     - 4.5 ns
+     - 10 − 4.5 − 0.3 = 5.2 ns
+   * - AHB-Lite in and out
+     - clk_fab
+     - 5.5 ns
+     - 10 − 5.5 − 0.3 = 4.2 ns
+   * - ``if_data`` out
+     - clk_dsp, from the clock pin
+     - 3.0 ns
+     - 8.333 − 3.0 − 0.25 = 5.08 ns
+   * - ``pps`` in
+     - clk_ref
+     - 40 ns
+     - 100 − 40 − 3.0 = 57 ns
+   * - scan ports (both modes), every port in shift
+     - clock of the chain, 40 ns in shift
+     - 25% of the period (10 ns in shift)
+     - 40 − 10 − 1.2 = 28.8 ns in shift
+
+The ``if_data`` budget is measured from the clock pin, so it includes the clock
+insertion to the output register (about 2.25 ns), the register's clock-to-output
+delay (0.45 ns) and the path to the notch edge (about 0.9 ns), 3.6 ns in all, which
+leaves about 1.5 ns.
+
+Power grid
+==========
+
+The grid is the cells' Metal1 rails (0.44 um), horizontal Metal5 straps, which also
+cross the SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps, which
+are the block's supply pins. The chip connects the block where its TopMetal2 straps
+cross the TopMetal1 straps, so static drop is judged with feed points at those
+crossings and not over the whole TopMetal1 grid. The block is one level, so the limit
+of 3% per rail (36 mV on VDD and 36 mV on VSS at 1.2 V) is its own.
+
+The block's power is estimated at 60 mW (about 35 mW of logic and clock tree and
+about 25 mW of SRAMs, four 512x32 read in every cycle of run at 120 MHz and two
+1024x64 at about 30 M accesses a second), which is 50 mA at 1.2 V, or 16 nA per um2
+over the L. With TopMetal1 straps 5 um wide and one VDD and one VSS strap every 75.6
+um, a strap collects 1.2 uA per um of its length. A strap fed from one end only,
+which is the worst case of a chip that crosses the block with a single TopMetal2
+strap, drops i·r·L²/2 = 1.2 uA/um x 4.2 mΩ/um x (1,460 um)² / 2 = 5.5 mV, and 17 mV
+with every column loaded at three times the average. The Metal1 rails and Metal5
+straps between TopMetal1 straps add under 0.1 mV. The drop therefore stays under
+the 36 mV limit for any TopMetal2 pitch of the chip. The figures are estimates until
+the workload run gives the activity and the sign-off run gives the drop.
