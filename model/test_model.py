@@ -1,0 +1,219 @@
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import duc_model as model
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+SCENARIOS = ["workload", "latency", "parser", "registers", "rate_loop", "reset_fab", "reset_dsp",
+             "reset_ref", "stop_carrier", "stop_dsp", "stop_ref", "centre"]
+
+
+# resampler and cic
+
+def test_flat_impulse_through_cic():
+    samples = [(512, -512)] + [(0, 0)] * 40
+    frames = model.resampler_frames(samples, model.flat_table())
+    assert frames[:3] == [(512, -512), (0, 0), (0, 0)]
+    cic = model.cic_interpolate(frames)
+    assert [i for i, _ in cic[:8]] == [1, 4, 10, 20, 35, 56, 84, 120]
+    assert [q for _, q in cic[:8]] == [-1, -4, -10, -20, -35, -56, -84, -120]
+    assert cic[14][0] == 344
+    assert sum(i for i, _ in cic) == 4096
+
+
+def test_cic_unity_dc_gain():
+    cic = model.cic_interpolate([(1000, -3000)] * 10)
+    assert cic[40:] == [(1000, -3000)] * 40
+
+
+def test_flat_table_passes_samples():
+    samples = [(n * 100, -n) for n in range(20)]
+    frames = model.resampler_frames(samples, model.flat_table(), position=0x7FFF)
+    assert frames == samples[:17]
+
+
+def test_underflow_ends_frames():
+    assert len(model.resampler_frames([(1, 1)] * 10, model.flat_table())) == 7
+    assert len(model.resampler_frames([(1, 1)] * 10, model.flat_table(), step=0x8000)) == 14
+    assert model.resampler_frames([(1, 1)] * 3, model.flat_table()) == []
+
+
+def test_windowed_sinc_table():
+    table = model.windowed_sinc_table()
+    coef = [[model.signed(table[8 * phase + k] >> 16, 16) for k in range(8)] for phase in range(64)]
+    diff = [[model.signed(table[8 * phase + k], 16) for k in range(8)] for phase in range(64)]
+    assert coef[0] == [0, 0, 0, 0, 16384, 0, 0, 0]
+    assert [c + d for c, d in zip(coef[63], diff[63])] == [0, 0, 0, 0, 0, 16384, 0, 0]
+    for phase in range(64):
+        assert abs(sum(coef[phase]) - 16384) <= 4
+    assert coef[32][4] == coef[32][5]
+
+
+def test_resampler_interpolates_half_way():
+    table = model.windowed_sinc_table()
+    history = [(0, 0)] * 4 + [(8000, -8000), (8000, -8000), (0, 0), (0, 0)]
+    i, q = model.resampler_output(history, 0x8000, table)
+    assert i == -q
+    assert 9000 < i < 10000
+    flat = [(5000, 7)] * 8
+    assert model.resampler_output(flat, 0x8000, table) == (5000, 7)
+    i, q = model.resampler_output(flat, 0x4321, table)
+    assert abs(i - 5000) <= 3 and q == 7
+
+
+# nco and mixer
+
+def test_nco_quadrants():
+    table = model.sine_table()
+    assert model.nco_sin_cos(0, table) == (0, 32767)
+    assert model.nco_sin_cos(1 << 30, table) == (32767, 0)
+    assert model.nco_sin_cos(2 << 30, table) == (0, -32767)
+    assert model.nco_sin_cos(3 << 30, table) == (-32767, 0)
+    assert model.nco_sin_cos(1 << 29, table) == (23170, 23170)
+    assert model.nco_sin_cos((1 << 30) - 1, table) == (32767, 1)
+
+
+def test_mixer_and_summer():
+    assert model.mixer(16384, 0, 0, 32767) == 16384
+    assert model.mixer(0, 16384, 32767, 0) == -16383
+    assert model.mixer(-32768, 32767, -32767, -32767) == 32767
+    assert model.summer([1000, -1000], [0x4000, 0x2000]) == 500
+    assert model.summer([30000, 30000], [0x4000, 0x4000]) == 32767
+    assert model.summer([30000, 30000], [0x4000, 0x4000], masks=[0, 1]) == 30000
+
+
+# difi packets
+
+def test_time_carry():
+    assert model.time_add_ps(101, 999_999_999_999, 1) == (102, 0)
+    assert model.time_add_ps(0xFFFF_FFFF, 999_999_999_000, 2000) == (0, 1000)
+
+
+def test_packet_layout():
+    words = model.build_packet(0x1234, 3, 101, 0xE8_0000_0005, [(1, -1)] * 256, 0x77)
+    assert words[0] == 0x1863_0107
+    assert words[2] == 0x6A621E
+    assert words[5:7] == [0xE8, 5]
+    assert words[7] == 0x0001_FFFF
+    beats = model.packet_beats(words)
+    assert len(beats) == 132
+    assert beats[0].data == (0x1234 << 32) | 0x1863_0107
+    assert beats[-1].keep == 0x0F and beats[-1].last
+    assert beats[0].line() == "000ff000012341863_0107".replace("_", "")
+
+
+def make_parser(open_flags=(True, True)):
+    ports = [model.CarrierPort(0x100, is_open=open_flags[0]), model.CarrierPort(0x101, is_open=open_flags[1])]
+    return model.DifiParser(ports, class_code=0x55)
+
+
+def test_parser_priority():
+    snapshot = (101, 0)
+    late = (100, 0)
+    parser = make_parser((True, False))
+    packet = model.build_packet(0x101, 0, late[0], late[1], [(0, 0)] * 8, 0x66)
+    assert parser.receive(model.packet_beats(packet), snapshot).cause == "stopped"
+    packet = model.build_packet(0x100, 0, 101, 5_000_000, [(0, 0)] * 8, 0x55)
+    assert parser.receive(model.packet_beats(packet), snapshot).cause is None
+    packet = model.build_packet(0x100, 7, late[0], late[1], [(0, 0)] * 8, 0x55)
+    assert parser.receive(model.packet_beats(packet), snapshot).cause == "sequence"
+    packet = model.build_packet(0x100, 8, late[0], late[1], [(0, 0)] * 8, 0x55)
+    assert parser.receive(model.packet_beats(packet[:-1]), snapshot).cause == "size"
+    packet = model.build_packet(0x100, 8, late[0], late[1], [(0, 0)] * 8, 0x55)
+    assert parser.receive(model.packet_beats(packet), snapshot).cause == "late"
+    packet = model.build_packet(0x100, 8, 101, 5_000_000, [(0, 0)] * 8, 0x55, tsf=1)
+    assert parser.receive(model.packet_beats(packet), snapshot).cause == "header"
+    assert parser.carriers[0].counts["accepted"] == 1
+    assert parser.dropped_header == 1
+
+
+def test_queue_fills_after_ten_gaps():
+    parser = make_parser()
+    causes = []
+    for burst in range(12):
+        packet = model.build_packet(0x100, min(burst, 10), 101, (burst + 1) * 10_000_000, [(0, 0)] * 8, 0x55)
+        causes.append(parser.receive(model.packet_beats(packet), (101, 0)).cause)
+    assert causes == [None] * 10 + ["queue", "queue"]
+
+
+def test_drop_keeps_expected_count():
+    parser = make_parser()
+    causes = []
+    for count, picoseconds in ((0, 9_000_000), (1, 0), (2, 9_000_000), (3, 9_600_000)):
+        packet = model.build_packet(0x100, count, 101, picoseconds, [(0, 0)] * 8, 0x55)
+        causes.append(parser.receive(model.packet_beats(packet), (101, 0)).cause)
+    assert causes == [None, "late", "sequence", None]
+
+
+def test_contiguous_packet_descriptor_rule():
+    parser = make_parser()
+    results = []
+    for index in range(12):
+        packet = model.build_packet(0x100, index, 101, 1_000_000_000 + index * 8 * 66_667, [(0, 0)] * 8, 0x55)
+        results.append(parser.receive(model.packet_beats(packet), (101, 0)))
+    assert all(result.cause is None for result in results)
+    assert [result.descriptor for result in results] == [True] * 9 + [False] * 3
+    assert results[0].gap and not any(result.gap for result in results[1:])
+
+
+# generated cases
+
+def read_hex(path):
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    assert lines[0].startswith("// generated by model/gen_cases.py")
+    return [int(line, 16) for line in lines[1:] if line.strip()]
+
+
+def test_generated_cases_match_format():
+    for name in SCENARIOS:
+        folder = os.path.join(CASES, name)
+        meta = read_hex(os.path.join(folder, "meta.hex"))
+        assert len(meta) == 64, name
+        beats = read_hex(os.path.join(folder, "beats.hex"))
+        assert beats[-1] == 0 and len(beats) == meta[0] + 1, name
+        assert all(beat >> 81 == 0 for beat in beats), name
+        assert len(read_hex(os.path.join(folder, "coef.hex"))) == 512, name
+        assert len(read_hex(os.path.join(folder, "sine.hex"))) == 512, name
+        for carrier in range(2):
+            mix = read_hex(os.path.join(folder, "mix%d.hex" % carrier))
+            assert len(mix) == meta[1 + carrier], name
+            assert all(value < 0x10000 for value in mix), name
+
+
+def test_generated_beats_reproduce_counters():
+    for name in SCENARIOS:
+        folder = os.path.join(CASES, name)
+        meta = read_hex(os.path.join(folder, "meta.hex"))
+        if meta[40] == 0xFFFF_FFFF:
+            continue
+        lines = read_hex(os.path.join(folder, "beats.hex"))[:meta[0]]
+        beats = [model.Beat(line & (2**64 - 1), (line >> 64) & 0xFF, bool(line >> 80 & 1), (line >> 72) & 0xFF)
+                 for line in lines]
+        ports = [model.CarrierPort(meta[9 + c], meta[11 + c], bool(meta[25] >> c & 1)) for c in range(2)]
+        parser = model.DifiParser(ports, meta[19], meta[20])
+        for packet in model.split_packets(beats):
+            parser.receive(packet, None)
+        accepted = [port.counts["accepted"] for port in ports]
+        assert accepted == [meta[40], meta[48]] or name == "parser", name
+        assert parser.dropped_header == meta[57] and parser.dropped_stream == meta[56], name
+
+
+def run_all():
+    tests = [(name, function) for name, function in sorted(globals().items())
+             if name.startswith("test_") and callable(function)]
+    failed = 0
+    for name, function in tests:
+        try:
+            function()
+        except Exception as error:
+            failed += 1
+            print("FAIL %s: %r" % (name, error))
+    print("%d passed, %d failed" % (len(tests) - failed, failed))
+    return failed
+
+
+if __name__ == "__main__":
+    sys.exit(1 if run_all() else 0)
