@@ -229,21 +229,12 @@ class DifiParser:
         samples = [unpack_sample(word) for word in words[7:]]
         n = size - 7
 
-        cause = None
         if not port.is_open:
             cause = "stopped"
         elif (words_padded[2] & 0xFFFFFF) != DIFI_OUI or words_padded[3] != self.class_code:
             cause = "class"
-        elif port.expected_count is not None and count != port.expected_count:
-            cause = "sequence"
-            port.expected_count = (count + 1) & 0xF
-        elif not keep_legal or len(words) != size or not 1 <= n <= 2041:
-            cause = "size"
-        elif fraction >= PS_PER_SECOND or (snapshot is not None and time_difference_ps(
-                (seconds, picoseconds), time_add_ps(snapshot[0], snapshot[1], self.late_guard)) < 0):
-            cause = "late"
-        elif n > BUFFER_SAMPLES - self.buffer_fill(port):
-            cause = "overflow"
+        else:
+            cause = self.later_cause(port, count, keep_legal, len(words), size, seconds, fraction, snapshot)
 
         gap = False
         if cause is None:
@@ -267,7 +258,6 @@ class DifiParser:
             else:
                 port.queue += 1
             port.descriptors.append(((seconds, picoseconds), len(port.samples)))
-        port.expected_count = (count + 1) & 0xF
         port.accepted_any = True
         port.dropped_since_accept = False
         port.last_time = (seconds, picoseconds)
@@ -276,6 +266,25 @@ class DifiParser:
         port.samples += samples
         port.counts["accepted"] += 1
         return PacketResult(carrier, None, descriptor, samples, (seconds, picoseconds), gap)
+
+    # a packet that gets this far sets the expected count, whatever its outcome
+    def later_cause(self, port, count, keep_legal, length, size, seconds, fraction, snapshot):
+        expected = port.expected_count
+        port.expected_count = (count + 1) & 0xF
+        n = size - 7
+        if expected is not None and count != expected:
+            return "sequence"
+        if not keep_legal or length != size or not 1 <= n <= 2041:
+            return "size"
+        if fraction >= PS_PER_SECOND:
+            return "late"
+        if snapshot is not None:
+            guard = time_add_ps(snapshot[0], snapshot[1], self.late_guard)
+            if time_difference_ps((seconds, fraction), guard) < 0:
+                return "late"
+        if n > BUFFER_SAMPLES - self.buffer_fill(port):
+            return "overflow"
+        return None
 
     def buffer_fill(self, port):
         return max(0, port.fill - self.prefetch)
@@ -358,8 +367,10 @@ def resampler_output(history, position, coef_table):
     return sat16((acc_i + (1 << 13)) >> 14), sat16((acc_q + (1 << 13)) >> 14)
 
 
-def start_position(late_ps):
-    return min(65535, (late_ps * 1007) >> 10)
+# 2^26 / 66,667 = 1007: the lateness in 2^-16 frames, scaled by the step into samples
+def start_position(late_ps, step=0x10000):
+    scale = (step * 1007) & ((1 << 27) - 1)
+    return min(65535, (late_ps * scale) >> 26)
 
 
 def resampler_frames(samples, coef_table, step=0x10000, position=0):
@@ -479,3 +490,26 @@ def summer(mix_values, gains, masks=None):
             continue
         total += value * signed(gains[carrier], 16)
     return sat16((total + (1 << 13)) >> 14)
+
+
+# response centre
+
+CYCLE_PS = PS_PER_SECOND / 120e6
+
+
+# the centroid of the squared output near its peak, in output samples, as the testbench takes it
+def response_centre(values, half_window=96):
+    peak = max(range(len(values)), key=lambda j: abs(values[j]))
+    window = range(max(0, peak - half_window), min(len(values), peak + half_window))
+    weight = sum(values[j] ** 2 for j in window)
+    return sum(j * values[j] ** 2 for j in window) / weight
+
+
+# the compare fires at dsp time desc_time + late_ps - OFFSET and output j leaves latency + j
+# cycles later. the latency cancels except for the third of a ps per cycle that OFFSET omits.
+def centre_error_cycles(samples, impulse, coef_table, step, sample_period, late_ps, latency=31, scaled=True):
+    position = start_position(late_ps, step if scaled else 0x10000)
+    output = carrier_output(samples, coef_table, sine_table(), 0, step, position)
+    offset = (latency + 14) * 8333
+    error_ps = late_ps - offset + (latency + response_centre(output)) * CYCLE_PS - impulse * sample_period
+    return error_ps / CYCLE_PS

@@ -35,7 +35,8 @@ META_NAMES = {
     32: "FILL_TARGET c0",
     33: "FILL_TARGET c1",
     34: "clk_dsp frequency error in ppm, signed (negative is slow)",
-    35: "checks, bit 0/1 mix0/mix1 exact, 2 centre, 3/4 restart of c0/c1",
+    35: "checks, bit 0/1 mix0/mix1 exact, 2 centre, 3/4 restart of c0/c1 after each event, "
+        "5 every register written again after the event",
     36: "payload samples per packet c0",
     37: "payload samples per packet c1",
     38: "packets c0 in part A",
@@ -58,8 +59,8 @@ META_NAMES = {
     55: "DROP_STOPPED c1",
     56: "DROP_STREAM",
     57: "DROP_HEADER",
-    58: "event start, ns after the first presentation time of c0 (0 none)",
-    59: "event length, ns",
+    58: "event starts, ns after the first presentation time of c0, [15:0] first (0 none), [31:16] second (0 none)",
+    59: "event lengths, ns, [15:0] first, [31:16] second",
     60: "first beat of part B, sent once the event has been recovered from (0 none)",
     61: "part B first presentation time less part A's, ns, both carriers",
     62: "restart check length, mixer samples",
@@ -71,6 +72,7 @@ CHECK_MIX1 = 2
 CHECK_CENTRE = 4
 CHECK_RESTART0 = 8
 CHECK_RESTART1 = 16
+CHECK_REPROGRAM = 32
 
 
 def tones(length, bins, amplitudes, phases):
@@ -359,15 +361,22 @@ def rate_loop():
     return scenario
 
 
-def reset_or_stop(name, affected, event_ns, length_ns, part_b_carriers, part_b_delay_ns):
+# each event is (start, length) in ns, and the carriers it ends restart at their next packet ahead
+def reset_or_stop(name, affected, events, part_b_carriers, part_b_delay_ns, gains=(0x4000, 0x4000),
+                  reprogram=False):
     scenario = two_carrier_stream(name, 128, 8)
+    for carrier, gain in zip(scenario.carriers, gains):
+        carrier.gain = gain
     checks = CHECK_MIX0 | CHECK_MIX1
-    restart = 0
+    if reprogram:
+        checks |= CHECK_REPROGRAM
     for carrier in affected:
-        restart |= CHECK_RESTART0 << carrier
-    scenario.meta[35] = checks | restart
-    scenario.meta[58] = event_ns
-    scenario.meta[59] = length_ns
+        checks |= CHECK_RESTART0 << carrier
+    scenario.meta[35] = checks
+    for number, (start_ns, length_ns) in enumerate(events):
+        assert 0 < start_ns < 0x10000 and 0 < length_ns < 0x10000
+        scenario.meta[58] |= start_ns << (16 * number)
+        scenario.meta[59] |= length_ns << (16 * number)
     scenario.meta[62] = model.FRAME_CYCLES * (128 - 7)
     scenario.counters_checked = not affected
     if part_b_carriers:
@@ -384,6 +393,25 @@ def reset_or_stop(name, affected, event_ns, length_ns, part_b_carriers, part_b_d
         scenario.meta[60] = len(scenario.beats)
         scenario.meta[61] = part_b_delay_ns
     return scenario
+
+
+# rst_fab_n returns every register to its reset value, so the bench writes them again, gains
+# included, before part B
+def reset_fab():
+    return reset_or_stop("reset_fab", (0, 1), [(20_000, 1_000)], (0, 1), 70_000,
+                         gains=(0x3000, 0x2800), reprogram=True)
+
+
+# rst_dsp_n keeps the clk_dsp registers, so part B plays with the gains and NCO frequencies
+# written before the reset. the buffers are flushed with the branch resets, hence part B.
+def reset_dsp():
+    return reset_or_stop("reset_dsp", (0, 1), [(20_000, 1_000)], (0, 1), 70_000, gains=(0x3000, 0x2800))
+
+
+# a stop under 1 us and a longer one both end the streams through the DSP time step. the
+# carriers restart at packet 3 after the first and at packet 5 after the second.
+def stop_dsp():
+    return reset_or_stop("stop_dsp", (0, 1), [(20_000, 600), (38_000, 2_000)], (), 0)
 
 
 def parser():
@@ -403,11 +431,18 @@ def parser():
     late_time = (101, 999_900_000_000)
     packets = []
 
+    # every packet that reaches the count check takes the next count, and one with any
+    # other count is a sequence drop that sets the count to follow it
     def good(time, samples, **fields):
         return c0.packet(time[0], time[1], samples, class_code, **fields)
 
-    def same_count(time, samples, **fields):
+    def unchecked(time, samples, **fields):
         return c0.packet(time[0], time[1], samples, class_code, count=c0.count, **fields)
+
+    def out_of_order(time, samples, skip, **fields):
+        count = (c0.count + skip) & 0xF
+        c0.count = (count + 1) & 0xF
+        return c0.packet(time[0], time[1], samples, class_code, count=count, **fields)
 
     # accepted pair across the rollover
     packets.append(("accept", model.packet_beats(good(first, payload))))
@@ -415,44 +450,44 @@ def parser():
     packets.append(("accept", model.packet_beats(good(second, payload), gap_before=60)))
     after = packet_time(first, 2, 256, c0.sample_period)
 
-    # header and stream
+    # header, stream and a closed carrier, none of which reaches the count check
     for fields in ({"packet_type": 0x4}, {"class_present": 0}, {"tsi": 0x2}, {"tsf": 0x1}):
-        packets.append(("header", model.packet_beats(same_count(after, short, **fields))))
+        packets.append(("header", model.packet_beats(unchecked(after, short, **fields))))
     packets.append(("stream", model.packet_beats(
         model.build_packet(0xDEAD_BEEF, 0, after[0], after[1], short, class_code))))
     packets.append(("stopped", model.packet_beats(c1.packet(after[0], after[1], short, class_code))))
 
-    # class and sequence
-    packets.append(("class", model.packet_beats(same_count(after, short, oui=0x6A621F))))
+    # class drops leave the expected count alone, so the sequence drop after them carries
+    # the count they had plus five
+    packets.append(("class", model.packet_beats(unchecked(after, short, oui=0x6A621F))))
     packets.append(("class", model.packet_beats(
         c0.packet(after[0], after[1], short, class_code ^ 1, count=c0.count))))
-    packets.append(("sequence", model.packet_beats(good(after, short, count=(c0.count + 5) & 0xF))))
-    c0.count = (c0.count + 6) & 0xF
+    packets.append(("sequence", model.packet_beats(out_of_order(after, short, 5))))
 
-    # size
-    words = same_count(after, short)
-    packets.append(("size", model.packet_beats(words[:-4])))
-    words = same_count(after, short, size_field=7 + 10)
-    packets.append(("size", model.packet_beats(words)))
-    packets.append(("size", model.packet_beats(same_count(after, short + [(1, 1)]), keep_override={11: 0x03})))
-    packets.append(("size", model.packet_beats(same_count(after, short), keep_override={3: 0xF0})))
-    packets.append(("size", model.packet_beats(same_count(after, []))))
-    packets.append(("size", model.packet_beats(same_count(late_time, short)[:-2])))
+    # size, each with the next count
+    packets.append(("size", model.packet_beats(good(after, short)[:-4])))
+    packets.append(("size", model.packet_beats(good(after, short, size_field=7 + 10))))
+    packets.append(("size", model.packet_beats(good(after, short + [(1, 1)]), keep_override={11: 0x03})))
+    packets.append(("size", model.packet_beats(good(after, short), keep_override={3: 0xF0})))
+    packets.append(("size", model.packet_beats(good(after, []))))
+    packets.append(("size", model.packet_beats(good(late_time, short)[:-2])))
+
+    # a sound packet sent again with the count of the size drop before it
+    packets.append(("sequence", model.packet_beats(out_of_order(after, short, -1))))
 
     # late
-    packets.append(("late", model.packet_beats(same_count(after, short, fraction=model.PS_PER_SECOND))))
-    packets.append(("late", model.packet_beats(same_count(late_time, short))))
-    sequence_late = good(late_time, short, count=(c0.count + 9) & 0xF)
-    packets.append(("sequence", model.packet_beats(sequence_late)))
-    c0.count = (c0.count + 10) & 0xF
+    packets.append(("late", model.packet_beats(good(after, short, fraction=model.PS_PER_SECOND))))
+    packets.append(("late", model.packet_beats(good(late_time, short))))
+    packets.append(("sequence", model.packet_beats(out_of_order(late_time, short, 9))))
     packets.append(("stopped", model.packet_beats(c1.packet(after[0], after[1], short, class_code, oui=0))))
 
     # overflow
-    packets.append(("overflow", model.packet_beats(same_count(after, PAYLOADS[0](2041)))))
+    packets.append(("overflow", model.packet_beats(good(after, PAYLOADS[0](2041)))))
 
-    # nine short bursts after gaps, the ninth finds the queue full
+    # nine short bursts after gaps, the ninth finds the queue full. the tenth follows the
+    # ninth's count, so it is counted as a queue drop and not as a sequence drop.
     burst_payload = PAYLOADS[0](8)
-    for burst in range(9):
+    for burst in range(10):
         time = model.time_add_ps(after[0], after[1], (burst + 1) * 4_000_000)
         cause = "accept" if burst < 8 else "queue"
         packets.append((cause, model.packet_beats(good(time, burst_payload), gap_before=40)))
@@ -474,6 +509,19 @@ def centre():
     return scenario
 
 
+# worst response centre error of each carrier over the lateness of its compare, in cycles
+def centre_errors(scenario):
+    table = scenario.coef_table()
+    position = scenario.meta[63]
+    errors = []
+    for carrier in scenario.carriers:
+        samples = scenario.first_run(carrier.index)
+        spread = [model.centre_error_cycles(samples, position, table, carrier.step, carrier.sample_period, late)
+                  for late in range(0, model.FRAME_PS, 1_111)]
+        errors.append((min(spread), max(spread)))
+    return errors
+
+
 def scenarios():
     return [
         workload(),
@@ -481,12 +529,12 @@ def scenarios():
         parser(),
         registers(),
         rate_loop(),
-        reset_or_stop("reset_fab", (0, 1), 20_000, 1_000, (0, 1), 70_000),
-        reset_or_stop("reset_dsp", (0, 1), 20_000, 1_000, (0, 1), 70_000),
-        reset_or_stop("reset_ref", (), 20_000, 1_000, (), 0),
-        reset_or_stop("stop_carrier", (1,), 20_000, 5_000, (1,), 60_000),
-        reset_or_stop("stop_dsp", (0, 1), 20_000, 2_000, (), 0),
-        reset_or_stop("stop_ref", (), 20_000, 5_000, (), 0),
+        reset_fab(),
+        reset_dsp(),
+        reset_or_stop("reset_ref", (), [(20_000, 1_000)], (), 0),
+        reset_or_stop("stop_carrier", (1,), [(20_000, 5_000)], (1,), 60_000),
+        stop_dsp(),
+        reset_or_stop("stop_ref", (), [(20_000, 5_000)], (), 0),
         centre(),
     ]
 
@@ -503,6 +551,9 @@ def main():
                         print("%s packet %d: intended %s, model %s" % (scenario.name, number, want, have))
                 sys.exit(1)
         print("%-13s beats %5d  mix0 %5d  mix1 %5d" % (scenario.name, meta[0], meta[1], meta[2]))
+        if scenario.meta[35] & CHECK_CENTRE:
+            for carrier, (low, high) in enumerate(centre_errors(scenario)):
+                print("%-13s carrier %d centre error %+.3f to %+.3f cycles" % ("", carrier, low, high))
 
 
 if __name__ == "__main__":

@@ -121,9 +121,9 @@ def test_parser_priority():
     assert parser.receive(model.packet_beats(packet), snapshot).cause == "sequence"
     packet = model.build_packet(0x100, 8, late[0], late[1], [(0, 0)] * 8, 0x55)
     assert parser.receive(model.packet_beats(packet[:-1]), snapshot).cause == "size"
-    packet = model.build_packet(0x100, 8, late[0], late[1], [(0, 0)] * 8, 0x55)
+    packet = model.build_packet(0x100, 9, late[0], late[1], [(0, 0)] * 8, 0x55)
     assert parser.receive(model.packet_beats(packet), snapshot).cause == "late"
-    packet = model.build_packet(0x100, 8, 101, 5_000_000, [(0, 0)] * 8, 0x55, tsf=1)
+    packet = model.build_packet(0x100, 10, 101, 5_000_000, [(0, 0)] * 8, 0x55, tsf=1)
     assert parser.receive(model.packet_beats(packet), snapshot).cause == "header"
     assert parser.carriers[0].counts["accepted"] == 1
     assert parser.dropped_header == 1
@@ -133,18 +133,45 @@ def test_queue_fills_after_ten_gaps():
     parser = make_parser()
     causes = []
     for burst in range(12):
-        packet = model.build_packet(0x100, min(burst, 10), 101, (burst + 1) * 10_000_000, [(0, 0)] * 8, 0x55)
+        packet = model.build_packet(0x100, burst, 101, (burst + 1) * 10_000_000, [(0, 0)] * 8, 0x55)
         causes.append(parser.receive(model.packet_beats(packet), (101, 0)).cause)
     assert causes == [None] * 10 + ["queue", "queue"]
 
 
-def test_drop_keeps_expected_count():
-    parser = make_parser()
+def receive_all(parser, packets, snapshot=(101, 0)):
     causes = []
-    for count, picoseconds in ((0, 9_000_000), (1, 0), (2, 9_000_000), (3, 9_600_000)):
-        packet = model.build_packet(0x100, count, 101, picoseconds, [(0, 0)] * 8, 0x55)
-        causes.append(parser.receive(model.packet_beats(packet), (101, 0)).cause)
-    assert causes == [None, "late", "sequence", None]
+    for stream_id, count, picoseconds, fields in packets:
+        class_code = fields.pop("class_code", 0x55)
+        words = model.build_packet(stream_id, count, 101, picoseconds, [(0, 0)] * 8, class_code, **fields)
+        causes.append(parser.receive(model.packet_beats(words), snapshot).cause)
+    return causes
+
+
+def test_checked_packet_sets_expected_count():
+    causes = receive_all(make_parser((True, False)), [
+        (0x100, 0, 9_000_000, {}),
+        (0x100, 1, 0, {}),
+        (0x100, 2, 9_600_000, {}),
+        (0x100, 9, 9_700_000, {"class_code": 0x56}),
+        (0x100, 3, 9_800_000, {}),
+        (0x100, 4, 9_900_000, {"size_field": 14}),
+        (0x100, 4, 9_900_000, {}),
+        (0x100, 5, 10_000_000, {}),
+        (0x101, 0, 10_000_000, {}),
+    ])
+    assert causes == [None, "late", None, "class", None, "size", "sequence", None, "stopped"]
+
+
+def test_first_checked_packet_takes_any_count():
+    parser = make_parser((True, False))
+    causes = receive_all(parser, [
+        (0x100, 7, 9_000_000, {"size_field": 14}),
+        (0x100, 8, 9_000_000, {}),
+        (0x100, 3, 9_600_000, {}),
+        (0x101, 5, 9_600_000, {}),
+    ])
+    assert causes == ["size", None, "sequence", "stopped"]
+    assert parser.carriers[1].expected_count is None
 
 
 def test_contiguous_packet_descriptor_rule():
@@ -156,6 +183,32 @@ def test_contiguous_packet_descriptor_rule():
     assert all(result.cause is None for result in results)
     assert [result.descriptor for result in results] == [True] * 9 + [False] * 3
     assert results[0].gap and not any(result.gap for result in results[1:])
+
+
+# start position
+
+def test_start_position_scales_with_step():
+    for late in range(0, 66_667, 97):
+        assert model.start_position(late) == (late * 1007) >> 10
+        assert model.start_position(late, 0x8000) == (late * 1007) >> 11
+    assert model.start_position(66_666, 0x10040) == 65535
+    assert model.start_position(40_000, 0x18000) == (40_000 * 0x18000 * 1007) >> 26
+
+
+def centre_impulse():
+    samples = [(0, 0)] * 32
+    samples[12] = (16384, 0)
+    return samples
+
+
+def test_centre_within_one_cycle():
+    table = model.windowed_sinc_table()
+    for step, period in ((0x10000, 66_667), (0x8000, 133_333)):
+        errors = [model.centre_error_cycles(centre_impulse(), 12, table, step, period, late)
+                  for late in range(0, 66_667, 1_111)]
+        assert max(abs(error) for error in errors) < 0.5, hex(step)
+    unscaled = model.centre_error_cycles(centre_impulse(), 12, table, 0x8000, 133_333, 60_000, scaled=False)
+    assert unscaled < -7.0
 
 
 # generated cases
@@ -199,6 +252,38 @@ def test_generated_beats_reproduce_counters():
         accepted = [port.counts["accepted"] for port in ports]
         assert accepted == [meta[40], meta[48]] or name == "parser", name
         assert parser.dropped_header == meta[57] and parser.dropped_stream == meta[56], name
+
+
+def meta_words(name):
+    return read_hex(os.path.join(CASES, name, "meta.hex"))
+
+
+def test_generated_counters_match_generator():
+    import gen_cases
+    for scenario in gen_cases.scenarios():
+        scenario.evaluate()
+        meta = meta_words(scenario.name)
+        for index, value in scenario.counters().items():
+            assert meta[index] == value, (scenario.name, index, meta[index], value)
+
+
+def test_parser_case_counts_every_cause():
+    meta = meta_words("parser")
+    assert meta[40] > 0 and meta[56] > 0 and meta[57] > 0
+    assert all(meta[41 + cause] > 0 for cause in range(6)), meta[41:48]
+    assert meta[55] > 0
+
+
+def test_event_words():
+    events = {}
+    for name in ("reset_fab", "reset_dsp", "reset_ref", "stop_carrier", "stop_dsp", "stop_ref"):
+        meta = meta_words(name)
+        starts = [meta[58] & 0xFFFF, meta[58] >> 16]
+        lengths = [meta[59] & 0xFFFF, meta[59] >> 16]
+        events[name] = [(start, length) for start, length in zip(starts, lengths) if start]
+        assert all(length > 0 for _, length in events[name]), name
+    assert events["stop_dsp"] == [(20_000, 600), (38_000, 2_000)]
+    assert meta_words("reset_fab")[35] & 32 and not meta_words("reset_dsp")[35] & 32
 
 
 def run_all():
