@@ -1,0 +1,66 @@
+export DESIGN = sirtaki_duc
+export FLOW_DIR = build/flow
+export KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# views, from the platform where it has them, as sign-off reads them
+export PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF = $(PLATFORM)/lef/sg13g2_tech.lef
+export CELL_LEF = $(PLATFORM)/lef/sg13g2_stdcell.lef
+export MACRO_LEFS = $(PLATFORM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+                    $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+export SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+                   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export RC_SETTINGS = $(PLATFORM)/setRC.tcl
+export FUNC_SDC = constraints/func.sdc
+export SHIFT_SDC = constraints/shift.sdc
+
+# floorplan
+export UTILIZATION = 0.52
+export REPAIR_ALLOWANCE = 0.15
+export OUTLINE_ASPECT = 0.5794
+export NOTCH_WIDTH_SHARE = 0.3333
+export NOTCH_HEIGHT_SHARE = 0.5
+export MIDDLE_BAND_MIN = 300
+export CORE_MARGIN_X = 10.08
+export CORE_MARGIN_Y = 11.34
+export SITE_WIDTH = 0.48
+export ROW_HEIGHT = 3.78
+export MACRO_GAP = 10
+export MACRO_HALO = 10
+export NOTCH_CLEARANCE = 1.0
+
+# tracks of Metal1 to Metal5 on the cells' grid
+export TRACK_PITCH_X = 0.48
+export TRACK_PITCH_Y = 0.42
+
+# pins
+export PIN_LAYER_ACROSS_X = Metal3
+export PIN_LAYER_ACROSS_Y = Metal4
+export PIN_PITCH = 2.52
+
+# routing
+export SIGNAL_LAYERS = Metal1-Metal5
+
+# power grid
+export RAIL_WIDTH = 0.44
+export STRAP_LAYER = Metal5
+export STRAP_WIDTH = 2.2
+export STRAP_PITCH = 37.8
+export STRAP_OFFSET = 10
+export SUPPLY_LAYER = TopMetal1
+export SUPPLY_WIDTH = 2.2
+export SUPPLY_PITCH = 75.6
+
+# scan
+export SCAN_PAIRS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+                    sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+
+# scan chains by clock port, stitched along bands of this height in um; the constraints time the scan ports of
+# each chain on the same clock
+export SCAN_CHAINS = clk_dsp 0,1,2,3 clk_fab 4,5,6 clk_ref 7
+export SCAN_BAND = 40
+
+# placement
+export PLACE_DENSITY = 0.60
+export THREADS = 8
