@@ -1,5 +1,6 @@
-# synthesis: gatesyn, place and route: laypnr, pictures: openroad, equivalence: eqcheck
+# synthesis: gatesyn, place and route: laypnr, simulation: poppy, pictures: openroad, equivalence: eqcheck
 SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 LAYOUT_VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 EQUIVALENCE = tools/equivalence.sh
+SIMULATE = poppy sim --threads 2 --build-threads 2
