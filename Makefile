@@ -13,8 +13,13 @@ POWER = $(FLOW_DIR)/power
 GLOBAL = $(FLOW_DIR)/global
 STITCH = $(FLOW_DIR)/stitch
 PLACED = $(FLOW_DIR)/placed
+CTS = $(FLOW_DIR)/cts
+GRT = $(FLOW_DIR)/grt
+ROUTE = $(FLOW_DIR)/route
+FINAL = $(FLOW_DIR)/final
 
-.PHONY: synth floorplan scan power global stitch place picture report check-floorplan eqcheck clean-flow FORCE
+.PHONY: synth floorplan scan power global stitch place cts grt route finish gds picture final-report check-clocks \
+        check-resets check-final report check-floorplan eqcheck clean-flow FORCE
 
 # a stage runs again when one of its own settings changes
 floorplan_settings = TECH_LEF CELL_LEF MACRO_LEFS UTILIZATION REPAIR_ALLOWANCE OUTLINE_ASPECT NOTCH_WIDTH_SHARE \
@@ -27,6 +32,9 @@ power_settings = MACRO_HALO RAIL_WIDTH STRAP_LAYER STRAP_WIDTH STRAP_PITCH STRAP
 global_settings = PLACE_DENSITY SIGNAL_LAYERS RC_SETTINGS
 stitch_settings = SCAN_CHAINS SCAN_BAND
 placed_settings = SIGNAL_LAYERS RC_SETTINGS
+cts_settings = FAST_LIBS RCX_RULES CTS_CLUSTER_SIZE CTS_MAX_SKEW HOLD_SLACK_MARGIN
+grt_settings = SIGNAL_LAYERS ROUTE_ADJUSTMENTS HOLD_SLACK_MARGIN ANTENNA_MARGIN
+final_settings = FILL_CELLS
 
 $(FLOW_DIR)/%.settings: FORCE
 	@mkdir -p $(@D)
@@ -40,6 +48,11 @@ power: $(POWER)/$(DESIGN).odb
 global: $(GLOBAL)/$(DESIGN).odb
 stitch: $(STITCH)/$(DESIGN).odb
 place: $(PLACED)/$(DESIGN).odb
+cts: $(CTS)/$(DESIGN).odb
+grt: $(GRT)/$(DESIGN).odb
+route: $(ROUTE)/$(DESIGN).odb
+finish: $(FINAL)/$(DESIGN).odb
+gds: $(FINAL)/$(DESIGN).gds
 picture: $(FLOW_DIR)/placed.png
 report: $(PLACED)/timing_func.rpt $(PLACED)/timing_shift.rpt
 
@@ -74,11 +87,50 @@ $(PLACED)/$(DESIGN).odb: $(STITCH)/$(DESIGN).odb flow/detail_place.tcl flow/read
 	mkdir -p $(PLACED)
 	$(LAYOUT) -log $(PLACED)/placed.log flow/detail_place.tcl
 
+$(CTS)/$(DESIGN).odb: $(PLACED)/$(DESIGN).odb flow/cts.tcl flow/read_corners.tcl flow/slack_summary.tcl $(FUNC_SDC) \
+                      $(FLOW_DIR)/cts.settings
+	mkdir -p $(CTS)
+	$(LAYOUT) -log $(CTS)/cts.log flow/cts.tcl
+
+$(GRT)/$(DESIGN).odb: $(CTS)/$(DESIGN).odb flow/global_route.tcl flow/read_corners.tcl flow/slack_summary.tcl \
+                      $(FUNC_SDC) $(FLOW_DIR)/grt.settings
+	mkdir -p $(GRT)
+	$(LAYOUT) -log $(GRT)/grt.log flow/global_route.tcl
+
+$(ROUTE)/$(DESIGN).odb: $(GRT)/$(DESIGN).odb flow/detail_route.tcl flow/read_corners.tcl
+	mkdir -p $(ROUTE)
+	$(LAYOUT) -log $(ROUTE)/route.log flow/detail_route.tcl
+
+$(FINAL)/$(DESIGN).odb: $(ROUTE)/$(DESIGN).odb flow/finish.tcl flow/read_corners.tcl $(FLOW_DIR)/final.settings
+	mkdir -p $(FINAL)
+	$(LAYOUT) -log $(FINAL)/finish.log flow/finish.tcl
+
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FINAL)/$(DESIGN).def $@ 2>&1 | grep -v "No mapping for layer .*purpose 'BLK'" | tee $(FINAL)/gds.log
+
+$(FINAL)/timing_%.rpt: $(FINAL)/$(DESIGN).odb flow/final_timing.tcl flow/read_corners.tcl flow/slack_summary.tcl \
+                       constraints/%.sdc
+	MODE=$* $(LAYOUT) -log $(FINAL)/timing_$*.log flow/final_timing.tcl
+
 $(PLACED)/timing_%.rpt: $(PLACED)/$(DESIGN).odb flow/report_timing.tcl flow/read_design.tcl constraints/%.sdc
 	MODE=$* $(LAYOUT) -log $(PLACED)/timing_$*.log flow/report_timing.tcl
 
 $(FLOW_DIR)/placed.png: $(PLACED)/$(DESIGN).odb flow/picture.tcl flow/read_design.tcl
 	$(LAYOUT_VIEWER) -log $(PLACED)/picture.log flow/picture.tcl
+
+final-report: $(FINAL)/timing_func.rpt $(FINAL)/timing_shift.rpt
+
+# own checks on the routed layout
+check-clocks: $(FINAL)/$(DESIGN).odb
+	CLOCK_DB=$(FINAL)/$(DESIGN).odb CLOCK_REPORT=$(FINAL)/clock_tree.rpt $(LAYOUT) -log $(FINAL)/clock_tree.log \
+	  flow/clock_report.tcl
+
+check-resets: $(FINAL)/$(DESIGN).odb
+	RESET_DB=$(FINAL)/$(DESIGN).odb RESET_REPORT=$(FINAL)/reset_timing.rpt $(LAYOUT) -log $(FINAL)/reset_timing.log \
+	  flow/reset_timing.tcl
+
+check-final: $(FINAL)/$(DESIGN).odb
+	python3 flow/check_floorplan.py $(FINAL)/$(DESIGN).def
 
 CHECK_DEF = $(PLACED)/$(DESIGN).def
 check-floorplan: $(PLACED)/$(DESIGN).odb
@@ -89,3 +141,54 @@ eqcheck: $(PLACED)/$(DESIGN).odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# continuous integration
+SIGNOFF_CONFIG = signoff/sirtaki_duc.toml
+CI_CHECKS = ci-model ci-bench ci-flow ci-early ci-scan ci-reset
+
+.PHONY: ci $(CI_CHECKS)
+
+ci: $(CI_CHECKS)
+	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
+
+ci-model:
+	python3 model/test_model.py
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci-flow: check-floorplan eqcheck
+
+ci-early: $(PLACED)/$(DESIGN).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)/$(DESIGN).def
+
+ci-scan: $(PLACED)/$(DESIGN).odb
+	$(MAKE) scan-sim NETLIST=$(PLACED)/$(DESIGN).v
+
+ci-reset:
+	$(MAKE) reset-sim
+
+# scan shift and reset simulations
+SIM_TIMEOUT ?= 600
+
+NETLIST ?= $(PLACED)/$(DESIGN).v
+SCAN_WORK = build/scan
+
+.PHONY: scan-sim reset-sim
+
+scan-sim:
+	python3 -B tests/scan/scan_shift.py --netlist $(NETLIST) --liberty $(SLOW_LIBS) --work $(SCAN_WORK) \
+	  --simulator "$(SIMULATE)" --timeout $(SIM_TIMEOUT)
+
+RESET_WORK = build/reset
+RESET_RTL ?= $(RTL)
+SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+reset-sim:
+	mkdir -p $(RESET_WORK)
+	printf '%s\n' -DFUNCTIONAL $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v $(RESET_RTL) tests/reset/reset_tb.sv \
+	  > $(RESET_WORK)/reset.f
+	timeout $(SIM_TIMEOUT) $(SIMULATE) --top reset_tb -f $(RESET_WORK)/reset.f 2>&1 | tee $(RESET_WORK)/reset.log
+	grep -qx 'reset sim: 8 of 8 checks passed' $(RESET_WORK)/reset.log
