@@ -66,6 +66,8 @@
   "bench": {
     "top": "sirtaki_duc_tb",
     "files": [
+      "tb/ahb_master.sv",
+      "tb/axis_source.sv",
       "tb/sirtaki_duc_tb.sv"
     ],
     "inc": [
@@ -75,8 +77,22 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=parser",
+      "+test=registers",
+      "+test=rate_loop +dsp_ppm=100",
+      "+test=reset_fab",
+      "+test=reset_dsp",
+      "+test=reset_ref",
+      "+test=stop_carrier",
+      "+test=stop_dsp",
+      "+test=stop_ref"
     ]
   },
   "spec": "doc/spec.rst",
