@@ -63,7 +63,7 @@ Sirtaki-DUC specification. Bench runs are named by their ``+test=`` name.
      - Four-sample history preload at a start, initial position from the frame-grid
        remainder, offset reset value of the register latency plus the 14-cycle CIC
        delay. Presentation is the response centre, and the latency counts register
-       stages to the first affected IF sample (plan 31, limit 34).
+       stages to the first affected IF sample (31 as built, limit 34).
      - latency (``FIGURE latency_cycles``), centre, stop_carrier: response centre
        within one IF sample at steps 1.0 and 0.5
    * - DR-6
@@ -119,7 +119,10 @@ Sirtaki-DUC specification. Bench runs are named by their ``+test=`` name.
        every packet was late.
      - high
      - Frequency integral learnt from valid ticks, frozen in holdover and added to
-       the increment.
+       the increment. The tick error is quantized to one clk_dsp cycle, so the
+       integral learns in steps of about 61 ppm. Holdover drift is therefore bounded
+       by about 61 ppm after learning, and the 136 us of early margin lasts about 2 s
+       of holdover, against 0.14 s without the integral at 1,000 ppm.
      - stop_ref with clk_dsp off its nominal rate: carriers keep their presentation
        times through the holdover, no late drops
    * - R2-2

@@ -27,24 +27,25 @@ running.
      - what it resets
      - what keeps running
    * - ``rst_fab_n``
-     - fabric registers (both carriers requested stopped, so the IF output goes to
-       0), counters, playout buffers, the fabric sides of every crossing
-     - DSP time, reference time, DSP registers, tables
+     - fabric registers (both carriers requested stopped), DSP registers, counters,
+       playout buffers, both sides of the sample crossings (both carriers are masked
+       at once, so the IF output goes to 0)
+     - DSP time, reference time, tables
    * - ``rst_dsp_n``
-     - DSP time (invalid until stepped again), DSP registers, every carrier branch,
-       the IF output (0), the fabric sides of both carriers
-     - fabric registers and counters, reference time, tables
+     - DSP time (invalid until stepped again), every carrier branch, the IF output
+       (0), the fabric sides of both carriers
+     - fabric and DSP registers, counters, reference time, tables
    * - ``rst_ref_n``
      - reference time (invalid until the next PPS)
      - carriers, which go on transmitting on the DSP time in holdover
 
-After ``rst_dsp_n`` the DSP registers (``NCO_FREQ``, ``GAIN``, ``OFFSET``,
-``STEP`` and the rest) hold their reset values, while ``CARRIER_CTRL`` keeps its
-request. A carrier left in run therefore starts again on its own, with the reset
-values, as soon as a descriptor is ahead on a valid DSP time. Software that expects
-a DSP reset should put the carriers in hold (``CARRIER_CTRL`` = 1) while
-``STATUS.dsp_in_reset`` is 1, write the DSP registers once it reads 0, and then
-request run.
+The DSP registers (``NCO_FREQ``, ``GAIN``, ``OFFSET``, ``STEP`` and the rest) belong
+to the software on the fabric side and return to their reset values only with
+``rst_fab_n``. ``rst_dsp_n`` alone keeps them, and ``CARRIER_CTRL`` keeps its
+request, so a carrier left in run starts again on its own, with its configuration, at
+its next descriptor that is ahead once the DSP time is valid. After ``rst_fab_n`` both
+carriers are stopped and every register holds its reset value, so software writes
+the configuration again before it requests run.
 
 Clock stops
 ===========
@@ -65,9 +66,9 @@ Clock stops
        Wait for ``STATUS.dsp_running`` before DSP register access, and for
        ``STATUS.dsp_time_valid`` before expecting output.
      - answers DSP register accesses with ERROR, keeps receiving packets (overflow
-       drops are counted) and re-steps the DSP time after the restart. A carrier that
-       finds a descriptor more than 1 us late skips to its next descriptor that is
-       ahead.
+       drops are counted) and re-steps the DSP time after the restart. A running
+       carrier ends its stream when the DSP time becomes invalid and restarts at its
+       next descriptor that is ahead, after a stop of any length over 33 ns.
    * - clk_ref (holdover)
      - nothing while it is stopped. If ``STATUS.dsp_time_valid`` is 0 when the
        reference returns, write ``REF_SEC_LOAD`` before the next PPS.
@@ -87,7 +88,9 @@ Before using a port
    * - AXI4-Stream
      - ``s_axis_tready`` high. A beat may be presented at any time.
    * - AHB-Lite, fabric registers
-     - the third rising edge of ``clk_fab`` after ``rst_fab_n`` rises
+     - nothing. A transfer started during ``rst_fab_n`` or just after it is held
+       with wait states (``ahb_hreadyout`` 0) until the reset synchronizer releases,
+       and then completes.
    * - AHB-Lite, DSP registers
      - ``STATUS.dsp_in_reset`` 0 and ``STATUS.dsp_running`` 1
    * - AHB-Lite, reference registers
@@ -128,11 +131,11 @@ Pins
      - west, between the two playout buffers
      - the packet engine and the bus fabric on clk_fab, the test controller
    * - ``clk_ref``, ``rst_ref_n``, ``pps``
-     - north, at about x = 1,700 um
+     - north, over the arm above the notch (from x = 2,103 um)
      - the station reference. ``pps`` is synchronous to ``clk_ref`` and arrives at
        most 40 ns after its edge.
    * - ``clk_dsp``, ``rst_dsp_n``, ``if_data[15:0]``
-     - the notch edge (x = 1,680 um), ``clk_dsp`` at its north end
+     - the notch edge (x = 2,103 um), ``clk_dsp`` at its north end
      - the converter interface, which samples ``if_data`` on ``clk_dsp`` at the pin
    * - VDD, VSS
      - vertical TopMetal1 straps

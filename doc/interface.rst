@@ -185,16 +185,18 @@ No port accepts a transfer while the logic behind it is in reset.
        synchronizer releases
      - the first cycle in which ``s_axis_tready`` is 1
    * - AHB-Lite, fabric registers
-     - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, and a transfer is ignored
-       (no register changes, a read returns 0)
-     - a transfer whose address phase is at the third rising edge of ``clk_fab``
-       after ``rst_fab_n`` rises, or later
+     - ``ahb_hreadyout`` is 0 and ``ahb_hresp`` is 0 while ``rst_fab_n`` is asserted
+       and until its synchronizer releases
+     - any transfer. One started in the first cycle after ``rst_fab_n`` rises is held
+       with wait states and then completes. ``ahb_hreadyout`` rises at the third
+       rising edge of ``clk_fab`` after ``rst_fab_n`` rises.
    * - AHB-Lite, clk_dsp and clk_ref registers
      - a transfer ends with ERROR at once while the domain is in reset
        (``STATUS.dsp_in_reset`` or ``STATUS.ref_in_reset`` is 1)
      - the first transfer after that status bit reads 0
    * - ``if_data``
-     - 0 while ``rst_dsp_n`` is asserted and until carriers start again
+     - 0 while ``rst_dsp_n`` is asserted and until carriers start again, and from
+       two cycles after ``rst_fab_n`` is seen in clk_dsp
      -
    * - ``pps``
      - ignored while ``rst_ref_n`` is asserted
@@ -211,8 +213,9 @@ The port takes one beat per clk_fab cycle when ``s_axis_tvalid`` and
 ``tdata[31:0]`` of beat k and word 2k+1 is ``tdata[63:32]``. Each word is the
 32-bit VITA word with bit 31 the most significant bit of its first byte on the wire,
 since the packet engine orders the bytes. ``s_axis_tkeep`` is 8'hFF on every beat
-but the last. On the last beat it is 8'hFF for an even number of words and 8'h0F for
-an odd number.
+but the last, and a beat with 8'hFF carries two words. On the last beat it is 8'hFF
+for an even number of words and 8'h0F (one word) for an odd number. Any other
+``tkeep`` on any beat drops the packet as size.
 
 .. list-table::
    :header-rows: 1
@@ -306,11 +309,12 @@ Sirtaki-DUC specification, Formats, and sample k is presented k sample periods l
 Carrier selection
 -----------------
 
-Word 1 is compared with the ``STREAM_ID`` register of every carrier, carrier 0
-first, and the first carrier that matches receives the packet. A packet that matches
-no carrier is counted in ``DROP_STREAM``. A packet for a carrier that is not open
-(stopped, or not yet released after a start) is dropped and counted in that
-carrier's ``DROP_STOPPED``.
+Word 1 is compared with the ``STREAM_ID`` register of every carrier, whether the
+carrier is open or not. An open carrier that matches receives the packet, carrier 0
+first if both match. Otherwise a carrier that matches but is not open (stopped, or
+not yet released after a start) takes the packet as a drop counted in its
+``DROP_STOPPED``, again carrier 0 first. A packet that matches no carrier is counted
+in ``DROP_STREAM``.
 
 Drop rules
 ----------
@@ -330,7 +334,7 @@ exactly one counter. A dropped packet is still taken beat by beat up to its
    * - 1
      - header
      - ``DROP_HEADER``
-     - packet type, C, TSI or TSF wrong, or the packet ends before word 1
+     - packet type, C, TSI or TSF wrong
    * - 2
      - stream
      - ``DROP_STREAM``
@@ -338,8 +342,8 @@ exactly one counter. A dropped packet is still taken beat by beat up to its
    * - 3
      - stopped
      - ``DROP_STOPPED`` of the carrier
-     - the carrier is not open when word 1 is taken, or closes before the packet's
-       last beat
+     - the carrier is not open when word 1 is taken, or closes before the packet
+       is decided, five clk_fab cycles after its last beat
    * - 4
      - class
      - ``DROP_CLASS``
@@ -368,17 +372,20 @@ exactly one counter. A dropped packet is still taken beat by beat up to its
      - a gap packet finds the descriptor queue full
 
 The packet count is checked per carrier. The first packet after the carrier opens
-passes with any count. After that the expected count is the last accepted packet's
-count plus 1 (mod 16). A packet whose count differs is dropped as sequence, and the
-expected count becomes that packet's count plus 1.
+passes with any count. Every packet that reaches the sequence check (one not dropped
+as header, stream, stopped or class) sets the expected count to its own count plus 1
+(mod 16), whether it is then accepted or dropped. A packet whose count differs from
+the expected count is dropped as sequence.
 
-The late check is made only while the fabric's snapshot of the DSP time is valid,
-with the snapshot in the cycle in which word 6 is taken. Without a valid snapshot no
-packet is late. The snapshot is at most 32 clk_dsp cycles old, and ``LATE_GUARD``
-covers that age.
+A fractional timestamp of 10^12 or more is always late. The comparison with the
+DSP time is made only while the fabric's snapshot of the DSP time is valid, with the
+snapshot of the cycle in which the packet's last beat is taken. Without a valid
+snapshot no packet is late by time. The snapshot is at most 32 clk_dsp cycles old,
+and ``LATE_GUARD`` covers that age.
 
 The overflow check compares n with the free space (2,048 samples less ``FILL``) in
-the cycle in which word 0 is taken.
+the third clk_fab cycle after beat 3 (words 6 and 7) is taken, when the payload
+write starts.
 
 A packet is a gap packet if it is the first accepted packet since its carrier opened,
 if any packet of that carrier was dropped since its last accepted packet, or if its
@@ -387,8 +394,8 @@ times ``SAMPLE_PERIOD`` ps by more than ``SAMPLE_PERIOD`` / 2 ps (rounded down).
 other packet is contiguous. A gap packet needs a descriptor, and is dropped as queue
 when the eight-entry queue is full. A contiguous packet pushes a descriptor only while
 at least two entries are free, and is otherwise accepted without one, its samples
-following the previous packet's. The queue's free count is taken in the cycle of the
-packet's last beat.
+following the previous packet's. The queue's free count is taken when the packet is
+decided, five clk_fab cycles after its last beat.
 
 Acceptance and flow control
 ---------------------------
@@ -545,9 +552,12 @@ and the request is not stopped.
 DSP registers
 -------------
 
-These registers are in clk_dsp and return to their reset values with ``rst_dsp_n``.
-Global registers lie at 0x200 to 0x2FF and carrier c has its registers at 0x400 +
-0x100·c, shown below for carrier 0.
+These registers are in clk_dsp. They return to their reset values with
+``rst_fab_n``, through its synchronizer in clk_dsp, and keep their values through
+``rst_dsp_n`` alone. ``DSP_STATUS``, ``DSP_SEC`` and ``FREQ_CORR`` show the DSP time
+base, and ``RATE_STATUS``, ``UNDERFLOW`` and ``LATE_SKIP`` the carrier branch, so
+these follow the resets of those units. Global registers lie at 0x200 to 0x2FF and
+carrier c has its registers at 0x400 + 0x100·c, shown below for carrier 0.
 
 .. list-table::
    :header-rows: 1
@@ -570,8 +580,8 @@ Global registers lie at 0x200 to 0x2FF and carrier c has its registers at 0x400 
    * - 0x208
      - ``RX_LATENCY``
      - RW
-     - 25,000
-     - [31:0] receive latency of the reference ticks, ps
+     - 20,833
+     - [31:0] mean receive latency of the reference ticks, ps
    * - 0x20C
      - ``DSP_STATUS``
      - RO
@@ -601,8 +611,8 @@ Global registers lie at 0x200 to 0x2FF and carrier c has its registers at 0x400 
    * - 0x400
      - ``OFFSET``
      - RW
-     - (L + 14) x 8,333
-     - [31:0] compare offset, ps, with L the built latency (see the latency run)
+     - 374,985
+     - [31:0] compare offset, ps
    * - 0x404
      - ``STEP``
      - RW
@@ -682,8 +692,9 @@ These registers are in clk_ref and return to their reset values with ``rst_ref_n
      - ``REF_SEC_LOAD``
      - RW
      - 0
-     - [31:0] seconds for the next PPS. A write sets the load pending, and a read
-       returns the last value written.
+     - [31:0] the second that the next PPS starts, which that PPS takes as the
+       reference seconds. A write sets the load pending, and a read returns the
+       last value written.
    * - 0x304
      - ``REF_TICK_LOAD``
      - WO
@@ -743,8 +754,9 @@ ERROR cases
        clk_fab cycles (clk_ref), counted from its address phase
      - ERROR at the end of that count
 
-An access refused at once has no effect in any domain. A bridged access that was
-started into its far domain and ends with ERROR resets that bridge on both sides,
+An access refused at once has no effect in any domain and leaves both bridges as
+they are. Only a bridged access that was started into its far domain and ends with
+ERROR resets that bridge on both sides,
 asynchronously on the far side through a reset synchronizer in the far clock. The
 bridge refuses new accesses until both sides have released, which takes a few cycles
 of each clock once the far clock runs. The register or table word targeted by a write
@@ -767,8 +779,8 @@ Requests that meet
        entries, in which case the read wins and ``s_axis_tready`` is 0 for that
        cycle. The other carrier's buffer is not affected.
    * - descriptor push by the parser and descriptor taken by the branch in one cycle
-     - both happen. A descriptor taken in the cycle of a packet's last beat may or
-       may not count as free for that packet (order free).
+     - both happen. A descriptor taken in the cycle in which a packet is decided may
+       or may not count as free for that packet (order free).
    * - packet in flight and a write of its carrier's ``CARRIER_CTRL`` to stopped
      - the carrier closes in that cycle and the packet is dropped as stopped
    * - packet in flight and a write of ``CLASS_CODE``, ``LATE_GUARD``,

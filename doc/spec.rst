@@ -12,9 +12,11 @@ at their presentation time, resamples them to 15 MS/s, interpolates by eight and
 mixes them to its IF. The carriers sum into one real 16-bit sample per clk_dsp cycle
 for the converter interface. Registers sit on AHB-Lite.
 
-The block is one level, ``sirtaki_duc``, implemented flat. At about 32,000 cells a
-partition buys nothing, and the carrier clock branches are gated regions of the flat
-block. Because there is no hierarchy of hardened blocks, flat timing across a
+The block is one level, ``sirtaki_duc``, implemented flat. Synthesized with two
+carriers it has 82,248 cells, 12,275 of them registers, in 2.10 mm2, of which the six
+SRAMs take 0.85 mm2. The customer's estimate was about 32,000 instances. At this size a
+partition still buys nothing, and the carrier clock branches are gated regions of the
+flat block. Because there is no hierarchy of hardened blocks, flat timing across a
 hierarchy does not apply, and the block's IR-drop limit is its own. The carrier
 count is the package parameter ``CARRIERS``. This specification is written for two
 carriers, which gives six SRAMs. Three carriers need nine SRAMs, which the floorplan
@@ -157,11 +159,16 @@ entries, seen from the write side, covers the Gray-pointer round trip.
 The sample FIFO has 16 entries of 32 bits with Gray-coded pointers and two-flop
 synchronizers. The descriptor queue holds eight entries of ``{time[71:0],
 index[11:0]}`` in the fabric domain. Its head is offered to the one-entry descriptor
-handoff (a toggle handshake) whenever the handoff is empty, and the branch
-acknowledges when it has taken the descriptor. The committed write index W is sent to
-the branch through a second toggle handshake at least every ten clk_fab cycles, and
-the branch holds the last value received (``commit_index``), from which the rate
-loop computes the fill.
+handoff (a toggle handshake) whenever the handoff is empty. The branch holds one
+descriptor of its own, the one it waits for or, while running, the next one to check,
+and acknowledges the handoff when it copies a descriptor into that register. Up to ten
+descriptors of a carrier are therefore in flight: eight in the queue, one in the
+handoff and one in the branch. The parser's count of free entries covers the queue
+only.
+
+The committed write index W is sent to the branch through a second toggle handshake
+at least every ten clk_fab cycles, and the branch holds the last value received
+(``commit_index``), from which the rate loop computes the fill.
 
 A carrier needs one buffer read in 13.3 clk_fab cycles at 15 MS/s (two samples a
 word, 100 MHz over 7.5 MS/s words). A read claims the SRAM against the parser only
@@ -176,38 +183,31 @@ Pipeline and latency
 The compare-to-output latency is the number of clk_dsp cycles from the frame-phase-0
 cycle in which the scheduler's compare fires to the first ``if_data`` cycle that the
 first sample affects. It is fixed, with no FIFO or variable stall in the path,
-because the rate loop calibrates against it. The limit is 34 cycles.
+because the rate loop calibrates against it. The limit is 34 cycles. As built the
+latency is 31 cycles, and the latency run measures 31.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - cycles (plan)
-     - cycles (built)
+     - cycles
    * - compare and start
      - 2
-     - see the latency run
    * - history preload
      - 4
-     - see the latency run
    * - resampler (8 taps, multiplier pipeline, rounding)
      - 11
-     - see the latency run
    * - CIC (4 combs, zero stuffing, 4 integrators, scaling)
      - 9
-     - see the latency run
    * - mixer
      - 3
-     - see the latency run
    * - summer, saturation, output register
      - 2
-     - see the latency run
    * - total
      - 31
-     - see the latency run
 
-The reset value of each carrier's ``OFFSET`` register is (L + 14) x 8,333 ps, with L
-the latency as built and 14 cycles the CIC group delay, so a sample's response is
+The reset value of each carrier's ``OFFSET`` register is (31 + 14) x 8,333 =
+374,985 ps, the latency plus the 14-cycle CIC group delay, so a sample's response is
 centred on its presentation time. A sample's presentation time is the time at which
 the centre of its filtered response reaches ``if_data``. The centre arrives at the
 presentation time within one clk_dsp cycle.
@@ -235,8 +235,9 @@ captures the held value. The reference time of a captured tick is ``{sec, tick x
 
 ``e = ref_time − (dsp_time − RX_LATENCY_PS)``
 
-where ``RX_LATENCY_PS`` (reset 25,000 ps, three cycles) is the receive latency of
-the crossing.
+where ``RX_LATENCY_PS`` is the mean receive latency of a reference tick. It resets
+to 20,833 ps, 2.5 clk_dsp cycles: half a cycle on average from the clk_ref edge to the
+first synchronizer edge, and two more cycles to the cycle whose DSP time is compared.
 
 Tracking
 --------
@@ -248,6 +249,13 @@ quantization of the crossing. It also adds e shifted left by six (in 2^-20 ps pe
 cycle) to the frequency integral ``freq_correction``, which is clamped to ±2^24 and
 reset to 0. The integral learns the offset of clk_dsp against the reference from
 valid ticks only, and ±2^24 (±16 ps per cycle) covers the ±1,000 ppm of clk_dsp.
+
+The tracking has a known limit of resolution. The tick error is quantized to one
+clk_dsp cycle, and clk_ref is 12 clk_dsp cycles, so a small frequency offset appears
+as a one-cycle sawtooth. At 40 ppm the capture moves by one cycle every few hundred
+microseconds. The frequency integral therefore learns the offset in steps of (8,333 x
+64) x 2^-20 ps per cycle, about 0.51 ps per cycle or 61 ppm. After learning it can
+be off by up to about 61 ppm, which bounds the drift of the DSP time in holdover.
 
 Holdover
 --------
@@ -261,19 +269,25 @@ reference's rate. Holdover ends at the next valid tick.
 Step rule
 ---------
 
-The DSP time is stepped, never slewed, after a reset or a clock stop. A valid tick
-with ``|e|`` above 33,333 ps (four cycles), the first valid tick after reset and the
-first valid tick after holdover each clear ``dsp_time_valid`` and arm a step. The
-next valid tick then loads the DSP time with ``ref_time + RX_LATENCY_PS``, seconds and
-picoseconds together, clears the fraction and the phase correction, and sets
-``dsp_time_valid``. The frequency integral is kept. The first tick after a clk_dsp
-restart is stale by up to its crossing delay (about 30 ns), so it only invalidates
-the time, and the step uses the following tick.
+The DSP time is stepped, never slewed, after a reset or a clock stop. The first
+valid tick after reset and any valid tick with ``|e|`` above 33,333 ps (four cycles)
+clear ``dsp_time_valid`` and arm a step. The next valid tick then loads the DSP time,
+seconds and picoseconds together, so that the DSP time of its capture cycle becomes
+``ref_time + RX_LATENCY_PS``. The load clears the fraction and the phase correction
+and sets ``dsp_time_valid``. The frequency integral is kept. The first tick after a
+clk_dsp restart is stale by up to its crossing delay (about 30 ns), so it only
+invalidates the time, and the step uses the following tick. After holdover, a valid
+tick within 33,333 ps resumes tracking with no step, so the carriers keep
+transmitting across a clk_ref stop or a ``rst_ref_n`` pulse.
 
 When ``clock_monitor`` reports that clk_dsp stopped while the DSP time is in
 holdover, ``dsp_time_valid`` is cleared, because the time cannot have advanced while
-its clock was stopped. The next valid tick after the reference returns then steps it
-through the rule above. No carrier starts while ``dsp_time_valid`` is 0.
+its clock was stopped. The next valid tick after the reference returns then steps it.
+
+No carrier starts while ``dsp_time_valid`` is 0. A running carrier ends its stream
+when ``dsp_time_valid`` falls, which a step always causes, and restarts at its next
+descriptor that is ahead once the time is valid again. A clk_dsp stop of any length
+over 33 ns is recovered in this way.
 
 Reference time
 --------------
@@ -288,7 +302,7 @@ reports clk_ref stopped. It is set at a PPS edge, with the seconds of that PPS t
 from the first of these that applies:
 
 1. a pending seconds load (``REF_SEC_LOAD`` written since the last PPS), whose
-   pending flag then clears, or
+   value is the second that this PPS starts and whose pending flag then clears, or
 2. the reference's own snapshot of the DSP time rounded to the nearest second, when
    that snapshot is valid.
 
@@ -330,8 +344,9 @@ stopped
    carrier is flushed and its packets are dropped and counted.
 hold
    The branch is clocked, the scheduler does not start, and the resampler and NCO
-   do not read their SRAMs. The coefficient and sine tables are served to the bus
-   only in this state.
+   do not read their SRAMs. A carrier switched from run to hold ends its stream, so
+   its output is 0 and neither table is read. The coefficient and sine tables are
+   served to the bus only in this state.
 run
    The carrier starts at its next descriptor that is ahead and transmits.
 
@@ -389,6 +404,13 @@ is also its branch reset. Its release input is the synchronizer output and
 ``branch_run``, so the branch reset asserts synchronously when a carrier stops and
 asynchronously with ``rst_dsp_n``.
 
+The clk_dsp register block (``dsp_regs``) holds configuration that software writes
+from the fabric side. It is reset by ``rst_fab_n`` through that reset's synchronizer
+in clk_dsp, and not by ``rst_dsp_n``, so ``rst_dsp_n`` alone keeps the configuration.
+The read sides of both sample crossings are reset by ``rst_fab_n`` at the same time,
+so while ``rst_fab_n`` is seen in clk_dsp both carriers are masked at the summer at
+once.
+
 The raw reset nets carry no release timing. The first stage of each reset
 synchronizer may go metastable at the release, which its second stage absorbs, and
 every other flop that a raw reset clears has a 0 at its D input until the
@@ -412,23 +434,25 @@ Each reset alone
      - effect
    * - ``rst_fab_n``
      - The fabric registers return to their reset values, so both carriers are
-       requested stopped and stop through the sequence above. Buffers, descriptor
-       queues and the fabric sides of the crossings are flushed, and
-       ``s_axis_tready`` is low. The far sides of the bridges and the crossings'
-       read sides are reset through their synchronizers. The DSP time, the reference
-       time, the DSP registers and the tables are kept.
+       requested stopped and stop through the sequence above. Both carriers are
+       masked at the summer as soon as the reset is seen in clk_dsp. Buffers,
+       descriptor queues and the fabric sides of the crossings are flushed, and
+       ``s_axis_tready`` is low. The far sides of the bridges, the crossings' read
+       sides and the DSP registers are reset through their synchronizers. The DSP
+       time, the reference time and the tables are kept.
    * - ``rst_dsp_n``
      - The DSP time is invalid until it has stepped again (two valid ticks after
-       release). The DSP registers return to their reset values, every branch is
-       reset, the IF output is 0, and the fabric sides of the carriers are flushed.
-       Table contents are kept. The reference publishes ticks as before, and the
-       reference's own snapshot of the DSP time becomes invalid. After release a
-       carrier whose request is hold or run opens again and waits for a descriptor
-       that is ahead on a valid DSP time.
+       release). Every branch is reset, the IF output is 0, and the fabric sides of
+       the carriers are flushed. The DSP registers and the table contents are kept.
+       The reference publishes ticks as before, and the reference's own snapshot of
+       the DSP time becomes invalid. After release a carrier whose request is hold or
+       run opens again and, in run, starts at its next descriptor that is ahead on a
+       valid DSP time, with the configuration it had.
    * - ``rst_ref_n``
      - The reference is invalid until the next PPS, which takes its seconds from the
        DSP time if that is valid. The DSP time enters holdover at once and the
-       carriers keep transmitting. After holdover the step rule applies.
+       carriers keep transmitting. After holdover a tick within 33,333 ps resumes
+       tracking, and a larger error steps the time.
 
 Clock stop and restart
 ----------------------
@@ -449,13 +473,13 @@ Clock stop and restart
        accesses into clk_dsp end with ERROR. Buffers fill, and overflow drops are
        counted. After the restart the first valid tick invalidates the DSP time if
        the stop was longer than 33 ns (or if the time was in holdover) and the next
-       one steps it. A carrier that meets a descriptor more than 1 us late skips to
-       its next descriptor that is ahead.
+       one steps it. A running carrier ends its stream when the time becomes invalid
+       and restarts at its next descriptor that is ahead.
    * - clk_ref stopped
      - The DSP time holds over on its increment and frequency integral, and the
        carriers keep transmitting. The reference is invalid until the first PPS after
        the clock returns, with its seconds from the DSP time if that is valid. The
-       DSP time then re-acquires through the step rule.
+       DSP time then resumes tracking, or steps if its error exceeds 33,333 ps.
 
 Datapath arithmetic
 ===================
@@ -471,7 +495,9 @@ whose phase 0 is the first cycle after its branch reset releases. The scheduler 
 the states IDLE (no descriptor, or not allowed to start), WAIT (a descriptor is
 present and is compared every frame), PRELOAD and RUN. A start is allowed when
 ``hold`` is 0 and ``dsp_time_valid`` is 1. The ``active`` output is 1 in PRELOAD and
-RUN.
+RUN. A carrier in PRELOAD or RUN ends its stream and returns to IDLE, with its mixer
+output 0, when ``hold`` rises, when ``dsp_time_valid`` falls, when the FIFO
+underflows, or when a descriptor check stops the stream.
 
 At frame phase 0 in WAIT the scheduler forms ``now = dsp_time + OFFSET_PS``. If the
 descriptor's time is later than ``now`` it waits. Otherwise ``r = now − desc.time``
@@ -479,10 +505,15 @@ in ps. If r is 66,667 ps (one frame) or more, the descriptor is late. It is skip
 ``late_skip_count`` is incremented, and FIFO samples are discarded up to the next
 descriptor's index (or, with no next descriptor yet, while waiting for one).
 Otherwise the carrier starts. Samples ahead of the descriptor's index in the FIFO are
-discarded before a start.
+discarded before a start. A descriptor whose first sample has already left the FIFO is
+skipped and counted in the same way as a late one.
 
-At a start the scheduler sets the position ``p0 = min(65535, (r * 1007) >> 10)``
-(16-bit fraction of a frame), clears the NCO phase accumulator, the CIC, the
+At a start the scheduler sets the position (16-bit fraction of a frame)
+
+``p0 = min(65535, (r * ((step_now * 1007) mod 2^27)) >> 26)``
+
+which scales the remainder with the step and is identical to ``(r * 1007) >> 10`` at
+a step of 1.0. It also clears the NCO phase accumulator, the CIC, the
 resampler state and the history, and shifts the next four samples into the history
 at one per cycle (PRELOAD). The first resampler output uses ``p0`` without an
 advance. In each later frame ``p_next = p + step_now`` (17-bit step, 1.16), ``n =
@@ -491,11 +522,13 @@ p_next >> 16`` samples (0, 1 or 2) are shifted in, and ``p = p_next & 0xFFFF``.
 When a sample is needed and the FIFO is empty, ``underflow_count`` is incremented,
 the carrier goes to IDLE, and its mixer output is 0 until the next start.
 
-When the sample at a later descriptor's index is shifted into the history, the
+While the carrier runs, its next descriptor is checked when the descriptor's first
+sample reaches the FIFO head, before that sample is shifted into the history. The
 presentation error ``pterr = (dsp_time + OFFSET_PS) − desc.time`` is measured as a
-signed 32-bit number of ps (saturated). If ``|pterr|`` exceeds 1,000,000 ps the carrier
-skips, increments ``late_skip_count`` and returns to WAIT with the next descriptor,
-discarding samples up to its index.
+signed 32-bit number of ps (saturated). If ``|pterr|`` is 1,000,000 ps or less, the
+measurement goes to the rate loop. Otherwise the carrier stops its stream, leaves the
+sample in the FIFO and returns to WAIT with this descriptor. The compare there skips
+it and increments ``late_skip_count`` if it is late, and waits for it if it is early.
 
 Resampler
 ---------
@@ -564,7 +597,8 @@ Rate loop
 
 The fill is ``commit_index − read_index`` (mod 4,096), where ``read_index`` is the
 index of the next sample to be shifted into the history. The loop updates once per
-descriptor, at the ``pterr`` measurement:
+descriptor, at the ``pterr`` measurement, and takes no measurement from a stream that
+the check stops:
 
 | ``e = (fill − FILL_TARGET) + (pterr >>> 16)``, signed, saturated to 16 bits
 | ``integ <= integ + ((KI * e) >>> 8)``, unless the output is clamped in the
@@ -601,18 +635,17 @@ Outline
 -------
 
 The six macros take 0.847 mm2: two 1024x64 SRAMs of 784.48 x 336.46 um (0.264 mm2
-each) and four 512x32 SRAMs of 416.64 x 191.34 um (0.080 mm2 each). The cells are
-expected at about 0.74 mm2 after clock tree and repair. At 52% utilization, counted
-as cells and macros over the L, the L needs (0.847 + 0.74) / 0.52 = 3.05 mm2.
+each) and four 512x32 SRAMs of 416.64 x 191.34 um (0.080 mm2 each). The outline is
+derived from the synthesized area. The logic is counted at its size with scan flops,
+with 15% added for the clock tree and repair, and the L is sized for 52% utilization,
+counted as cells and macros over the L. The notch is one third of the bounding box
+wide and half of it high, so the L covers five sixths of the box, and the box is 0.58
+times as high as it is wide. The outline is snapped to the row and site grid (3.78 um
+rows, 0.48 um sites).
 
-The width is set by the SRAM strips. One carrier's strip is its playout buffer and
-its coefficient and sine SRAMs in a row, 784.48 + 2 x 416.64 = 1,617.76 um long, and
-the south edge of the L is two thirds of the width. A width of 2,520 um gives a
-1,680 um south edge, which leaves 62 um for two 20 um channels between the macros
-and 22 um at the notch. The L covers five sixths of its bounding box, so the height
-is 3.05 mm2 x 6/5 / 2,520 um = 1,453 um, taken as 1,460 um. The floorplan snaps the
-outline to the row and site grid (3.78 um rows, 0.48 um sites), which gives 386 rows
-(1,459.08 um) and a notch of 193 rows (729.54 um).
+The first synthesis gives the L below. Its width is set by the area. One carrier's
+strip is its playout buffer and its coefficient and sine SRAMs in a row, 784.48 + 2 x
+416.64 = 1,617.76 um long, which fits the south edge with room to spare.
 
 .. list-table::
    :header-rows: 1
@@ -620,25 +653,26 @@ outline to the row and site grid (3.78 um rows, 0.48 um sites), which gives 386 
    * - item
      - size
    * - bounding box
-     - 2,520 x 1,460 um
+     - 3,154 x 1,830 um
    * - notch (south-east)
-     - 840 x 730 um (one third wide, half high)
+     - 1,051 x 915 um (one third wide, half high)
    * - L area
-     - 3.066 mm2
+     - 4.81 mm2
    * - utilization
-     - (0.847 + 0.74) / 3.066 = 51.8%
+     - 52%
    * - cell area density outside the macros
-     - 0.74 / (3.066 − 0.847) = 33%
+     - (0.52 x 4.81 − 0.847) / (4.81 − 0.847) = 42%
    * - south edge, north edge
-     - 1,680 um, 2,520 um
+     - 2,103 um, 3,154 um
    * - west edge between the playout buffers
-     - 1,460 − 2 x 336.46 = 787.08 um
+     - 1,830 − 2 x 336.46 = 1,157.08 um
    * - band between the coefficient and sine strips
-     - 1,460 − 2 x 191.34 = 1,077.32 um
-   * - notch edge below the inner corner, free of macros
-     - 730 − 191.34 = 538.66 um
+     - 1,830 − 2 x 191.34 = 1,447.32 um
+   * - notch edge above the height of the south strip
+     - 915 − 336.46 = 578.54 um
 
-The outline is re-derived from the first synthesized area and frozen at RTL freeze.
+The outline is derived again from every synthesis, and the figures above are those of
+the first.
 
 Macros
 ------
@@ -648,14 +682,14 @@ middle of the block. The kit's SRAMs have their signal pins on Metal2 along one 
 edge, so the south strip is mirrored about the x axis (MX) and the north strip is
 placed unmirrored (R0). On the south edge, from the west corner, lie the playout
 buffer, the coefficient SRAM and the sine SRAM of carrier 0. The north edge holds the
-same for carrier 1. With the two 20 um channels both strips end at x = 1,657.76 um,
-22 um west of the notch.
+same for carrier 1. With 10 um gaps at the west end and between the macros, both
+strips end about 1,658 um from the west edge, 445 um west of the notch.
 
 The logic fills the middle band. The parser and the AHB registers sit at its west
 end beside the fabric pins. Carrier 0 takes the south arm east of its buffer, and
-carrier 1 the north arm east of its buffer, including the 840 x 730 um above the
+carrier 1 the north arm east of its buffer, including the 1,051 x 915 um above the
 notch, which holds no macro. The summer, the DSP time base, the carrier clock
-controls and the clk_dsp root sit at the inner corner of the L (x = 1,680 um, y = 730
+controls and the clk_dsp root sit at the inner corner of the L (x = 2,103 um, y = 915
 um). The reference time base sits north of the inner corner, below the reference
 pins, so that its crossings to the DSP time base are short.
 
@@ -672,15 +706,15 @@ Pins
    * - west, between the playout buffers
      - clk_fab and its reset, AXI4-Stream, AHB-Lite, test
      - 2 + 75 + 97 + 18 = 192
-     - 787.08 um, 4.10 um per pin
-   * - north, at the west end of the arm above the notch (about x = 1,700 um)
+     - 1,157.08 um, 6.03 um per pin
+   * - north, over the arm above the notch (x = 2,103 to 3,154 um)
      - ``clk_ref``, ``rst_ref_n``, ``pps``
      - 3
-     - 862 um east of the north strip
-   * - notch edge (x = 1,680 um)
+     - 1,051 um
+   * - notch edge (x = 2,103 um)
      - ``clk_dsp``, ``rst_dsp_n``, ``if_data[15:0]``
      - 18
-     - 538.66 um above the carrier 0 strip
+     - 578.54 um above the height of the south strip
 
 ``clk_dsp`` is placed at the north end of the notch edge, next to the root at the
 inner corner. The supply pins are the vertical TopMetal1 straps of the power grid.
@@ -717,12 +751,12 @@ for a buffer driving 300 um of clock wire and the next stage).
      - 0.3 ns
    * - root gate of the branch (a balancing buffer for the shared logic)
      - 0.3 ns
-   * - trunk to the far end of an arm, up to 1,600 um, three repeaters
-     - 1.05 ns
+   * - trunk to the far end of an arm, up to 2,100 um, four repeaters
+     - 1.4 ns
    * - two distribution levels and the leaf buffer
      - 0.6 ns
    * - total
-     - 2.25 ns, 0.45 ns under the limit
+     - 2.6 ns, 0.1 ns under the limit
 
 The tree is built to a skew target of 0.3 ns, which leaves 0.3 ns of the 0.6 ns limit
 for the difference between the builder's estimate and the extracted tree with OCV.
@@ -826,9 +860,9 @@ Port budgets
      - 40 − 10 − 1.2 = 28.8 ns in shift
 
 The ``if_data`` budget is measured from the clock pin, so it includes the clock
-insertion to the output register (about 2.25 ns), the register's clock-to-output
-delay (0.45 ns) and the path to the notch edge (about 0.9 ns), 3.6 ns in all, which
-leaves about 1.5 ns.
+insertion to the output register (about 2.6 ns), the register's clock-to-output
+delay (0.45 ns) and the path to the notch edge (about 0.9 ns), about 3.95 ns in all,
+which leaves about 1.1 ns.
 
 Power grid
 ==========
@@ -842,11 +876,11 @@ of 3% per rail (36 mV on VDD and 36 mV on VSS at 1.2 V) is its own.
 
 The block's power is estimated at 60 mW (about 35 mW of logic and clock tree and
 about 25 mW of SRAMs, four 512x32 read in every cycle of run at 120 MHz and two
-1024x64 at about 30 M accesses a second), which is 50 mA at 1.2 V, or 16 nA per um2
-over the L. With TopMetal1 straps 5 um wide and one VDD and one VSS strap every 75.6
-um, a strap collects 1.2 uA per um of its length. A strap fed from one end only,
+1024x64 at about 30 M accesses a second), which is 50 mA at 1.2 V, or 10.4 nA per
+um2 over the L. With TopMetal1 straps 5 um wide and one VDD and one VSS strap every
+75.6 um, a strap collects 0.79 uA per um of its length. A strap fed from one end only,
 which is the worst case of a chip that crosses the block with a single TopMetal2
-strap, drops i·r·L²/2 = 1.2 uA/um x 4.2 mΩ/um x (1,460 um)² / 2 = 5.5 mV, and 17 mV
+strap, drops i·r·L²/2 = 0.79 uA/um x 4.2 mΩ/um x (1,830 um)² / 2 = 5.5 mV, and 17 mV
 with every column loaded at three times the average. The Metal1 rails and Metal5
 straps between TopMetal1 straps add under 0.1 mV. The drop therefore stays under
 the 36 mV limit for any TopMetal2 pitch of the chip. The figures are estimates until
