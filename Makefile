@@ -18,8 +18,8 @@ GRT = $(FLOW_DIR)/grt
 ROUTE = $(FLOW_DIR)/route
 FINAL = $(FLOW_DIR)/final
 
-.PHONY: synth floorplan scan power global stitch place cts grt route finish gds picture final-report check-clocks \
-        check-resets check-final report check-floorplan eqcheck clean-flow FORCE
+.PHONY: synth floorplan scan power global stitch place cts grt route finish gds picture routed-picture final-report check-clocks \
+        check-resets check-final signoff report check-floorplan eqcheck clean-flow FORCE
 
 # a stage runs again when one of its own settings changes
 floorplan_settings = TECH_LEF CELL_LEF MACRO_LEFS UTILIZATION REPAIR_ALLOWANCE OUTLINE_ASPECT NOTCH_WIDTH_SHARE \
@@ -34,7 +34,9 @@ stitch_settings = SCAN_CHAINS SCAN_BAND
 placed_settings = SIGNAL_LAYERS RC_SETTINGS
 cts_settings = FAST_LIBS RCX_RULES CTS_CLUSTER_SIZE CTS_MAX_SKEW HOLD_SLACK_MARGIN
 grt_settings = SIGNAL_LAYERS ROUTE_ADJUSTMENTS HOLD_SLACK_MARGIN ANTENNA_MARGIN
+route_settings = SIGNAL_LAYERS
 final_settings = FILL_CELLS
+gds_settings = CELL_GDS MACRO_GDS
 
 $(FLOW_DIR)/%.settings: FORCE
 	@mkdir -p $(@D)
@@ -54,6 +56,7 @@ route: $(ROUTE)/$(DESIGN).odb
 finish: $(FINAL)/$(DESIGN).odb
 gds: $(FINAL)/$(DESIGN).gds
 picture: $(FLOW_DIR)/placed.png
+routed-picture: $(FLOW_DIR)/final.png
 report: $(PLACED)/timing_func.rpt $(PLACED)/timing_shift.rpt
 
 $(SYNTH)/$(DESIGN).v: $(RTL) $(FUNC_SDC) tools/synth.tcl
@@ -97,7 +100,7 @@ $(GRT)/$(DESIGN).odb: $(CTS)/$(DESIGN).odb flow/global_route.tcl flow/read_corne
 	mkdir -p $(GRT)
 	$(LAYOUT) -log $(GRT)/grt.log flow/global_route.tcl
 
-$(ROUTE)/$(DESIGN).odb: $(GRT)/$(DESIGN).odb flow/detail_route.tcl flow/read_corners.tcl
+$(ROUTE)/$(DESIGN).odb: $(GRT)/$(DESIGN).odb flow/detail_route.tcl flow/read_corners.tcl $(FLOW_DIR)/route.settings
 	mkdir -p $(ROUTE)
 	$(LAYOUT) -log $(ROUTE)/route.log flow/detail_route.tcl
 
@@ -105,7 +108,7 @@ $(FINAL)/$(DESIGN).odb: $(ROUTE)/$(DESIGN).odb flow/finish.tcl flow/read_corners
 	mkdir -p $(FINAL)
 	$(LAYOUT) -log $(FINAL)/finish.log flow/finish.tcl
 
-$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds.py
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds.py $(FLOW_DIR)/gds.settings
 	$(PYTHON_EXE) flow/gds.py $(FINAL)/$(DESIGN).def $@ 2>&1 | grep -v "No mapping for layer .*purpose 'BLK'" | tee $(FINAL)/gds.log
 
 $(FINAL)/timing_%.rpt: $(FINAL)/$(DESIGN).odb flow/final_timing.tcl flow/read_corners.tcl flow/slack_summary.tcl \
@@ -115,8 +118,10 @@ $(FINAL)/timing_%.rpt: $(FINAL)/$(DESIGN).odb flow/final_timing.tcl flow/read_co
 $(PLACED)/timing_%.rpt: $(PLACED)/$(DESIGN).odb flow/report_timing.tcl flow/read_design.tcl constraints/%.sdc
 	MODE=$* $(LAYOUT) -log $(PLACED)/timing_$*.log flow/report_timing.tcl
 
-$(FLOW_DIR)/placed.png: $(PLACED)/$(DESIGN).odb flow/picture.tcl flow/read_design.tcl
-	$(LAYOUT_VIEWER) -log $(PLACED)/picture.log flow/picture.tcl
+$(FLOW_DIR)/placed.png: PICTURE_WIDTH = 1600
+$(FLOW_DIR)/final.png: PICTURE_WIDTH = 1000
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%/$(DESIGN).odb flow/picture.tcl flow/read_design.tcl
+	PICTURE_STAGE=$* PICTURE_WIDTH=$(PICTURE_WIDTH) $(LAYOUT_VIEWER) -log $(FLOW_DIR)/$*/picture.log flow/picture.tcl
 
 final-report: $(FINAL)/timing_func.rpt $(FINAL)/timing_shift.rpt
 
@@ -131,6 +136,14 @@ check-resets: $(FINAL)/$(DESIGN).odb
 
 check-final: $(FINAL)/$(DESIGN).odb
 	python3 flow/check_floorplan.py $(FINAL)/$(DESIGN).def
+
+# sign-off: every stage to GDS, then the sign-off command and the own checks, which run even where it fails
+OWN_CHECKS = check-floorplan check-final check-clocks check-resets scan-sim reset-sim
+signoff: $(FINAL)/$(DESIGN).gds final-report routed-picture
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) NETLIST=$(FINAL)/$(DESIGN).v || status=1; \
+	exit $$status
 
 CHECK_DEF = $(PLACED)/$(DESIGN).def
 check-floorplan: $(PLACED)/$(DESIGN).odb

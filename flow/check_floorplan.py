@@ -76,8 +76,9 @@ def read_def(path):
     for entry in section.split(";"):
         name = re.match(r"\s*-\s+(\S+)", entry)
         if name:
+            connections = re.split(r"\s\+\s", entry)[0]
             design["nets"][name.group(1).replace("\\", "")] = [
-                (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
+                (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
 
     blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
     design["route_blockages"] = [
@@ -262,14 +263,18 @@ def chains(design, placed, hold, miss):
         for inst, pin in pins:
             pins_of[(inst, pin)] = net
 
-    def loads(net):
+    # repairs put buffers, delay cells and inverter pairs between a flop and the next one's scan input
+    def loads(net, inverted=False):
         found = []
         for inst, pin in design["nets"].get(net, []):
-            if pin in ("Q", "X", "Y", "Q_N") or (inst == "PIN" and pin.startswith("scan_in")):
+            if pin in ("Q", "X", "Y", "Q_N") or (inst == "PIN" and pin.startswith("scan_in")) \
+                    or masters.get(inst, "").startswith("sg13g2_antenna"):
                 continue
-            if re.match(r"sg13g2_buf_", masters.get(inst, "")) and pin == "A":
-                found += loads(pins_of.get((inst, "X")))
-            else:
+            if re.match(r"sg13g2_(buf_|dlygate)", masters.get(inst, "")) and pin == "A":
+                found += loads(pins_of.get((inst, "X")), inverted)
+            elif re.match(r"sg13g2_inv_", masters.get(inst, "")) and pin == "A":
+                found += loads(pins_of.get((inst, "Y")), not inverted)
+            elif not inverted:
                 found.append((inst, pin, net))
         return found
 

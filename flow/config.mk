@@ -11,7 +11,14 @@ export MACRO_LEFS = $(PLATFORM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
 export SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
                    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export FAST_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+export CELL_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export MACRO_GDS = $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
+                   $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 export RC_SETTINGS = $(PLATFORM)/setRC.tcl
+export RCX_RULES = $(PLATFORM)/rcx_patterns.rules
 export FUNC_SDC = constraints/func.sdc
 export SHIFT_SDC = constraints/shift.sdc
 
@@ -64,3 +71,25 @@ export SCAN_BAND = 40
 # placement
 export PLACE_DENSITY = 0.60
 export THREADS = 8
+export PYTHON_EXE ?= python3
+
+# clock tree
+# the cells' fanout limit of 8 binds the clock nets too; leaves take 7 registers, so that the leaf of an SRAM's
+# output registers has room for the SRAM's clock pin
+export CTS_CLUSTER_SIZE = 7
+export CTS_MAX_SKEW = 0.2
+
+# repair after the tree
+# the SRAM inputs need up to 1.4 ns of hold at the slow corner and the margin covers the routed wires to come
+export HOLD_SLACK_MARGIN = 0.1
+
+# global route
+export ROUTE_ADJUSTMENTS = Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ANTENNA_MARGIN = 30
+
+# fill
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# targets of the own checks
+export CLOCK_INSERTION_MAX = 2.7
+export CLOCK_SKEW_MAX = 0.6

@@ -5,6 +5,11 @@ source $::env(RC_SETTINGS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 set stage $::env(FLOW_DIR)/placed
 
+# port buffers
+# each switching port meets one buffer and no logic, so its load and drive stay as the constraints give them.
+# clock ports get their trees instead, and test_mode and scan_en, held by case analysis, switch in no mode
+buffer_ports
+
 # electrical repair
 # reset, scan enable and SRAM address nets reach thousands of pins, so they are buffered before the cells are
 # legalized

@@ -1,4 +1,5 @@
 source flow/read_design.tcl
-read_def $::env(FLOW_DIR)/placed/$::env(DESIGN).def
+set stage $::env(PICTURE_STAGE)
+read_def $::env(FLOW_DIR)/$stage/$::env(DESIGN).def
 
-save_image -width 1600 $::env(FLOW_DIR)/placed.png
+save_image -width $::env(PICTURE_WIDTH) $::env(FLOW_DIR)/$stage.png

@@ -84,8 +84,12 @@ def main():
     north = take(ports, NORTH)
     placed += [(n, across_y, x, height - inset)
                for n, x in spread(north, notch_x + halo, width - halo, 8 * pitch, track_x)]
+    # the router reads the notch as an obstruction that starts at the die edge, so the notch pins stay a Metal3
+    # spacing (0.21 um) clear of it
     notch = take(ports, NOTCH)
-    placed += [(n, across_x, notch_x - inset, y) for n, y in spread(notch, strip_top, notch_y - halo, pitch, track_y)]
+    notch_inset = 0.6
+    placed += [(n, across_x, notch_x - notch_inset, y)
+               for n, y in spread(notch, strip_top, notch_y - halo, pitch, track_y)]
 
     unplaced = sorted(set(ports) - {p[0] for p in placed})
     if unplaced:

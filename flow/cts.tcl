@@ -1,0 +1,113 @@
+source flow/read_corners.tcl
+source flow/slack_summary.tcl
+read_db $::env(FLOW_DIR)/placed/$::env(DESIGN).odb
+read_sdc $::env(FUNC_SDC)
+source $::env(RC_SETTINGS)
+set_extraction_rules_file $::env(RCX_RULES)
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set stage $::env(FLOW_DIR)/cts
+set block [ord::get_db_block]
+
+# carrier root gates
+# each root gate is moved to the middle of the registers and SRAMs that it clocks, so that its branch is built
+# from there and the clk_dsp tree reaches the branch through that one pin
+set gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_carrier\[\d+\]\.u_root_gate\.u_cell$} [string map {\\ {}} [$inst getName]]]} {
+    lappend gates $inst
+  }
+}
+if {[llength $gates] != 2} {
+  error "cts: [llength $gates] carrier root gates found, expected 2"
+}
+foreach gate $gates {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set middle [expr {[llength $xs] / 2}]
+  $gate setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+  puts "cts: [$gate getName] moved to [$gate getLocation], the median of [llength $xs] sinks"
+}
+detailed_placement
+
+# SRAM clock pins
+# each SRAM stays out of the tree builder and is then hung on the leaf net of its own output registers, because
+# the read into those registers leaves about 0.9 ns and no skew may be spent on it
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm A_CLK]
+    lappend srams $inst
+    $pin disconnect
+  }
+}
+
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones
+
+# registers that a net feeds, through buffers
+proc register_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      lappend found $inst
+    } elseif {[string match sg13g2_buf_* [$master getName]]} {
+      lappend found {*}[register_loads [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
+# the leaf takes the clock pin only where its driver stays within the fanout limit of 8
+foreach sram $srams {
+  set leaves [dict create]
+  foreach iterm [$sram getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      foreach register [register_loads [$iterm getNet]] {
+        dict incr leaves [[[$register findITerm CLK] getNet] getName]
+      }
+    }
+  }
+  set chosen ""
+  foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $leaves] {
+    set leaf [$block findNet $name]
+    if {[llength [$leaf getITerms]] - 1 < 8} {
+      set chosen $leaf
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    error "cts: no leaf net of [$sram getName]'s output registers has room for its clock pin"
+  }
+  [$sram findITerm A_CLK] connect $chosen
+  puts "cts: [$sram getName] clocked from [$chosen getName], which holds [dict get $leaves [$chosen getName]] of\
+        its [tcl::mathop::+ {*}[dict values $leaves]] output registers"
+}
+
+# constraints behind the tree
+# port budgets count from the mean arrival at the registers, which only the built tree gives
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+slack_summary tree
+
+# repair at both corners
+repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+slack_summary repaired
+
+write_db $stage/$::env(DESIGN).odb
+write_def $stage/$::env(DESIGN).def
