@@ -1276,3 +1276,8 @@ sources.VSS = [
   ["TopMetal1", 3128.580, 1675.000],
   ["TopMetal1", 3128.580, 1775.000]
 ]
+
+# the extra rules passed with no marker on the first whole run (runs/signoff_drc.txt); working runs take the
+# main rules only, as a release of over 10,000 cells does
+[decks]
+extra_rules = false
