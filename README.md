@@ -21,7 +21,7 @@ Not signed off. The routed layout, its GDS and a whole sign-off run exist. The l
 (`signoff run signoff/sirtaki_duc.toml --record`, DRC with the main rules only) gave SIGNOFF FAIL
 with 26 checks passed and three open: crossings (no [[crossing]] entries written yet), structure
 (two unread AHB inputs not yet allowed) and mutants (25 of 30 in the general draw, 26 needed).
-These stand in `signoff/pending` and `tb/pending`. The kit's extra DRC rules passed on the first
+These stand in `signoff/pending`. The kit's extra DRC rules passed on the first
 whole run (`runs/signoff_drc.txt`) and were left out of the last one. RTL freeze is not declared.
 
 Figures come from the last whole sign-off run, on the layout built from commit `fd9fc4b`'s RTL and flow.
@@ -51,7 +51,7 @@ Which tool runs each step, and their versions, is in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, bench on the RTL (`signoff run --only lock,design,bench`), flow through placement with the floorplan check and equivalence, `signoff run --early` on the placed design, scan shift and reset simulations |
+| `make ci` | the test command: model self-test, bench on the RTL with mutants (`signoff run --only lock,design,bench,mutants`), flow through placement with the floorplan check and equivalence, `signoff run --early` on the placed design, scan shift and reset simulations |
 | `make place` | synthesis to detailed placement |
 | `make signoff` | every stage to GDS, then the whole `signoff run` and the project's own checks |
 
