@@ -168,7 +168,7 @@ ci-model:
 	python3 model/test_model.py
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 ci-flow: check-floorplan eqcheck
 

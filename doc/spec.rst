@@ -351,7 +351,10 @@ run
    The carrier starts at its next descriptor that is ahead and transmits.
 
 The requested state is synchronized bit by bit into clk_dsp and taken when two
-consecutive samples agree. ``carrier_clock_ctrl`` then runs the sequences below
+consecutive samples agree. The state in force goes back the same way: it is a
+register in clk_dsp, synchronized bit by bit into clk_fab and taken for
+``CARRIER_STATUS`` when two consecutive samples agree, so a status read never shows a
+value between two states. ``carrier_clock_ctrl`` then runs the sequences below
 (cycle 0 is the cycle in which the new request is taken).
 
 .. list-table::
@@ -361,14 +364,14 @@ consecutive samples agree. ``carrier_clock_ctrl`` then runs the sequences below
      - sequence in clk_dsp cycles
    * - stopped to hold or run
      - cycle 0 opens the root gate. Cycle 2 sets ``branch_run``, and the branch reset
-       releases one edge later through its regional flop. The summer mask stays set
+       releases two edges later through its two regional flops. The summer mask stays set
        until the branch reset is seen released, then for one more cycle. ``open``
        rises when the mask clears.
    * - hold to run, run to hold
      - the ``hold`` output follows at once.
    * - hold or run to stopped
      - cycle 0 sets the summer mask and clears ``open``. Cycle 1 clears
-       ``branch_run``, so the branch reset asserts at the following edge. Cycle 3
+       ``branch_run``, so the branch reset asserts two edges later. Cycle 4
        closes the root gate.
 
 The mask makes a stopping carrier add 0 to the IF sum at least one cycle before its
@@ -397,12 +400,15 @@ synchronizer, and each side releases in its own clock.
 
 The clk_dsp reset release reaches several thousand flops in one 8.33 ns cycle. It is
 therefore distributed by regional reset flops (``reset_region``), one for the shared
-DSP logic and one per carrier branch. Each is cleared asynchronously by the raw
-``rst_dsp_n`` and released one edge after the synchronizer, so every region releases
-in the same cycle and drives its own local net. The regional flop of a carrier branch
-is also its branch reset. Its release input is the synchronizer output and
-``branch_run``, so the branch reset asserts synchronously when a carrier stops and
-asynchronously with ``rst_dsp_n``.
+DSP logic and one per carrier branch. Each region has two flops in series, both
+cleared asynchronously by the raw ``rst_dsp_n``; the first feeds only the second, and
+the second drives the region's own local net. A region releases two edges after the
+synchronizer, so every region releases in the same cycle. The regional flops of a
+carrier branch are also its branch reset. Their release input is the synchronizer
+output and ``branch_run``, so the branch reset asserts synchronously when a carrier
+stops and asynchronously with ``rst_dsp_n``. Because the first flop feeds nothing but
+the second, the release of ``branch_run`` or of the raw reset never reaches the
+branch's thousands of flops through a single flop.
 
 The clk_dsp register block (``dsp_regs``) holds configuration that software writes
 from the fabric side. It is reset by ``rst_fab_n`` through that reset's synchronizer

@@ -51,7 +51,7 @@ Which tool runs each step, and their versions, is in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, bench on the RTL with mutants (`signoff run --only lock,design,bench,mutants`), flow through placement with the floorplan check and equivalence, `signoff run --early` on the placed design, scan shift and reset simulations |
+| `make ci` | the test command: model self-test, bench on the RTL with coverage and mutants (`signoff run --only lock,design,bench,coverage,mutants`), flow through placement with the floorplan check and equivalence, `signoff run --early` on the placed design, scan shift and reset simulations |
 | `make place` | synthesis to detailed placement |
 | `make signoff` | every stage to GDS, then the whole `signoff run` and the project's own checks |
 
