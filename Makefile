@@ -18,7 +18,7 @@ GRT = $(FLOW_DIR)/grt
 ROUTE = $(FLOW_DIR)/route
 FINAL = $(FLOW_DIR)/final
 
-.PHONY: synth floorplan scan power global stitch place cts grt route finish gds picture routed-picture final-report check-clocks \
+.PHONY: synth floorplan scan power global stitch place cts grt route finish gds views picture routed-picture final-report check-clocks \
         check-resets check-final signoff report check-floorplan eqcheck clean-flow FORCE
 
 # a stage runs again when one of its own settings changes
@@ -125,6 +125,22 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%/$(DESIGN).odb flow/picture.tcl flow/read_design
 
 final-report: $(FINAL)/timing_func.rpt $(FINAL)/timing_shift.rpt
 
+# hand-off views: GDS and netlists from the last stage, with LEF, Liberty and SPEF at each corner and the SDC
+VIEWS = $(FLOW_DIR)/views
+views: $(FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+	cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).pg.v $(VIEWS)/
+
+$(VIEWS)/views_input.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@.in
+	mv $@.in $@
+
+$(VIEWS)/$(DESIGN)_slow.lib: CORNER_LIBS = $(SLOW_LIBS)
+$(VIEWS)/$(DESIGN)_fast.lib: CORNER_LIBS = $(FAST_LIBS)
+$(VIEWS)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl $(VIEWS)/views_input.sdc
+	CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(VIEWS)/views_input.sdc \
+	  $(LAYOUT) -log $(VIEWS)/views_$*.log flow/views.tcl
+
 # own checks on the routed layout
 check-clocks: $(FINAL)/$(DESIGN).odb
 	CLOCK_DB=$(FINAL)/$(DESIGN).odb CLOCK_REPORT=$(FINAL)/clock_tree.rpt $(LAYOUT) -log $(FINAL)/clock_tree.log \
@@ -139,7 +155,7 @@ check-final: $(FINAL)/$(DESIGN).odb
 
 # sign-off: every stage to GDS, then the sign-off command and the own checks, which run even where it fails
 OWN_CHECKS = check-floorplan check-final check-clocks check-resets scan-sim reset-sim
-signoff: $(FINAL)/$(DESIGN).gds final-report routed-picture
+signoff: $(FINAL)/$(DESIGN).gds views final-report routed-picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) NETLIST=$(FINAL)/$(DESIGN).v || status=1; \

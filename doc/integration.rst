@@ -144,3 +144,36 @@ Pins
 The port budgets, the drive and load assumed at the pins, and the static drop
 allowed inside the block are given in the Sirtaki-DUC specification, Floorplan,
 Clocking and Power grid.
+
+Hand-off views
+==============
+
+``make views`` writes the views of the routed block into ``build/flow/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``sirtaki_duc.gds``
+     - layout with the standard cells and SRAMs merged in
+   * - ``sirtaki_duc.v``, ``sirtaki_duc.pg.v``
+     - routed netlist without fill cells, the second with supply pins
+   * - ``sirtaki_duc.lef``
+     - abstract with pins, obstructions on every used layer, and the TopMetal1 supply
+       straps
+   * - ``sirtaki_duc_slow.lib``, ``sirtaki_duc_fast.lib``
+     - timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners
+   * - ``sirtaki_duc_slow.spef``, ``sirtaki_duc_fast.spef``
+     - extracted parasitics
+   * - ``sirtaki_duc_func.sdc``
+     - functional constraints with the clock tree propagated
+
+Each corner's timing model is written in a session with only that corner loaded,
+because with both loaded the fast model would carry the slow clock-to-output delays
+and hide hold misses at the chip level. The models are written from the functional
+constraints without their driving cell, which the chip's own drivers replace. The
+timing models leave out the exceptions that name ``-through`` or ``-to`` points (the
+bounded crossings and reset paths), so they are tighter than the block itself on those
+paths. The block is one level with no partitions, so no flat timing across a
+hierarchy applies inside it.
