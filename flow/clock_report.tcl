@@ -4,7 +4,11 @@ set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(RC_SETTINGS)
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(CLOCK_REPORT).spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 set report $::env(CLOCK_REPORT)
 
 # sinks of a clock: register and SRAM clock pins, clock gates left out

@@ -6,7 +6,11 @@ set ::clock_tree_built 1
 source constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 source $::env(RC_SETTINGS)
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(FLOW_DIR)/final/timing_$mode.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 set report $::env(FLOW_DIR)/final/timing_$mode.rpt
 
 with_output_to_variable summary {slack_summary $mode}

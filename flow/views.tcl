@@ -21,8 +21,9 @@ set_propagated_clock [all_clocks]
 
 # parasitics and timing model
 source $::env(RC_SETTINGS)
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/$::env(DESIGN)_$corner.spef
+read_spef $views/$::env(DESIGN)_$corner.spef
 write_timing_model -library_name $::env(DESIGN)_$corner $views/$::env(DESIGN)_$corner.lib
 
 # corner-free views, once
