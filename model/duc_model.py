@@ -331,9 +331,14 @@ def windowed_sinc_table():
     return table
 
 
-def flat_table():
-    kernel = windowed_sinc_kernel(0.0)
+# one kernel in every phase with no difference to the next, so the start position changes nothing
+def fixed_table(position):
+    kernel = windowed_sinc_kernel(position)
     return [coefficient_word(kernel[k], 0) for phase in range(PHASES) for k in range(TAPS)]
+
+
+def flat_table():
+    return fixed_table(0.0)
 
 
 def sine_table():

@@ -189,7 +189,11 @@ class Scenario:
         self.step_override = {}
 
     def coef_table(self):
-        return model.flat_table() if self.table == "flat" else model.windowed_sinc_table()
+        if self.table == "flat":
+            return model.flat_table()
+        if self.table == "quarter":
+            return model.fixed_table(0.25)
+        return model.windowed_sinc_table()
 
     def run_parser(self, prefetch):
         ports = [model.CarrierPort(c.stream_id, c.sample_period, bool(self.started >> c.index & 1))
@@ -279,7 +283,7 @@ class Scenario:
                 meta[15 + 3 * c] = carrier.first_time[1] >> 32
         meta[19] = self.class_code
         meta[20] = self.late_guard
-        meta[21] = 0 if self.table == "flat" else 1
+        meta[21] = {"flat": 0, "sinc": 1, "quarter": 2}[self.table]
         meta[25] = self.started
         for index, value in self.meta.items():
             meta[index] = value
@@ -316,8 +320,12 @@ def two_carrier_stream(name, length, packets, spacing_ns=1_234):
     return scenario
 
 
+# every output weighs all eight taps, with a kernel a quarter sample off centre in each phase,
+# so the whole multiplier is exercised and the output still does not depend on the start position
 def workload():
-    return two_carrier_stream("workload", 256, 4)
+    scenario = two_carrier_stream("workload", 256, 4)
+    scenario.table = "quarter"
+    return scenario
 
 
 def latency():

@@ -34,6 +34,14 @@ def test_flat_table_passes_samples():
     assert frames == samples[:17]
 
 
+def test_fixed_table_ignores_position():
+    samples = [(n * 1000 - 9000, 7000 - n * 777) for n in range(20)]
+    table = model.fixed_table(0.25)
+    first = model.resampler_frames(samples, table)
+    assert first == model.resampler_frames(samples, table, position=0xBEEF)
+    assert first != samples[:17]
+
+
 def test_underflow_ends_frames():
     assert len(model.resampler_frames([(1, 1)] * 10, model.flat_table())) == 7
     assert len(model.resampler_frames([(1, 1)] * 10, model.flat_table(), step=0x8000)) == 14
