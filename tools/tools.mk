@@ -4,3 +4,6 @@ LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 LAYOUT_VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 EQUIVALENCE = tools/equivalence.sh
 SIMULATE = poppy sim --threads 2 --build-threads 2
+
+# commands that the build and the checks call
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck openroad
