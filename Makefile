@@ -19,7 +19,7 @@ ROUTE = $(FLOW_DIR)/route
 FINAL = $(FLOW_DIR)/final
 
 .PHONY: synth floorplan scan power global stitch place cts grt route finish gds views picture routed-picture final-report check-clocks \
-        check-resets check-final signoff report check-floorplan eqcheck clean-flow FORCE
+        check-resets check-final signoff report check-floorplan equivalence check-tools clean-flow FORCE
 
 # a stage runs again when one of its own settings changes
 floorplan_settings = TECH_LEF CELL_LEF MACRO_LEFS UTILIZATION REPAIR_ALLOWANCE OUTLINE_ASPECT NOTCH_WIDTH_SHARE \
@@ -165,8 +165,14 @@ CHECK_DEF = $(PLACED)/$(DESIGN).def
 check-floorplan: $(PLACED)/$(DESIGN).odb
 	python3 flow/check_floorplan.py $(CHECK_DEF)
 
-eqcheck: $(PLACED)/$(DESIGN).odb
+equivalence: $(PLACED)/$(DESIGN).odb
 	$(EQUIVALENCE) $(PLACED)/$(DESIGN).v
+
+# installed commands that the build and the checks need; a missing one fails
+check-tools:
+	@for tool in signoff verilator yosys klayout make $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -186,7 +192,7 @@ ci-model:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-ci-flow: check-floorplan eqcheck
+ci-flow: check-floorplan equivalence
 
 ci-early: $(PLACED)/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)/$(DESIGN).def
