@@ -69,7 +69,9 @@ export SCAN_CHAINS = clk_dsp 0,1,2,3 clk_fab 4,5,6 clk_ref 7
 export SCAN_BAND = 40
 
 # placement
-export PLACE_DENSITY = 0.60
+# the movable cells fill 37% of the free area of the L; a target just above that spreads them over the whole L,
+# the arm above the notch included, where a target of 0.60 left that arm nearly empty
+export PLACE_DENSITY = 0.42
 export THREADS = 8
 export PYTHON_EXE ?= python3
 
