@@ -6,7 +6,8 @@ The plan was reviewed before design work against the customer's requirements alo
 The first review hunted faults of ordinary operation, of limits and mode changes, and
 of budgets, working concrete cases and recomputing the figures from the kit's Liberty
 and LEF views (DR-1 to DR-10). The second review worked the time base, the resets and
-the clock stops cycle by cycle (R2-1 to R2-6). Every fix below is part of the
+the clock stops cycle by cycle (R2-1 to R2-6). Two faults found later by the crossing
+check of the sign-off command on the routed netlist follow as R3-1 and R3-2. Every fix below is part of the
 Sirtaki-DUC specification. Bench runs are named by their ``+test=`` name.
 
 .. list-table::
@@ -168,6 +169,24 @@ Sirtaki-DUC specification. Bench runs are named by their ``+test=`` name.
        time, and the step uses the following tick.
      - stop_dsp and reset_dsp: the restarted carrier's first response within one IF
        sample of its presentation time
+   * - R3-1
+     - The carrier state for ``CARRIER_STATUS`` was decoded from two clk_dsp registers
+       and synchronized bit by bit into clk_fab, so a read could show a state that the
+       carrier was never in, such as stopped between hold and run.
+     - low
+     - The state is a clk_dsp register, and clk_fab takes the two bits only when two
+       consecutive samples agree.
+     - Crossing check of the sign-off run (synchronizer from one register). registers
+       and stop_carrier: the states read while changing.
+   * - R3-2
+     - One regional flop stood between the release of ``rst_dsp_n`` or
+       ``branch_run`` and about 2,500 reset pins of a carrier branch.
+     - medium
+     - Two flops in series in each region, the first feeding only the second. The stop
+       sequence keeps the root gate open one more cycle, so the branch still sees an
+       edge with its reset asserted.
+     - Crossing check of the sign-off run (reset scheme). reset_dsp and
+       stop_carrier: tables kept and carriers restarted on time.
 
 The budgets that the first review recomputed and found closing (the L and its
 utilization, the SRAM reads, the port budgets, the crossings, the one-cycle loops,
