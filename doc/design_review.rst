@@ -176,8 +176,8 @@ Sirtaki-DUC specification. Bench runs are named by their ``+test=`` name.
      - low
      - The state is a clk_dsp register, and clk_fab takes the two bits only when two
        consecutive samples agree.
-     - Crossing check of the sign-off run (synchronizer from one register). registers
-       and stop_carrier: the states read while changing.
+     - Crossing check of the sign-off run (synchronizer from one register). No bench
+       run can catch the one-cycle value, so none claims to.
    * - R3-2
      - One regional flop stood between the release of ``rst_dsp_n`` or
        ``branch_run`` and about 2,500 reset pins of a carrier branch.
