@@ -17,31 +17,61 @@ design review in `doc/design_review.rst`, and the reset and clock-stop notes for
 
 ## Status
 
-Not signed off. The routed layout, its GDS and a whole sign-off run exist. The last whole run
-(`signoff run signoff/sirtaki_duc.toml --record`, DRC with the main rules only) gave SIGNOFF FAIL
-with 26 checks passed and three open: crossings (no [[crossing]] entries written yet), structure
-(two unread AHB inputs not yet allowed) and mutants (25 of 30 in the general draw, 26 needed).
-These stand in `signoff/pending`. The kit's extra DRC rules passed on the first
-whole run (`runs/signoff_drc.txt`) and were left out of the last one. RTL freeze is not declared.
+Signed off: the whole `signoff run signoff/sirtaki_duc.toml --record` on commit `b07f766`
+ended in **SIGNOFF PASS**, with 29 checks passed and no open item (run R4, excerpt in
+`runs/signoff_whole.txt`). DRC ran the kit's main rules, as a release of over 10,000 cells
+does; the extra rules passed on the R2 layout (`runs/signoff_drc.txt`) and were not run on the
+R4 layout. The project's own checks pass on the same layout. `signoff/pending` is empty.
 
-Figures come from the last whole sign-off run, on the layout built from commit `fd9fc4b`'s RTL and flow.
+RTL freeze is declared at commit `730149d`, the last RTL change, made for the two crossing
+faults of run R3. Any later RTL change names its reason from a report, a review or a failing
+test.
+
+Figures come from run R4 (commit `b07f766`) unless the row says otherwise.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, func, slow corner, 5% OCV | 8.333 / 10 / 100 ns | +0.755 ns worst | whole run | met |
-| Setup, func, fast corner | | +2.925 ns | whole run | met |
-| Hold, slow and fast corners | 0.05 ns uncertainty | +0.269 slow, +0.028 fast | whole run | met |
-| Scan shift (25 MHz), setup and hold | 40 ns | +1.878 / +0.094 ns | whole run | met |
-| Clock insertion delay, each domain | 2.7 ns | 1.36 ns (clk_dsp, slow) | `make check-clocks` | met |
-| Clock skew, each domain | 0.6 ns | 0.078 ns | whole run | met |
-| Recovery and removal, every reset pin | 0 ns at both corners | +2.03 / +0.23 ns worst | `make check-resets` | met |
-| Latency, compare to IF output | 34 cycles | 31 cycles | bench `latency` | met |
-| DRC, LVS, routing, antenna | clean | clean (main DRC rules) | whole run | met |
-| Stop and restart on RTL and netlists | pass | bench and gatesim pass | whole run | met |
-| Carrier throughput | 15 MS/s | 15.0004 MS/s | bench `workload` | met |
-| Utilization | 52% over the L | 49.2% over the L (41.8% of the core's box) | `make check-final` | below target |
-| Static IR drop | 3% per rail | 0.078% (0.94 mV), 87.9 mW | whole run | met |
-| Size | about 32,000 instances | 82,248 cells | R1 | over the estimate |
+| Setup, func, slow corner, 5% OCV | 8.333 / 10 / 100 ns | +0.703 ns worst | R4 whole run | met |
+| Setup, func, fast and typical corners | | +2.966 / +2.264 ns | R4 whole run | met |
+| Hold, slow, typical and fast corners | 0.05 ns uncertainty | +0.243 / +0.155 / +0.065 ns | R4 whole run | met |
+| Scan shift (25 MHz), setup and hold | 40 ns | +0.866 / +0.108 ns worst | R4 whole run | met |
+| Clock insertion delay, each domain | 2.7 ns | 1.596 ns (clk_dsp with gated branches, slow) | R4 `make check-clocks` | met |
+| Clock skew, each domain | 0.6 ns | 0.104 ns (sign-off), 0.064 ns (own check) | R4 | met |
+| Recovery and removal, every reset pin | 0 ns at both corners | +1.563 / +0.210 ns worst | R4 `make check-resets` | met |
+| Latency, compare to IF output | 34 cycles | 31 cycles | R4 bench `latency` | met |
+| Carrier throughput | 15 MS/s | 15.0006 MS/s | R4 bench `workload` | met |
+| DRC, LVS, routing, antenna | clean | clean (main DRC rules) | R4 whole run | met |
+| Stop and restart on RTL and netlist | pass | bench and gatesim pass | R4 whole run | met |
+| Crossings, structure | every crossing listed | 21 of 21, 7 of 7 items | R4 whole run | met |
+| Coverage | 90% lines and branches | 97.9% / 97.2% | R4 whole run | met |
+| Mutants | 85% general, 70% control | 90% (27 of 30) / 95% (19 of 20) | R4 whole run | met |
+| Static IR drop | 3% per rail | 0.061% (0.73 mV) | R4 whole run | met |
+| Power on the workload | | 91.2 mW (clock 20.2 mW, SRAMs 9.1 mW) | R4 whole run | measured |
+| Utilization | 52% over the L | 49.4% over the L (42.0% of the core's box) | R4 `make check-final` | below target |
+| Size | about 32,000 instances | 82,379 synthesized cells | R4 whole run | over the estimate |
+
+## Known limits and open points
+
+- Size: the block has 2.6 times the customer's estimate of about 32,000 instances, within
+  the specification's limit. Registers dominate (12,294 scan flops), and a third carrier
+  would not bring the count nearer the estimate (run R1).
+- The DSP time learns the clk_dsp rate in steps of about 61 ppm, because a reference tick is
+  captured to one clk_dsp cycle. That bounds the holdover drift after learning (Sirtaki-DUC
+  specification, Time base, and design review R2-1).
+- Surviving mutants, each with its reason: rate loop integrator hold of carrier 1 (the
+  integrator adds 0 when the error is 0, so holding it changes nothing at the ports);
+  carrier 1's clock-control phase after a start withdrawn during the start sequence (a
+  one-cycle hold state that `CARRIER_STATUS` filters by design); the positive limit of
+  carrier 1's presentation error (a descriptor more than a second away stops the stream
+  whichever limit it takes); the clk_dsp register block's error for an unmapped address
+  (the fabric side refuses every such address first).
+- The latency figure is the rounded centre of the response, 0.12 cycles above the rounding
+  point, so a change of the bench's clock phases could move it by one cycle.
+- The timing models in the hand-off views leave out the `-through` and `-to` exceptions, so
+  they are tighter than the block on the bounded crossings and reset paths
+  (`doc/integration.rst`, Hand-off views).
+- The global router ends with one track of overflow, which the detailed router resolves with
+  no violation (run R4).
 
 ## Building
 
@@ -53,6 +83,7 @@ Which tool runs each step, and their versions, is in `tools/README.rst`.
 |---|---|
 | `make ci` | the test command: model self-test, bench on the RTL with coverage and mutants (`signoff run --only lock,design,bench,coverage,mutants`), flow through placement with the floorplan check and equivalence, `signoff run --early` on the placed design, scan shift and reset simulations |
 | `make place` | synthesis to detailed placement |
-| `make signoff` | every stage to GDS, then the whole `signoff run` and the project's own checks |
+| `make signoff` | every stage to GDS and the hand-off views, then the whole `signoff run` and the project's own checks |
+| `make views` | GDS, netlists, LEF abstract, Liberty and SPEF per corner, and SDC of the routed block |
 
 `build/` is the build folder; every result is rebuilt from committed files.
