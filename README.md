@@ -56,8 +56,10 @@ Figures come from run R4 (commit `b07f766`) unless the row says otherwise.
   the specification's limit. Registers dominate (12,294 scan flops), and a third carrier
   would not bring the count nearer the estimate (run R1).
 - The DSP time learns the clk_dsp rate in steps of about 61 ppm, because a reference tick is
-  captured to one clk_dsp cycle. That bounds the holdover drift after learning (Sirtaki-DUC
-  specification, Time base, and design review R2-1).
+  captured to one clk_dsp cycle. That bounds the holdover drift after learning, and the
+  136 us by which a full playout buffer can lead lasts about 2 s of holdover at that bound;
+  a longer holdover at the worst rate error drops packets as late (Sirtaki-DUC specification,
+  Time base, and design review R2-1).
 - Surviving mutants, each with its reason: rate loop integrator hold of carrier 1 (the
   integrator adds 0 when the error is 0, so holding it changes nothing at the ports);
   carrier 1's clock-control phase after a start withdrawn during the start sequence (a
