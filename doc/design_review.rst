@@ -120,12 +120,14 @@ Sirtaki-DUC specification. Bench runs are named by their ``+test=`` name.
        every packet was late.
      - high
      - Frequency integral learnt from valid ticks, frozen in holdover and added to
-       the increment. The tick error is quantized to one clk_dsp cycle, so the
-       integral learns in steps of about 61 ppm. Holdover drift is therefore bounded
-       by about 61 ppm after learning, and the 136 us of early margin lasts about 2 s
-       of holdover, against 0.14 s without the integral at 1,000 ppm.
-     - stop_ref with clk_dsp off its nominal rate: carriers keep their presentation
-       times through the holdover, no late drops
+       the increment. The first integral gain (e shifted left by six) was later
+       found, by a cycle-by-cycle model of the loop, to leave the integral up to
+       760 ppm off after each one-cycle slip of the tick capture, so a holdover
+       lasted about 0.18 s. With e added unshifted and an exact e/16 proportional step
+       the model gives 15 ppm worst, and the 136 us of early margin lasts about 9 s.
+     - holdover: clk_dsp 700 ppm fast, the frozen integral against the offset and the
+       DSP time's drift over a holdover. stop_ref: carriers keep their presentation
+       times through a holdover at the nominal rate.
    * - R2-2
      - Stopping one carrier asserted its branch reset while its output still fed the
        summer. The clear-to-output path is not timed, so the running carrier's IF

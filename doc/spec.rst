@@ -243,19 +243,24 @@ Tracking
 --------
 
 A valid tick with ``|e|`` of 33,333 ps or less while the DSP time is valid is a tracking
-tick. It sets ``phase_correction`` to e/16 (an arithmetic shift of e by four,
-converted to 2^-20 ps) for the next cycle only, which smooths the one-cycle
-quantization of the crossing. It also adds e shifted left by six (in 2^-20 ps per
-cycle) to the frequency integral ``freq_correction``, which is clamped to ±2^24 and
-reset to 0. The integral learns the offset of clk_dsp against the reference from
-valid ticks only, and ±2^24 (±16 ps per cycle) covers the ±1,000 ppm of clk_dsp.
+tick. It sets ``phase_correction`` to exactly e/16 (e shifted left by 16, in 2^-20 ps)
+for the next cycle only, which smooths the one-cycle quantization of the crossing. It
+also adds e (in 2^-20 ps per cycle) to the frequency integral ``freq_correction``,
+which is clamped to ±2^24 and reset to 0. The integral learns the offset of clk_dsp
+against the reference from valid ticks only, and ±2^24 (±16 ps per cycle) covers the
+±1,000 ppm of clk_dsp.
 
-The tracking has a known limit of resolution. The tick error is quantized to one
-clk_dsp cycle, and clk_ref is 12 clk_dsp cycles, so a small frequency offset appears
-as a one-cycle sawtooth. At 40 ppm the capture moves by one cycle every few hundred
-microseconds. The frequency integral therefore learns the offset in steps of (8,333 x
-64) x 2^-20 ps per cycle, about 0.51 ps per cycle or 61 ppm. After learning it can
-be off by up to about 61 ppm, which bounds the drift of the DSP time in holdover.
+The tick error is quantized to one clk_dsp cycle, and clk_ref is 12 clk_dsp cycles, so
+a frequency offset of the clock shows as a slip of the capture by one cycle every
+1/(12 δ) ticks rather than as a steady error. Each slip kicks e by 8,333 ps, which the
+loop then removes over a few tens of ticks. The integral gain is chosen so that such a
+kick moves the integral by only about 1 ppm: a cycle-by-cycle model of this loop over
+clock offsets from 0 to ±1,000 ppm and random clock phases puts the integral within
+15 ppm of the offset at every tick once it has learnt (RMS 4.3 ppm or less), and it
+learns a 1,000 ppm offset to within 10 ppm in about 3 ms. Until then the proportional
+term alone keeps the DSP time within about 2 ns of the reference. A gain 64 times
+higher learns faster but leaves the integral up to several hundred ppm off after each
+slip.
 
 Holdover
 --------
@@ -265,6 +270,12 @@ With no valid tick for 16 clk_dsp cycles, or at once when ``rst_ref_n`` asserts
 holdover it advances by ``TIME_INCREMENT + freq_correction`` with the integral
 frozen, so a clk_dsp that is off its nominal rate keeps the DSP time on the
 reference's rate. Holdover ends at the next valid tick.
+
+At the integral's worst error of 15 ppm the DSP time drifts by 15 ns per ms of
+holdover. A holdover therefore resumes tracking without a step if it lasts up to about
+2 ms (33,333 ps of drift), and ends in a step, which stops the carriers' streams,
+after a longer one at that error. Packets keep arriving in time for about 9 s of
+holdover, until the drift uses up the 136 us by which a full playout buffer can lead.
 
 Step rule
 ---------
