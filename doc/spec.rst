@@ -254,11 +254,13 @@ The tick error is quantized to one clk_dsp cycle, and clk_ref is 12 clk_dsp cycl
 a frequency offset of the clock shows as a slip of the capture by one cycle every
 1/(12 δ) ticks rather than as a steady error. Each slip kicks e by 8,333 ps, which the
 loop then removes over a few tens of ticks. The integral gain is chosen so that such a
-kick moves the integral by only about 1 ppm: a cycle-by-cycle model of this loop over
+kick moves the integral by only about 1 ppm: the cycle-by-cycle model of this loop
+(``model/time_loop.py``, which also gives the figures of the first gain with ``--old``) over
 clock offsets from 0 to ±1,000 ppm and random clock phases puts the integral within
 15 ppm of the offset at every tick once it has learnt (RMS 4.3 ppm or less), and it
 learns a 1,000 ppm offset to within 10 ppm in about 3 ms. Until then the proportional
-term alone keeps the DSP time within about 2 ns of the reference. A gain 64 times
+term alone holds the mean error of the DSP time to about 1.6 ns at 1,000 ppm (100 ps of
+drift a tick, times 16). A gain 64 times
 higher learns faster but leaves the integral up to several hundred ppm off after each
 slip.
 

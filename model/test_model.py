@@ -219,6 +219,18 @@ def test_centre_within_one_cycle():
     assert unscaled < -7.0
 
 
+# time base loop
+
+def test_time_loop_keeps_learnt_rate():
+    import time_loop
+    worst = {}
+    for name, settings in (("current", {}), ("old", time_loop.OLD)):
+        result = time_loop.run(100, 0.37, 50.0, 1, 40_000, 30_000, **settings)
+        worst[name] = result["worst"]
+    assert worst["current"] < 20, worst
+    assert worst["old"] > 100, worst
+
+
 # generated cases
 
 def read_hex(path):
