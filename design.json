@@ -92,7 +92,8 @@
       "+test=reset_ref",
       "+test=stop_carrier",
       "+test=stop_dsp",
-      "+test=stop_ref"
+      "+test=stop_ref",
+      "+test=holdover +dsp_ppm=-700"
     ]
   },
   "spec": "doc/spec.rst",
