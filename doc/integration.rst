@@ -73,7 +73,12 @@ Clock stops
      - nothing while it is stopped. If ``STATUS.dsp_time_valid`` is 0 when the
        reference returns, write ``REF_SEC_LOAD`` before the next PPS.
      - holds the DSP time over on its learnt frequency, keeps the carriers
-       transmitting, and re-acquires the reference at the first PPS after its return
+       transmitting, and re-acquires the reference at the first PPS after its return.
+       The learnt frequency is within about 15 ppm of clk_dsp's offset once the
+       reference has been tracked for about 3 ms, so a holdover of up to about 2 ms
+       resumes without a step, and packets stay in time for about 9 s. A longer
+       holdover ends in a step when the reference returns, which ends the carriers'
+       streams; the step shows in ``DSP_STATUS`` for under 100 ns only.
 
 A clk_dsp or clk_ref stop is reported in ``STATUS`` within 16 or 32 clk_fab cycles.
 
