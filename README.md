@@ -20,7 +20,7 @@ design review in `doc/design_review.rst`, and the reset and clock-stop notes for
 Signed off: the whole `signoff run signoff/sirtaki_duc.toml --record` on commit `db37f9a`
 ended in **SIGNOFF PASS**, with 29 checks passed and no open item (run R5, excerpt in
 `runs/signoff_whole.txt`). DRC ran the kit's main rules, as a release of over 10,000 cells
-does; the extra rules were run separately on the R4 layout and passed (`runs/signoff_drc.txt`).
+does; the extra rules were run separately on the R5 layout and passed (`runs/signoff_drc.txt`).
 The project's own checks pass on the same layout. `signoff/pending` is empty.
 
 RTL freeze is declared at commit `730149d`, made for the two crossing faults of run R3. One
@@ -42,7 +42,7 @@ Figures come from run R5 (commit `db37f9a`) unless the row says otherwise.
 | Recovery and removal, every reset pin | 0 ns at both corners | +2.399 / +0.222 ns worst | R5 `make check-resets` | met |
 | Latency, compare to IF output | 34 cycles | 31 cycles | R5 bench `latency` | met |
 | Carrier throughput | 15 MS/s | 15.0006 MS/s | R5 bench `workload` | met |
-| DRC, LVS, routing, antenna | clean | clean (main DRC rules) | R5 whole run | met |
+| DRC, LVS, routing, antenna | clean | clean (main rules in the whole run, extra rules in their own run) | R5 | met |
 | Stop and restart on RTL and netlist | pass | bench and gatesim pass (12 runs) | R5 whole run | met |
 | Crossings, structure | every crossing listed | 21 of 21, 7 of 7 items | R5 whole run | met |
 | Coverage | 90% lines and branches | 97.9% / 97.2% | R5 whole run | met |
@@ -78,8 +78,6 @@ Figures come from run R5 (commit `db37f9a`) unless the row says otherwise.
   (`doc/integration.rst`, Hand-off views).
 - The global router ends with one track of overflow, which the detailed router resolves with
   no violation (runs R4 and R5).
-- The kit's extra DRC rules ran on the R4 layout; their run on the R5 layout is recorded in
-  `runs/signoff_drc.txt` when it ends.
 
 ## Building
 
