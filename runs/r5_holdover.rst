@@ -59,3 +59,8 @@ bench runs pass on the RTL and in gate-level simulation of the routed netlist. T
 own checks pass on the same layout: utilization 49.1% over the L, clk_dsp insertion 1.424 ns
 and skew 0.052 ns at the slow corner with its gated branches, recovery and removal at least
 +2.399 and +0.222 ns, eight scan chains shift, and the reset simulation passes.
+
+``make signoff`` on commit ``51e7f55`` (documents changed since ``db37f9a``, design and bench
+not) rebuilt nothing, ran the whole sign-off command without ``--record`` and the own checks:
+SIGNOFF PASS with 30 checks passed, the record check comparing its figures with
+``signoff.csv`` (17 of 17 items), and every own check passing.
