@@ -151,7 +151,7 @@ check-resets: $(FINAL)/$(DESIGN).odb
 	  flow/reset_timing.tcl
 
 check-final: $(FINAL)/$(DESIGN).odb
-	python3 flow/check_floorplan.py $(FINAL)/$(DESIGN).def
+	python3 flow/check_floorplan.py --final $(FINAL)/$(DESIGN).def
 
 # sign-off: every stage to GDS, then the sign-off command and the own checks, which run even where it fails
 OWN_CHECKS = check-floorplan check-final check-clocks check-resets scan-sim reset-sim

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold a placed DEF and the flow's settings to the floorplan and scan rules.
 
-usage: check_floorplan.py PLACED_DEF   (settings from flow/config.mk in the environment)
+usage: check_floorplan.py [--final] DEF   (settings from flow/config.mk in the environment)
 Exits 1 on any miss.
 """
 import fnmatch
@@ -114,7 +114,8 @@ def footprint(component, cells):
 
 
 def main():
-    def_path = sys.argv[1]
+    final = "--final" in sys.argv[1:]
+    def_path = [arg for arg in sys.argv[1:] if arg != "--final"][0]
     cells = read_lef([os.environ["CELL_LEF"]] + os.environ["MACRO_LEFS"].split())
     design = read_def(def_path)
     misses = []
@@ -184,11 +185,13 @@ def main():
     used = sum(cells[c["master"]]["width"] * cells[c["master"]]["height"] for c in placed
                if not re.match(r"sg13g2_(fill|decap)", c["master"]))
     share = used / area(die)
+    # the routed layout within half a point of the target, a placed one short of it by the growth still to come
     target = float(os.environ["UTILIZATION"])
-    least = target / (1.0 + float(os.environ["REPAIR_ALLOWANCE"])) - 0.02
-    hold(least <= share <= target + 0.01,
-         f"utilization {100 * share:.1f}% over the L, within {100 * least:.1f} to {100 * (target + 0.01):.1f}%",
-         f"utilization {100 * share:.1f}% over the L, outside {100 * least:.1f} to {100 * (target + 0.01):.1f}%")
+    most = target + 0.005
+    least = target - 0.005 if final else target / (1.0 + float(os.environ["REPAIR_ALLOWANCE"])) - 0.02
+    hold(least <= share <= most,
+         f"utilization {100 * share:.2f}% over the L, within {100 * least:.1f} to {100 * most:.1f}%",
+         f"utilization {100 * share:.2f}% over the L, outside {100 * least:.1f} to {100 * most:.1f}%")
 
     # SRAM strips
     middle = (ys[0] + ys[-1]) / 2

@@ -23,8 +23,9 @@ export FUNC_SDC = constraints/func.sdc
 export SHIFT_SDC = constraints/shift.sdc
 
 # floorplan
+# the routed cells took 5.5% more area than the synthesized ones with their scan twins (run R5)
 export UTILIZATION = 0.52
-export REPAIR_ALLOWANCE = 0.15
+export REPAIR_ALLOWANCE = 0.055
 export OUTLINE_ASPECT = 0.5794
 export NOTCH_WIDTH_SHARE = 0.3333
 export NOTCH_HEIGHT_SHARE = 0.5

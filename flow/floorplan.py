@@ -74,7 +74,7 @@ def main():
     counts = read_cell_counts(report)
     macros = read_macros(netlist, sizes)
 
-    # cell area after the scan swap, with room for tree and repair
+    # cell area after the scan swap, with the growth to the routed layout
     pairs = dict(pair.split(":") for pair in setting("SCAN_PAIRS").split())
     cell_area = 0.0
     for cell, count in counts.items():
@@ -116,10 +116,11 @@ def main():
     height_least = 2 * (strip_height + margin_y + number("MACRO_HALO")) + number("MIDDLE_BAND_MIN")
     height = max(height, height_least)
 
+    # nearest grid point, so that the L stays at the target utilization rather than above the box
     site = number("SITE_WIDTH")
     row = number("ROW_HEIGHT")
-    width = snap_up(width, 3 * site)
-    height = snap_up(height, 2 * row)
+    width = max(snap(width, 3 * site), snap_up(width_least, 3 * site))
+    height = max(snap(height, 2 * row), snap_up(height_least, 2 * row))
     notch_x = snap(width * (1.0 - notch_w), site)
     notch_y = snap(height * notch_h, row)
 
