@@ -29,7 +29,7 @@ floorplan_settings = TECH_LEF CELL_LEF MACRO_LEFS UTILIZATION REPAIR_ALLOWANCE O
 scan_settings = SCAN_PAIRS
 power_settings = MACRO_HALO RAIL_WIDTH STRAP_LAYER STRAP_WIDTH STRAP_PITCH STRAP_OFFSET SUPPLY_LAYER SUPPLY_WIDTH \
                  SUPPLY_PITCH
-global_settings = PLACE_DENSITY SIGNAL_LAYERS RC_SETTINGS
+global_settings = PLACE_DENSITY PLACE_REGIONS PLACE_REGION_DENSITY PLACE_WEST_SHARE SIGNAL_LAYERS RC_SETTINGS
 stitch_settings = SCAN_CHAINS SCAN_BAND
 placed_settings = SIGNAL_LAYERS RC_SETTINGS
 cts_settings = FAST_LIBS RCX_RULES CTS_CLUSTER_SIZE CTS_MAX_SKEW HOLD_SLACK_MARGIN
@@ -78,8 +78,10 @@ $(POWER)/$(DESIGN).odb: $(SCAN)/$(DESIGN).odb flow/power.tcl flow/read_design.tc
 	mkdir -p $(POWER)
 	$(LAYOUT) -log $(POWER)/power.log flow/power.tcl
 
-$(GLOBAL)/$(DESIGN).odb: $(POWER)/$(DESIGN).odb flow/global_place.tcl flow/read_design.tcl $(FUNC_SDC) $(FLOW_DIR)/global.settings
+$(GLOBAL)/$(DESIGN).odb: $(POWER)/$(DESIGN).odb flow/global_place.tcl flow/read_design.tcl flow/unit_regions.py \
+                         flow/units.py $(FUNC_SDC) $(FLOW_DIR)/global.settings
 	mkdir -p $(GLOBAL)
+	python3 flow/unit_regions.py $(POWER)/$(DESIGN).def $(GLOBAL)/regions.tcl
 	$(LAYOUT) -log $(GLOBAL)/global.log flow/global_place.tcl
 
 $(STITCH)/$(DESIGN).odb: $(GLOBAL)/$(DESIGN).odb flow/scan_stitch.tcl flow/read_design.tcl $(FLOW_DIR)/stitch.settings

@@ -70,9 +70,15 @@ export SCAN_CHAINS = clk_dsp 0,1,2,3 clk_fab 4,5,6 clk_ref 7
 export SCAN_BAND = 40
 
 # placement
-# the movable cells fill 37% of the free area of the L; a target just above that spreads them over the whole L,
+# the movable cells fill 39.5% of the free area of the L; a target just above that spreads them over the whole L,
 # the arm above the notch included, where a target of 0.60 left that arm nearly empty
-export PLACE_DENSITY = 0.42
+export PLACE_DENSITY = 0.45
+
+# unit regions for global placement (carrier0, carrier1, corner, reference), none by default: held in regions,
+# the units took 7 to 26% more wire and lost up to 0.2 ns of slack at global route (run R6)
+export PLACE_REGIONS =
+export PLACE_REGION_DENSITY = 0.6
+export PLACE_WEST_SHARE = 0.2
 export THREADS = 8
 export PYTHON_EXE ?= python3
 
