@@ -16,9 +16,10 @@ PLACED = $(FLOW_DIR)/placed
 CTS = $(FLOW_DIR)/cts
 GRT = $(FLOW_DIR)/grt
 ROUTE = $(FLOW_DIR)/route
+ECO = $(FLOW_DIR)/eco
 FINAL = $(FLOW_DIR)/final
 
-.PHONY: synth floorplan scan power global stitch place cts grt route finish gds views picture routed-picture final-report check-clocks \
+.PHONY: synth floorplan scan power global stitch place cts grt route eco finish gds views picture routed-picture final-report check-clocks \
         check-resets check-final signoff report check-floorplan equivalence check-tools clean-flow FORCE
 
 # a stage runs again when one of its own settings changes
@@ -35,6 +36,7 @@ placed_settings = SIGNAL_LAYERS RC_SETTINGS
 cts_settings = FAST_LIBS RCX_RULES CTS_CLUSTER_SIZE CTS_MAX_SKEW HOLD_SLACK_MARGIN
 grt_settings = SIGNAL_LAYERS ROUTE_ADJUSTMENTS HOLD_SLACK_MARGIN ANTENNA_MARGIN
 route_settings = SIGNAL_LAYERS
+eco_settings = RCX_RULES SIGNAL_LAYERS HOLD_SLACK_MARGIN ANTENNA_MARGIN ECO_SETUP_MARGIN
 final_settings = FILL_CELLS
 gds_settings = CELL_GDS MACRO_GDS
 
@@ -53,6 +55,7 @@ place: $(PLACED)/$(DESIGN).odb
 cts: $(CTS)/$(DESIGN).odb
 grt: $(GRT)/$(DESIGN).odb
 route: $(ROUTE)/$(DESIGN).odb
+eco: $(ECO)/$(DESIGN).odb
 finish: $(FINAL)/$(DESIGN).odb
 gds: $(FINAL)/$(DESIGN).gds
 picture: $(FLOW_DIR)/placed.png
@@ -106,7 +109,12 @@ $(ROUTE)/$(DESIGN).odb: $(GRT)/$(DESIGN).odb flow/detail_route.tcl flow/read_cor
 	mkdir -p $(ROUTE)
 	$(LAYOUT) -log $(ROUTE)/route.log flow/detail_route.tcl
 
-$(FINAL)/$(DESIGN).odb: $(ROUTE)/$(DESIGN).odb flow/finish.tcl flow/read_corners.tcl $(FLOW_DIR)/final.settings
+$(ECO)/$(DESIGN).odb: $(ROUTE)/$(DESIGN).odb flow/eco.tcl flow/read_corners.tcl flow/slack_summary.tcl $(FUNC_SDC) \
+                      $(FLOW_DIR)/eco.settings
+	mkdir -p $(ECO)
+	$(LAYOUT) -log $(ECO)/eco.log flow/eco.tcl
+
+$(FINAL)/$(DESIGN).odb: $(ECO)/$(DESIGN).odb flow/finish.tcl flow/read_corners.tcl $(FLOW_DIR)/final.settings
 	mkdir -p $(FINAL)
 	$(LAYOUT) -log $(FINAL)/finish.log flow/finish.tcl
 

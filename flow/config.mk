@@ -96,6 +96,10 @@ export HOLD_SLACK_MARGIN = 0.1
 export ROUTE_ADJUSTMENTS = Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_MARGIN = 30
 
+# eco
+# setup repair aims this far past zero, because it times the changed nets on estimates until they are extracted
+export ECO_SETUP_MARGIN = 0.05
+
 # fill
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 

@@ -1,5 +1,5 @@
 source flow/read_corners.tcl
-read_db $::env(FLOW_DIR)/route/$::env(DESIGN).odb
+read_db $::env(FLOW_DIR)/eco/$::env(DESIGN).odb
 set stage $::env(FLOW_DIR)/final
 
 # fill

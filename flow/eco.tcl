@@ -1,0 +1,248 @@
+source flow/read_corners.tcl
+source flow/slack_summary.tcl
+read_db $::env(FLOW_DIR)/route/$::env(DESIGN).odb
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(RC_SETTINGS)
+set_extraction_rules_file $::env(RCX_RULES)
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set stage $::env(FLOW_DIR)/eco
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# extraction at both corners
+proc extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+# worst slack at each corner and the limit violations
+proc figures {} {
+  set found [dict create]
+  foreach corner {slow fast} {
+    dict set found setup $corner [worst_slack -max -scene $corner]
+    dict set found hold $corner [worst_slack -min -scene $corner]
+  }
+  dict set found slew [sta::max_slew_violation_count]
+  dict set found capacitance [sta::max_capacitance_violation_count]
+  dict set found fanout [sta::max_fanout_violation_count]
+  return $found
+}
+
+proc failures {found} {
+  set failed {}
+  foreach check {setup hold} {
+    foreach corner {slow fast} {
+      set slack [dict get $found $check $corner]
+      if {$slack < 0} {
+        lappend failed [format "%s %.3f ns at %s" $check $slack $corner]
+      }
+    }
+  }
+  foreach limit {slew capacitance fanout} {
+    if {[dict get $found $limit] > 0} {
+      lappend failed "[dict get $found $limit] $limit violations"
+    }
+  }
+  return $failed
+}
+
+# cells by master and location, nets by the pins on them
+proc cell_table {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+proc net_table {block} {
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+# nets whose pins changed or moved since the tables were taken lose their wires
+proc clear_wires {block cells nets} {
+  set touched [dict create]
+  dict for {name pins} [net_table $block] {
+    if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  dict for {name cell} [cell_table $block] {
+    if {[dict exists $cells $name] && [dict get $cells $name] ne $cell} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] 1
+        }
+      }
+    }
+  }
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+}
+
+extract $stage/$::env(DESIGN).spef
+slack_summary before
+set before [figures]
+set failed [failures $before]
+set cells_before [cell_table $block]
+set nets_before [net_table $block]
+set router "not run"
+set antennas "not checked"
+
+if {[llength $failed] > 0} {
+  puts "eco: [join $failed {, }]"
+
+  # repair
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+  # legalise only new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  clear_wires $block $cells_before $nets_before
+  global_route -end_incremental
+
+  # route
+  lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+  detailed_route -output_drc $stage/drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+  set router [detailed_route_num_drvs]
+  set antennas [check_antennas -report_file $stage/antenna.rpt]
+  if {$antennas > 0} {
+    set cells_routed [cell_table $block]
+    set nets_routed [net_table $block]
+    global_route -start_incremental
+    repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
+    check_placement -verbose
+    clear_wires $block $cells_routed $nets_routed
+    global_route -end_incremental
+    detailed_route -output_drc $stage/drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+    set router [detailed_route_num_drvs]
+    set antennas [check_antennas -report_file $stage/antenna.rpt]
+  }
+
+  extract $stage/$::env(DESIGN).spef
+  slack_summary after
+  set after [figures]
+} else {
+  set after $before
+}
+
+# changes against the routed layout
+set added {}
+set resized {}
+set moved {}
+set removed {}
+set cells_after [cell_table $block]
+dict for {name cell} $cells_after {
+  lassign $cell master x y
+  if {![dict exists $cells_before $name]} {
+    lappend added [format "  %-40s %-24s %10.2f %10.2f" $name $master [expr {$x / double($dbu)}] \
+                     [expr {$y / double($dbu)}]]
+    continue
+  }
+  lassign [dict get $cells_before $name] old_master old_x old_y
+  if {$master ne $old_master} {
+    lappend resized [format "  %-40s %-24s %s" $name $old_master $master]
+  }
+  if {$x != $old_x || $y != $old_y} {
+    lappend moved [format "  %-40s %10.2f %10.2f %10.2f %10.2f" $name [expr {$old_x / double($dbu)}] \
+                     [expr {$old_y / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+dict for {name cell} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    lappend removed [format "  %-40s %s" $name [lindex $cell 0]]
+  }
+}
+
+# report
+set left [failures $after]
+if {[string is integer -strict $router] && $router > 0} {
+  lappend left "$router router violations"
+}
+if {[string is integer -strict $antennas] && $antennas > 0} {
+  lappend left "$antennas antenna violations"
+}
+set out [open $stage/eco_changes.rpt w]
+puts $out "eco on $::env(FLOW_DIR)/route/$::env(DESIGN).odb, extracted, propagated clocks"
+if {[llength $failed] == 0} {
+  puts $out "nothing failed at either corner, so nothing was changed: the database is the routed one as read"
+} else {
+  puts $out "failed before: [join $failed {, }]"
+}
+puts $out ""
+puts $out [format "%-6s %-6s %8s %8s" check corner before after]
+foreach check {setup hold} {
+  foreach corner {slow fast} {
+    puts $out [format "%-6s %-6s %8.3f %8.3f" $check $corner [dict get $before $check $corner] \
+                 [dict get $after $check $corner]]
+  }
+}
+puts $out ""
+puts $out [format "%-12s %8s %8s" violations before after]
+foreach limit {slew capacitance fanout} {
+  puts $out [format "%-12s %8d %8d" $limit [dict get $before $limit] [dict get $after $limit]]
+}
+puts $out ""
+puts $out "router violations: $router"
+puts $out "antenna violations: $antennas"
+puts $out ""
+foreach {title rows} [list "added cells (master, x and y in um)" $added "resized cells (old and new master)" $resized \
+                        "moved cells (old x and y, new x and y in um)" $moved "removed cells" $removed] {
+  puts $out "[llength $rows] $title"
+  foreach row [lsort $rows] {
+    puts $out $row
+  }
+  puts $out ""
+}
+if {[llength $left] > 0} {
+  puts $out "eco: FAIL, left: [join $left {, }]"
+} else {
+  puts $out "eco: PASS"
+}
+close $out
+
+# a layout that still fails is not written, so make stops at this stage
+if {[llength $left] > 0} {
+  error "eco: [join $left {, }] left after repair, see $stage/eco_changes.rpt"
+}
+
+write_db $stage/$::env(DESIGN).odb
+write_def $stage/$::env(DESIGN).def
