@@ -1,8 +1,10 @@
 # synthesis: gatesyn, place and route: laypnr, simulation: poppy, pictures: openroad, equivalence: eqcheck
 SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTHESIZE_UNITS = gatesyn tools/unit_synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 LAYOUT_VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 EQUIVALENCE = tools/equivalence.sh
+SIMULATE_STOPS = tools/stop_sdf.sh
 SIMULATE = poppy sim --threads 2 --build-threads 2
 
 # commands that the build and the checks call
