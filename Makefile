@@ -137,7 +137,7 @@ final-report: $(FINAL)/timing_func.rpt $(FINAL)/timing_shift.rpt
 
 # hand-off views: GDS and netlists from the last stage, with LEF, Liberty and SPEF at each corner and the SDC
 VIEWS = $(FLOW_DIR)/views
-views: $(FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+views: $(FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_shift.sdc
 	cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).pg.v $(VIEWS)/
 
 $(VIEWS)/views_input.sdc: constraints/func.sdc
@@ -148,8 +148,37 @@ $(VIEWS)/views_input.sdc: constraints/func.sdc
 $(VIEWS)/$(DESIGN)_slow.lib: CORNER_LIBS = $(SLOW_LIBS)
 $(VIEWS)/$(DESIGN)_fast.lib: CORNER_LIBS = $(FAST_LIBS)
 $(VIEWS)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl $(VIEWS)/views_input.sdc
-	CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(VIEWS)/views_input.sdc \
+	CORNER=$* VIEWS_MODE=func CORNER_LIBS="$(CORNER_LIBS)" VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(VIEWS)/views_input.sdc \
 	  $(LAYOUT) -log $(VIEWS)/views_$*.log flow/views.tcl
+
+# the shift constraints are read whole, driving cell included, on the slow corner's parasitics
+$(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_slow.lib flow/views.tcl $(SHIFT_SDC)
+	CORNER=slow VIEWS_MODE=shift CORNER_LIBS="$(SLOW_LIBS)" VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(SHIFT_SDC) \
+	  $(LAYOUT) -log $(VIEWS)/views_shift.log flow/views.tcl
+
+# the views read back in a fresh session, against the block's own timing at each corner
+$(VIEWS)/check/block_slow.txt: CORNER_LIBS = $(SLOW_LIBS)
+$(VIEWS)/check/block_fast.txt: CORNER_LIBS = $(FAST_LIBS)
+$(VIEWS)/check/block_%.txt: $(VIEWS)/$(DESIGN)_%.lib flow/check_views.tcl
+	@mkdir -p $(@D)
+	BLOCK_CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" VIEWS_DIR=$(VIEWS) $(LAYOUT) -log $(VIEWS)/check/block_$*.log \
+	  flow/check_views.tcl
+
+.PHONY: check-views
+check-views: views $(VIEWS)/check/block_slow.txt $(VIEWS)/check/block_fast.txt
+	VIEWS_DIR=$(VIEWS) VIEWS_REPORT=$(VIEWS)/check/views.rpt $(LAYOUT) -log $(VIEWS)/check/views.log \
+	  flow/check_views.tcl
+
+# cells, registers and area of each unit, from a synthesis that keeps the modules
+UNITS = $(FLOW_DIR)/units
+SIZE_SOURCE ?= the unit synthesis and the flat synthesis of this build
+.PHONY: size-table
+size-table: $(SYNTH)/$(DESIGN).v
+	mkdir -p $(UNITS)
+	$(SYNTHESIZE_UNITS) $(UNITS) $(FUNC_SDC) $(RTL) > $(UNITS)/synth.log
+	python3 flow/unit_size.py --units $(UNITS)/$(DESIGN)_hier.v --flat $(SYNTH)/$(DESIGN).v --liberty $(SLOW_LIBS) \
+	  --expand 'g_carrier[0]' 'g_carrier[1]' 'g_carrier[0].u_branch' 'g_carrier[1].u_branch' \
+	  --source "$(SIZE_SOURCE)" --output $(UNITS)/unit_size.rst
 
 # own checks on the routed layout
 check-clocks: $(FINAL)/$(DESIGN).odb
@@ -164,7 +193,7 @@ check-final: $(FINAL)/$(DESIGN).odb
 	python3 flow/check_floorplan.py --final $(FINAL)/$(DESIGN).def
 
 # sign-off: every stage to GDS, then the sign-off command and the own checks, which run even where it fails
-OWN_CHECKS = check-floorplan check-final check-clocks check-resets scan-sim reset-sim
+OWN_CHECKS = check-floorplan check-final check-clocks check-resets check-views scan-sim reset-sim stop-sdf
 signoff: $(FINAL)/$(DESIGN).gds views final-report routed-picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
@@ -237,3 +266,21 @@ reset-sim:
 	  > $(RESET_WORK)/reset.f
 	timeout $(SIM_TIMEOUT) $(SIMULATE) --top reset_tb -f $(RESET_WORK)/reset.f 2>&1 | tee $(RESET_WORK)/reset.log
 	grep -qx 'reset sim: 8 of 8 checks passed' $(RESET_WORK)/reset.log
+
+# clock stop runs on the routed netlist with delays of the routed layout, at each corner
+STOP_WORK ?= build/stop_sdf
+STOP_TESTS ?= stop_carrier stop_dsp stop_ref
+STOP_CORNERS ?= slow fast
+STOP_TIMEOUT ?= 3600
+
+.PHONY: stop-sdf
+
+$(STOP_WORK)/$(DESIGN)_slow.sdf: CORNER_LIBS = $(SLOW_LIBS)
+$(STOP_WORK)/$(DESIGN)_fast.sdf: CORNER_LIBS = $(FAST_LIBS)
+$(STOP_WORK)/$(DESIGN)_%.sdf: $(FINAL)/$(DESIGN).odb flow/write_sdf.tcl $(FUNC_SDC)
+	mkdir -p $(@D)
+	CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" SDF_FILE=$@ $(LAYOUT) -log $(STOP_WORK)/sdf_$*.log flow/write_sdf.tcl
+
+stop-sdf: $(STOP_WORK)/$(DESIGN)_slow.sdf $(STOP_WORK)/$(DESIGN)_fast.sdf
+	$(SIMULATE_STOPS) --netlist $(FINAL)/$(DESIGN).v --sdf-dir $(STOP_WORK) --design $(DESIGN) --work $(STOP_WORK) \
+	  --tests "$(STOP_TESTS)" --corners "$(STOP_CORNERS)" --timeout $(STOP_TIMEOUT)

@@ -62,15 +62,22 @@ foreach clock {clk_dsp clk_fab clk_ref} {
         set slack($delay) [get_property [lindex $ends 0] slack]
       }
     }
+    foreach delay {max min} {
+      set shown($delay) none
+      if {$slack($delay) ne ""} {
+        set shown($delay) [format %.6f $slack($delay)]
+      }
+    }
     puts $out [format "%-8s %-6s %6d %6d %6d %10s %10s" $clock $corner [llength $pins] $held $timed \
-                 $slack(max) $slack(min)]
+                 $shown(max) $shown(min)]
     if {$timed < [llength $pins]} {
       lappend failures "$clock at $corner: [expr {[llength $pins] - $timed}] reset pins without a recovery check"
     }
+    # every domain releases its resets through its own synchronizers, so each has removal checks
     foreach {delay check} {max recovery min removal} {
-      if {$slack($delay) eq "" && $delay eq "max"} {
+      if {$slack($delay) eq ""} {
         lappend failures "$clock at $corner: no $check check"
-      } elseif {$slack($delay) ne "" && $slack($delay) < 0} {
+      } elseif {$slack($delay) < 0} {
         lappend failures "$clock at $corner: $check slack $slack($delay) ns"
       }
     }

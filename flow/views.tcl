@@ -1,8 +1,9 @@
-# hand-off views of the routed block at one corner
+# hand-off views of the routed block at one corner, or the constraints of a further mode
 # each corner is written in a session of its own, because with several corners loaded the fast
 # timing view takes the slow corner's clock-to-output and hides hold misses at the chip level
 set corner $::env(CORNER)
-set views $::env(VIEWS_DIR)
+set mode $::env(VIEWS_MODE)
+set stem $::env(VIEWS_DIR)/$::env(DESIGN)
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -14,20 +15,33 @@ foreach lib $::env(CORNER_LIBS) {
 }
 read_db $::env(FLOW_DIR)/final/$::env(DESIGN).odb
 
-# functional constraints without the driving cell, which the chip's own drivers replace
+# parasitics, extracted once in the session of each corner
+set spef ${stem}_$corner.spef
+if {$mode eq "func"} {
+  source $::env(RC_SETTINGS)
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+read_spef $spef
+
+# constraints, read after the parasitics and with the tree built, as sign-off reads them, so that the port
+# budgets count from the mean clock arrival on the routed wires
 set ::clock_tree_built 1
 source $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
+# loads set after the parasitics are timed only once these are read again
+read_spef $spef
 
-# parasitics and timing model
-source $::env(RC_SETTINGS)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/$::env(DESIGN)_$corner.spef
-read_spef $views/$::env(DESIGN)_$corner.spef
-write_timing_model -library_name $::env(DESIGN)_$corner $views/$::env(DESIGN)_$corner.lib
+if {$mode ne "func"} {
+  write_sdc -no_timestamp ${stem}_$mode.sdc
+  exit
+}
+
+# timing model, from the functional constraints without the driving cell, which the chip's own drivers replace
+write_timing_model -library_name $::env(DESIGN)_$corner ${stem}_$corner.lib
 
 # corner-free views, once
 if {$corner == "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
-  write_sdc -no_timestamp $views/$::env(DESIGN)_func.sdc
+  write_abstract_lef -bloat_occupied_layers $stem.lef
+  write_sdc -no_timestamp ${stem}_func.sdc
 }
