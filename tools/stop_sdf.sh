@@ -32,6 +32,7 @@ work=$(cd "$work" && pwd)
 for path in "$netlist" $(for corner in $corners; do echo "$sdf_dir/${design}_$corner.sdf"; done); do
   [ -f "$path" ] || { echo "stop-sdf: FAIL missing file '$path'"; exit 1; }
 done
+sdf_dir=$(cd "$sdf_dir" && pwd)
 command -v poppy > /dev/null || { echo "stop-sdf: FAIL poppy is not on PATH"; exit 1; }
 echo "stop-sdf: simulator $(poppy sim --version), SDF annotation on the netlist $netlist"
 
