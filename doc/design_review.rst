@@ -7,8 +7,16 @@ The first review hunted faults of ordinary operation, of limits and mode changes
 of budgets, working concrete cases and recomputing the figures from the kit's Liberty
 and LEF views (DR-1 to DR-10). The second review worked the time base, the resets and
 the clock stops cycle by cycle (R2-1 to R2-6). Two faults found later by the crossing
-check of the sign-off command on the routed netlist follow as R3-1 and R3-2. Every fix below is part of the
-Sirtaki-DUC specification. Bench runs are named by their ``+test=`` name.
+check of the sign-off command on the routed netlist follow as R3-1 and R3-2. Every fix
+of these three rounds is part of the Sirtaki-DUC specification. Bench runs are named
+by their ``+test=`` name.
+
+The fourth round (R4-1 to R4-9) comes from a reading of the frozen RTL against the
+Sirtaki-DUC specification, the Sirtaki-DUC interface specification and the integration
+notes on resets and clocks. Where the RTL's behaviour was acceptable, the documents
+now describe it. The hazards listed here stay open because the RTL is frozen, so each
+gives a workaround for software or for the chip in place of a fix. None of them has
+been reproduced on the bench.
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +197,136 @@ Sirtaki-DUC specification. Bench runs are named by their ``+test=`` name.
        edge with its reset asserted.
      - Crossing check of the sign-off run (reset scheme). reset_dsp and
        stop_carrier: tables kept and carriers restarted on time.
+   * - R4-1
+     - The flops that drive the coefficient and sine SRAM pins have a synchronous
+       reset, but ``rst_dsp_n`` reaches their reset input through the branch reset,
+       and ``rst_fab_n`` clears the table request, address and data that feed them,
+       both without regard to clk_dsp. A reset within the setup window of the edge
+       that loads a table write can leave the enable and write set while some
+       address or data bits take their reset value. The SRAM then writes a partly
+       cleared word, or writes the data into another word of the table, which is
+       specified as kept.
+     - medium
+     - Open, not fixed: the RTL is frozen. Workaround: software that sees either
+       reset while it writes a table reads the table back afterwards and writes the
+       words that differ, or the chip holds both resets off while software writes a
+       table.
+     - None. Found by reading the RTL, not reproduced on the bench.
+   * - R4-2
+     - The reference's copy of the DSP time is not refreshed while clk_dsp is stopped
+       and stays marked valid. If the reference is invalid at a PPS (after
+       ``rst_ref_n`` or a clk_ref stop) more than half a second into a clk_dsp stop,
+       that PPS takes its seconds from the copy, which is behind by the stop length
+       rounded to seconds. After the restart the DSP time steps to these seconds, and
+       every packet then looks whole seconds late or early.
+     - medium
+     - Open, not fixed: the RTL is frozen. Workaround: while ``STATUS.dsp_running``
+       and ``STATUS.ref_time_valid`` are both 0, software writes ``REF_SEC_LOAD``
+       with the second that the next PPS starts, which takes precedence over the
+       copy. Wrong seconds already taken are corrected by the same write, at the
+       next PPS, and the DSP time then steps again.
+     - None. Found by reading the RTL, not reproduced on the bench.
+   * - R4-3
+     - The clock monitor reports clk_ref stopped only when it pauses for more than
+       about 0.22 us. A shorter pause of over 33 ns leaves the reference valid but
+       late by the length of the pause. The next tick steps the DSP time to the late
+       reference, and the next PPS realigns the reference, so the DSP time steps back.
+       Each step ends the streams of both carriers.
+     - medium
+     - Open, not fixed: the RTL is frozen. Workaround for the chip: clk_ref comes
+       from a source that either runs without pauses or stops for at least about
+       0.35 us. Software has nothing to do, and the carriers restart at their next
+       descriptors that are ahead.
+     - None. Found by reading the RTL, not reproduced on the bench.
+   * - R4-4
+     - A ``REF_SEC_LOAD`` pending from before a clk_ref stop survives the stop. The
+       PPS edge detector keeps its state through the stop, and the stop report
+       reaches the reference time base only in the second clk_ref cycle after the
+       return, so a ``pps`` that is high then is taken as an edge that spends the
+       load while the valid bit is still held clear. Otherwise the load applies at
+       the first PPS after the report, later than the PPS it was written for, and
+       takes precedence over the DSP time, so the reference and then the DSP time
+       take seconds that are behind by the PPS edges missed during the stop.
+     - medium
+     - Open, not fixed: the RTL is frozen. Workaround: after a clk_ref stop, once
+       ``STATUS.ref_running`` is 1, software reads ``REF_STATUS``. If a load is still
+       pending, or the DSP time is invalid, it writes ``REF_SEC_LOAD`` with the second
+       that the next PPS starts, away from a PPS edge.
+     - None. Found by reading the RTL, not reproduced on the bench.
+   * - R4-5
+     - ``rst_fab_n`` sets the summer mask and clears the clk_dsp register block at
+       once, without regard to clk_dsp. One ``if_data`` sample can be corrupted when
+       the mask or a gain changes at the edge of the product registers. If software
+       had changed ``TIME_INC_LO`` or ``TIME_INC_HI`` from their reset values, the
+       DSP time's increment register can capture a mix of old and reset bits, so the
+       DSP time takes one wrong increment of up to about 16 ns and afterwards runs on
+       the reset value. If ``RX_LATENCY`` was changed as well, a step in progress at
+       that edge can load a wrong time, which the next tick steps away.
+     - low
+     - Open, not fixed: the RTL is frozen. Workaround: software keeps the time
+       increment and ``RX_LATENCY`` at their reset values where the clock allows,
+       since a reset then changes none of their bits, and otherwise writes them
+       again after every ``rst_fab_n``. While the reference is valid, tracking
+       removes the wrong increment with no step.
+     - None. Found by reading the RTL, not reproduced on the bench.
+   * - R4-6
+     - ``rst_dsp_n`` clears the frequency integral, and ``FREQ_CORR`` cannot be
+       written, so the learnt rate of clk_dsp is lost. It is learnt again in about
+       3 ms of tracking. Until then a holdover drifts at the clock's full offset, so
+       at 1,000 ppm a holdover of more than about 33 us ends in a step, which ends
+       the carriers' streams.
+     - low
+     - Open, not fixed: the RTL is frozen. Workaround: a converter retune stops
+       clk_dsp without ``rst_dsp_n``, which keeps the integral. After a ``rst_dsp_n``
+       the chip keeps clk_ref running and ``rst_ref_n`` released for about 3 ms.
+     - None. Found by reading the RTL, not reproduced on the bench.
+   * - R4-7
+     - When clk_dsp returns from a reported stop during which the DSP time was in
+       holdover, and the reference is valid, the stop report arms the step before
+       the first tick arrives. That first tick, which the fix of R2-6 otherwise
+       discards, then loads the time. It can be up to one clk_ref period old,
+       because the toggle synchronizer still holds its value from before the stop,
+       so the time can be set up to about 80 ns behind. An error up to 33,333 ps
+       stays until tracking removes it over a few microseconds, and it moves the
+       frequency integral by a few ppm. A larger one steps the time again at the next
+       tick and ends the streams a second time. Because the capture is not timed
+       against the reference's update, a clk_ref edge at that moment can also tear
+       the tick, and the time is then wrong until the second step.
+     - low
+     - Open, not fixed: the RTL is frozen. Workaround for the chip: clk_dsp is
+       restarted before a stopped or reset reference is valid again, so the step uses
+       a tick captured on a running clock. Software has no way to discard the tick
+       short of ``rst_dsp_n``, which costs the learnt rate (R4-6).
+     - None. Found by reading the RTL, not reproduced on the bench.
+   * - R4-8
+     - No mode constrains scan capture (``test_mode`` 1, ``scan_en`` 0). The shift
+       and functional constraints both hold ``scan_en`` constant, so it is never
+       timed as a signal, although it reaches about 12,000 flops, every clock gate and
+       every SRAM enable. Paths between the three domains have no hold check in any
+       mode, so a capture pulse applied to two domains at once can fail hold between
+       them, and a pattern can then fail on a good part.
+     - medium
+     - Open, not fixed: the RTL is frozen. Workaround for the tester: ``scan_en``
+       changes only while the scan clocks are stopped, each capture pulse is applied
+       to one domain at a time, or the flops that capture from another domain are
+       masked, and ``test_mode`` is lowered only while all three reset pins are
+       asserted. A constraint set for capture and a timed ``scan_en`` would close
+       the item without an RTL change.
+     - None. Found by reading the constraints and the RTL.
+   * - R4-9
+     - ``rst_fab_n`` clears the clk_dsp side of the time snapshots but not the
+       reference side. If it clears the held value at the clk_ref edge at which the
+       reference captures its copy, the copy can be torn, with some bits cleared and
+       the valid bit still set, for two to three clk_ref cycles. A PPS in that window
+       that finds the reference invalid with no load pending takes wrong seconds, and
+       the DSP time steps to them. ``rst_ref_n`` can tear the parser's copy in the
+       same way, but a torn copy is never later than the value it replaces, so the
+       late check only misses late packets, which the scheduler then skips.
+     - low
+     - Open, not fixed: the RTL is frozen. Workaround: the same as for R4-2.
+       Whenever ``STATUS.ref_time_valid`` is 0, software writes ``REF_SEC_LOAD``
+       before the next PPS, so that PPS does not use the copy.
+     - None. Found by reading the RTL, not reproduced on the bench.
 
 The budgets that the first review recomputed and found closing (the L and its
 utilization, the SRAM reads, the port budgets, the crossings, the one-cycle loops,

@@ -5,8 +5,9 @@ Integration notes: resets and clocks
 Sirtaki-DUC has three clock domains, each with its own reset pin, and any of them
 may stop while the others run. clk_fab (100 MHz) carries the AXI4-Stream and
 AHB-Lite ports, clk_dsp (120 MHz, from the converter clock) carries the IF output,
-and clk_ref (10 MHz, from the station reference) carries ``pps``. Inside clk_dsp each
-carrier has its own gated branch, which software stops and starts through
+and clk_ref (10 MHz, from the station reference) carries ``pps``. The three clocks
+are asynchronous to each other. Inside clk_dsp each carrier has its own branch
+behind a root clock gate, which software stops and starts through
 ``CARRIER_CTRL``. The cycle-level rules are in the Sirtaki-DUC specification,
 Carrier states and Clock and reset scheme, and the register behaviour in the
 Sirtaki-DUC interface specification.
@@ -15,72 +16,332 @@ Resets
 ======
 
 Each reset pin is active low and may be asserted at any time, with or without its
-clock. It takes effect at once and is released through a two-flop synchronizer in
-its own clock, so a reset released while its clock is stopped ends when the clock
-returns. The other domains see each reset through their own synchronizers and go on
-running.
+clock. It clears its domain at once and is released through a two-flop reset
+synchronizer in its own clock, so a reset released while its clock is stopped ends
+when the clock returns. In clk_dsp the synchronizer feeds regional reset flops, one
+region for the shared DSP logic and one for each carrier branch. Each region is two
+flops in series, both cleared by the raw pin, and releases two clk_dsp edges after
+the synchronizer. A branch region releases only while its carrier control also sets
+``branch_run``, so a stopping carrier enters reset synchronously, and ``rst_dsp_n``
+resets every branch at once.
+
+Every other domain sees each pin through a reset synchronizer in its own clock,
+which asserts at once and releases in that clock. Sample crossings and register
+bridges are reset from both of their sides in this way. The far side of each bridge
+releases through one more synchronizer in the far clock, two edges after the times
+below.
+
+.. list-table:: Release after the pin rises
+   :header-rows: 1
+
+   * - pin
+     - own domain
+     - other domains
+   * - ``rst_fab_n``
+     - Fabric logic after two clk_fab edges. ``ahb_hreadyout`` rises at the third.
+     - DSP registers, the summer mask and the DSP bridge after two clk_dsp edges.
+       The read side of each sample crossing after two edges of its branch clock,
+       so a stopped branch releases it at its next start. The reference bridge
+       after two clk_ref edges.
+   * - ``rst_dsp_n``
+     - Synchronizer after two clk_dsp edges, the shared region two edges later. A
+       branch whose carrier is requested in hold or run is released by the start
+       sequence, about ten clk_dsp cycles after the shared region.
+     - ``STATUS.dsp_in_reset``, the DSP bridge and the fabric's copy of the DSP time
+       after two clk_fab edges. The reference's copy of the DSP time after two
+       clk_ref edges. The fabric side of each carrier follows its branch reset
+       through a synchronizer in clk_fab.
+   * - ``rst_ref_n``
+     - Reference logic after two clk_ref edges.
+     - ``STATUS.ref_in_reset`` and the reference bridge after two clk_fab edges.
+       The holdover input and the DSP side of the time copies after two clk_dsp
+       edges.
+
+Each reset alone
+----------------
 
 .. list-table::
    :header-rows: 1
 
    * - pin
-     - what it resets
-     - what keeps running
+     - clears
+     - keeps
+     - after release
    * - ``rst_fab_n``
-     - fabric registers (both carriers requested stopped), DSP registers, counters,
-       playout buffers, both sides of the sample crossings (both carriers are masked
-       at once, so the IF output goes to 0)
-     - DSP time, reference time, tables
+     - Fabric registers and counters (both carriers requested stopped), parser,
+       playout buffers, descriptor queues, both sides of the sample crossings, the
+       bridges, the clock monitor and the DSP registers. Both carriers are masked at
+       the summer at once and then stop through the stop sequence, so ``if_data`` is
+       0 from the second clk_dsp edge.
+     - DSP time, reference time, reference registers, tables. The DSP time runs on
+       the reset values of ``TIME_INC_LO``, ``TIME_INC_HI`` and ``RX_LATENCY``.
+     - Software writes the configuration again, including the time increment and
+       receive latency if they differ from their reset values, and then requests
+       hold or run.
    * - ``rst_dsp_n``
-     - DSP time (invalid until stepped again), every carrier branch, the IF output
-       (0), the fabric sides of both carriers
-     - fabric and DSP registers, counters, reference time, tables
+     - DSP time (invalid, in holdover, frequency integral 0), carrier controls, every
+       branch, the summer (``if_data`` 0), the fabric side of each carrier (buffer
+       and queue flushed), the DSP bridge and both copies of the DSP time.
+     - Fabric registers including ``CARRIER_CTRL``, DSP registers, tables,
+       reference time.
+     - A carrier requested in hold or run runs the start sequence and opens again
+       with its configuration. In run it starts at its next descriptor that is
+       ahead once the DSP time is valid, two valid ticks after the release. The
+       integral is learnt again in about 3 ms, and until then a holdover drifts at
+       the clock's full offset (33 ns in 33 us at 1,000 ppm).
    * - ``rst_ref_n``
-     - reference time (invalid until the next PPS)
-     - carriers, which go on transmitting on the DSP time in holdover
+     - Reference time and registers, including ``REF_SEC_LOAD`` and its pending
+       flag. The fabric's copy of the DSP time is not refreshed while the pin is
+       low, so the parser's late check uses an old or invalid copy until about
+       0.2 us after the release.
+     - Everything else. The DSP time enters holdover at the next clk_dsp edge and
+       the carriers go on transmitting.
+     - The reference becomes valid at the first PPS that has a seconds source, a
+       ``REF_SEC_LOAD`` written after the release or a valid DSP time. The DSP time
+       then resumes tracking, or steps if its error exceeds 33,333 ps.
 
 The DSP registers (``NCO_FREQ``, ``GAIN``, ``OFFSET``, ``STEP`` and the rest) belong
 to the software on the fabric side and return to their reset values only with
 ``rst_fab_n``. ``rst_dsp_n`` alone keeps them, and ``CARRIER_CTRL`` keeps its
-request, so a carrier left in run starts again on its own, with its configuration, at
-its next descriptor that is ahead once the DSP time is valid. After ``rst_fab_n`` both
-carriers are stopped and every register holds its reset value, so software writes
-the configuration again before it requests run.
+request, so a carrier left in run starts again on its own. A reset asserted in the
+clk_dsp cycle in which a table word is written can leave that write partly reset (see
+Stops during a table access or a PPS).
+
+Carrier stop and start
+======================
+
+A stop request masks the carrier at the summer, clears ``branch_run`` one cycle
+later, asserts the branch reset two edges after that and closes the root gate, so the
+branch sees at least one clock edge in reset. A start request opens the gate, sets
+``branch_run`` two cycles later, releases the branch reset two edges after that and
+unmasks the carrier one cycle after the release is seen. The requested state reaches
+clk_dsp through synchronizers about three clk_dsp cycles after the write, and
+``CARRIER_STATUS`` returns the state from a clk_dsp register, a few clk_fab cycles
+late. A stop request that reaches clk_dsp during a start sequence ends it at once,
+and the carrier never opens. A start request that arrives during a stop sequence is
+taken after it.
+
+To stop a carrier:
+
+1. Read the carrier's ``UNDERFLOW``, ``LATE_SKIP`` and ``RATE_STATUS`` if they are
+   wanted, because the branch reset clears them.
+2. Write 0 to ``CARRIER_CTRL``. The fabric side closes at once, and packets of the
+   carrier's stream are dropped and counted in ``DROP_STOPPED`` from then on. The
+   value 3 also stops the carrier, but closes the fabric side only when the stop has
+   reached clk_dsp, so a packet decided in between is accepted and then flushed.
+3. Read ``CARRIER_STATUS`` until it reads 0, about 0.1 us after the write. The
+   carrier is then masked, its branch is in reset and its fabric side is flushed
+   (``FILL`` reads 0). The root gate closes at most one clk_dsp cycle later.
+
+To start it again:
+
+1. Write ``STREAM_ID``, ``SAMPLE_PERIOD`` and the carrier's DSP registers. DSP
+   registers can be written while the carrier is stopped, with ``STATUS.dsp_running``
+   1 and ``STATUS.dsp_in_reset`` 0.
+2. If a table is to change, write 1 (hold) to ``CARRIER_CTRL`` and read
+   ``CARRIER_STATUS`` until it reads 0x5 (hold, open). Then write the ``COEF`` and
+   ``SINE`` words. A word whose write ends with ERROR is written again.
+3. Write 2 (run) to ``CARRIER_CTRL`` and read ``CARRIER_STATUS`` until it reads 0x6
+   (run, open), about 0.15 us after the write from stopped and 0.1 us from hold.
+4. Send the stream. Packets that arrive before ``open`` is 1 are dropped as stopped,
+   and the first packet after opening passes with any packet count. The carrier
+   starts at the first descriptor whose presentation time is ahead of the DSP time,
+   and only while ``STATUS.dsp_time_valid`` is 1.
+
+A running carrier's tables are changed by steps 2 and 3, since the write of hold ends
+its stream. If ``CARRIER_STATUS`` has not followed a request within 1 us, clk_dsp is
+stopped or in reset (``STATUS``), and the sequence completes when it returns.
 
 Clock stops
 ===========
+
+The clock monitor in clk_fab watches a beacon from each of the other domains. The
+clk_dsp beacon toggles every four clk_dsp cycles and the clk_ref beacon every clk_ref
+cycle, and each is held by its domain's reset. The monitor reports a clock stopped
+16 (clk_dsp) or 32 (clk_ref) clk_fab cycles after the last beacon change it saw, which
+is 0.15 to 0.19 us after clk_dsp stops and 0.24 to 0.35 us after clk_ref stops.
+Shorter stops, under about 0.13 us of clk_dsp and 0.22 us of clk_ref (two clk_ref
+cycles), are not reported. A reset pin held longer than the window shows as a stopped
+clock as well. A reported stop is handed to the stopped domain by a four-phase
+handshake, so it arrives there when the clock returns, however short the stop was.
+While a clock is reported stopped, every access to its registers ends with ERROR at
+once, and an access in flight ends with ERROR when the stop is reported.
 
 .. list-table::
    :header-rows: 1
 
    * - stop
-     - what the integrator does
      - what the block does
-   * - one carrier
-     - write 0 to its ``CARRIER_CTRL``, and read ``CARRIER_STATUS`` until it shows
-       state 0. To restart, write 1 or 2 and wait for ``open``.
-     - masks the carrier at the summer, resets its branch, closes its root gate and
-       drops its packets as stopped. The other carrier is not disturbed.
-   * - clk_dsp (DAC retune)
-     - nothing. ``rst_dsp_n`` may be asserted during the stop but is not needed.
-       Wait for ``STATUS.dsp_running`` before DSP register access, and for
-       ``STATUS.dsp_time_valid`` before expecting output.
-     - answers DSP register accesses with ERROR, keeps receiving packets (overflow
-       drops are counted) and re-steps the DSP time after the restart. A running
-       carrier ends its stream when the DSP time becomes invalid and restarts at its
-       next descriptor that is ahead, after a stop of any length over 33 ns.
+     - what software does
+   * - one carrier, by ``CARRIER_CTRL``
+     - Runs the stop sequence above and flushes the carrier's fabric side. The other
+       carrier, the IF sum and the DSP time go on unchanged.
+     - The procedures above.
+   * - clk_dsp (DAC retune), with or without ``rst_dsp_n``
+     - The DSP time and both branches stop, and ``if_data`` holds its last value.
+       The parser goes on receiving, the buffers fill and overflow drops are
+       counted. After the restart the first valid tick finds the DSP time behind by
+       the length of the stop. If that exceeds 33,333 ps, the tick invalidates the
+       DSP time and the next one steps it, within about 0.3 us of the restart. A
+       time that was in holdover when clk_dsp stopped is invalidated when the stop
+       report arrives and steps at the next valid tick. A running carrier ends its
+       stream, skips the descriptors that have become late and restarts at its next
+       descriptor that is ahead.
+     - Nothing. ``rst_dsp_n`` is not needed. Wait for ``STATUS.dsp_running``
+       before DSP register access, and write ``REF_SEC_LOAD`` if the reference
+       loses its validity during the stop (see below).
    * - clk_ref (holdover)
-     - nothing while it is stopped. If ``STATUS.dsp_time_valid`` is 0 when the
-       reference returns, write ``REF_SEC_LOAD`` before the next PPS.
-     - holds the DSP time over on its learnt frequency, keeps the carriers
-       transmitting, and re-acquires the reference at the first PPS after its return.
-       The learnt frequency is within about 15 ppm of clk_dsp's offset once the
-       reference has been tracked for about 3 ms, so a holdover of up to about 2 ms
-       resumes without a step, and packets stay in time for about 9 s. A longer
-       holdover ends in a step when the reference returns, which ends the carriers'
-       streams; the step shows in ``DSP_STATUS`` for under 100 ns only.
+     - The stop report clears the reference valid bit at once. The DSP time enters
+       holdover 16 clk_dsp cycles after its last valid tick and runs on its
+       increment and frozen frequency integral, and the carriers keep transmitting.
+       The stop report ends within about 1 us of the return. The reference becomes
+       valid again at the first PPS after that, and the DSP time then resumes
+       tracking or steps.
+     - Nothing while it is stopped. If ``STATUS.dsp_time_valid`` is 0 once the
+       reference has returned, write ``REF_SEC_LOAD`` before the next PPS.
 
-A clk_dsp or clk_ref stop is reported in ``STATUS`` within 16 or 32 clk_fab cycles.
+The frozen integral is within about 15 ppm of clk_dsp's offset once the reference
+has been tracked for about 3 ms, by the model of the tracking loop (Sirtaki-DUC
+specification, Tracking and Holdover). A holdover of up to about 2 ms therefore
+resumes without a step, and packets stay in time for about 9 s of holdover. A longer
+holdover ends in a step when the reference returns, which ends the carriers'
+streams. A step shows in ``STATUS.dsp_time_valid`` and ``DSP_STATUS`` for under
+0.1 us and leaves no sticky record.
+
+A clk_ref stop too short to be reported leaves the reference valid but late by the
+length of the stop. If that exceeds 33,333 ps, the DSP time steps to the late
+reference when the clock returns and steps back at the next PPS, and each step ends
+the carriers' streams.
+
+clk_fab has no monitor. While it is stopped no register can be reached and no packet
+is taken. The carriers empty their 16-entry sample FIFOs and end their streams on
+underflow within about 1 us, and the DSP time goes on tracking the reference.
+
+Stops during a table access or a PPS
+====================================
+
+A table access goes through the DSP bridge to the carrier's SRAM, and only one bus
+access is in flight at a time, so a carrier stop by register can never meet one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - during a table write
+     - outcome
+   * - clk_dsp stops
+     - The access ends with ERROR when the stop is reported, and the bridge is reset
+       on both sides. The word holds its old value or the written data, and a write
+       already taken by the DSP registers completes when the clock returns. The
+       carrier is still in hold after the restart, so the word is written again
+       once ``STATUS.dsp_running`` is 1.
+   * - ``rst_dsp_n`` or ``rst_fab_n``
+     - The access ends with ERROR at once, or with the bus reset. The branch
+       (``rst_dsp_n``) or the DSP registers (``rst_fab_n``) are cleared
+       asynchronously, while the flops that drive the SRAM pins clear at the next
+       clk_dsp edge. A reset that arrives close to the edge at which the word is
+       written can leave the enable set while some address or data flops are already
+       cleared, so after such a reset the tables are read back.
+   * - clk_ref stops, ``rst_ref_n``, a PPS
+     - No effect on the access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PPS edge while
+     - outcome
+   * - clk_ref is stopped
+     - The edge is not seen. After a reported stop, a ``pps`` still high when the
+       clock returns is taken as an edge in the second clk_ref cycle, while the stop
+       report still holds the reference invalid. It only moves the tick count, which
+       the next PPS corrects, but it spends a seconds load pending from before the
+       stop.
+   * - ``rst_ref_n`` is asserted
+     - Ignored. A ``pps`` still high at the release moves the tick count only.
+   * - clk_dsp is stopped, or ``rst_dsp_n`` is asserted
+     - The reference handles it. A valid reference stays aligned. An invalid one
+       takes its seconds from a pending ``REF_SEC_LOAD`` or else from its copy of the
+       DSP time. That copy is invalid during ``rst_dsp_n``, so the reference stays
+       invalid, but during a clk_dsp stop it is stale and still marked valid, so the
+       seconds are off by the length of the stop, rounded to a second.
+   * - a carrier is stopped or started
+     - No interaction.
+
+Whenever the reference is invalid while the DSP time is invalid or clk_dsp is
+stopped, software writes ``REF_SEC_LOAD`` with the second that the next PPS starts.
+A load still pending after a clk_ref stop was meant for a PPS that may have passed
+during the stop, and it takes precedence over the DSP time, so it is written again.
+The write is made away from a PPS edge, because a write that meets an edge may apply
+to that edge, and ``REF_STATUS`` bit 1 then reads 1 until the PPS.
+
+Status registers
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``STATUS``
+     - ``CARRIER_STATUS``, ``FILL``, counters
+     - bridged registers
+   * - ``rst_fab_n`` released
+     - ``dsp_running`` and ``ref_running`` 0 until the monitor sees each beacon
+       (up to about 0.06 us and 0.13 us), valid bits after two clk_fab cycles
+     - 0, ``FILL`` 0, every counter 0
+     - DSP registers at reset values, ``DSP_STATUS`` and reference registers
+       unchanged. The reference bridge can refuse accesses for about 0.5 us.
+   * - ``rst_dsp_n`` asserted
+     - ``dsp_in_reset`` 1, ``dsp_time_valid`` 0, ``dsp_running`` 0 after 0.15 to
+       0.19 us
+     - state 0, ``open`` 0, ``FILL`` 0, ``CARRIER_CTRL`` unchanged
+     - DSP registers and tables end with ERROR at once
+   * - ``rst_dsp_n`` released
+     - ``dsp_in_reset`` 0 after two clk_fab cycles, ``dsp_running`` 1 about 0.1 us
+       after the release, ``dsp_time_valid`` 1 after two valid ticks
+     - requested state with ``open`` 1 after the start sequence
+     - ``DSP_STATUS`` holdover until the first valid tick, ``FREQ_CORR`` 0,
+       ``UNDERFLOW`` and ``LATE_SKIP`` 0
+   * - ``rst_ref_n`` asserted
+     - ``ref_in_reset`` 1, ``ref_time_valid`` 0, ``ref_running`` 0 after 0.24 to
+       0.35 us
+     - unchanged
+     - reference registers end with ERROR at once, ``DSP_STATUS`` bit 1 (holdover)
+       set
+   * - ``rst_ref_n`` released
+     - ``ref_in_reset`` 0 after two clk_fab cycles, ``ref_running`` 1 about 0.3 us
+       after the release, ``ref_time_valid`` 1 from the first PPS with a seconds
+       source
+     - unchanged
+     - ``REF_STATUS`` 0 until that PPS. Reference registers can refuse accesses for
+       about 0.5 us after the release.
+   * - carrier stopped by register
+     - unchanged
+     - ``CARRIER_CTRL`` 0, ``CARRIER_STATUS`` 0, ``FILL`` 0, ``DROP_STOPPED`` counts
+       the carrier's packets
+     - ``RATE_STATUS`` bit 31 (active), ``UNDERFLOW`` and ``LATE_SKIP`` 0, the
+       carrier's tables end with ERROR at once
+   * - clk_dsp stopped
+     - ``dsp_running`` 0 after 0.15 to 0.19 us, ``dsp_time_valid`` keeps its last
+       value
+     - state and ``open`` keep their last values, ``FILL`` grows while packets
+       arrive, ``DROP_OVERFLOW`` counts
+     - DSP registers and tables end with ERROR at once
+   * - clk_dsp restarted
+     - ``dsp_running`` 1 within about 0.06 us, ``dsp_time_valid`` 0 for under 0.1 us
+       during the step
+     - unchanged
+     - ``LATE_SKIP`` counts the descriptors that became late, ``RATE_STATUS`` bit 31
+       is 0 until the carrier starts again
+   * - clk_ref stopped
+     - ``ref_running`` and ``ref_time_valid`` 0 after 0.24 to 0.35 us
+     - unchanged
+     - reference registers end with ERROR at once, ``DSP_STATUS`` bit 1 (holdover)
+       set 16 clk_dsp cycles after the last valid tick
+   * - clk_ref returned
+     - ``ref_running`` 1 within about 0.13 us, ``ref_time_valid`` 1 from the first
+       PPS after the stop report
+     - unchanged
+     - ``DSP_STATUS`` 0x1 from the next valid tick, or 0x0 for under 0.1 us if the
+       time steps
 
 Before using a port
 ===================
@@ -99,28 +360,43 @@ Before using a port
    * - AHB-Lite, DSP registers
      - ``STATUS.dsp_in_reset`` 0 and ``STATUS.dsp_running`` 1
    * - AHB-Lite, reference registers
-     - ``STATUS.ref_in_reset`` 0 and ``STATUS.ref_running`` 1
+     - ``STATUS.ref_in_reset`` 0 and ``STATUS.ref_running`` 1, and a retry of an
+       access refused within about 0.5 us of a reset
    * - coefficient and sine tables
      - ``CARRIER_STATUS`` showing hold (state 1) with ``open`` 1
    * - ``if_data``
      - ``STATUS.dsp_time_valid`` 1 and a carrier in run with packets ahead
 
-An access that is refused ends with ERROR and has no effect, so it can simply be
-retried. An access that ended with ERROR after wait states leaves its bridge
-recovering for a few cycles of each clock, during which accesses to that domain are
-refused as well.
+``STATUS.dsp_in_reset`` and ``STATUS.ref_in_reset`` follow the reset pins through
+synchronizers in clk_fab, so they clear before the far domain and its bridge have
+left reset, and even while the far clock is stopped. An access refused at once ends
+with ERROR, has no effect and can simply be retried. An access that ended with ERROR
+after wait states leaves its bridge recovering for a few cycles of each clock, during
+which accesses to that domain are refused as well.
 
 Test mode
 =========
 
-``test_mode`` holds every asynchronous reset inside the block off, including the
-reset synchronizers, the regional and branch reset flops and every cross-domain
-synchronizer, so a reset pin held low by the tester cannot stop a chain.
-``scan_en`` opens every clock gate, the carrier root gates included, and holds the
-SRAM enables off so that shifted values never reach a memory. In shift the tester
-drives ``test_mode`` and ``scan_en`` at 1 and all three clock pins at 25 MHz. The
-eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) each stay within one clock
-domain. In functional use both pins are tied to 0.
+``test_mode`` holds every asynchronous reset inside the block off. It forces the
+output of every reset synchronizer, regional and branch reset flop and cross-domain
+reset synchronizer inactive and gates the raw reset inputs of those flops, so a reset
+pin held low by the tester cannot stop a chain. ``scan_en`` drives the test enable of
+every clock gate, the carrier root gates included, so every branch is clocked in
+shift, and holds every SRAM enable off, so shifted values never reach a memory. In
+shift the tester drives ``test_mode`` and ``scan_en`` at 1 and all three clock pins
+at 25 MHz. The eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) each stay within
+one domain, chains 0 to 3 in clk_dsp, 4 to 6 in clk_fab and 7 in clk_ref. In
+functional use both pins are tied to 0.
+
+No mode of the block constrains capture (``test_mode`` 1, ``scan_en`` 0). Paths
+within a domain are covered there by the functional constraints, but paths between
+domains have no hold check in any mode, so a capture pulse is applied to one domain
+at a time, or the flops that capture from another domain are masked. ``scan_en`` is
+not timed as a signal in either mode and fans out to about 12,000 flops, so the
+tester changes it only while the scan clocks are stopped. ``test_mode`` is lowered
+only while all three reset pins are asserted, which are then released as at
+power-up. After scan test the registers and the tables are undefined, so software
+configures the block and writes the tables again.
 
 Pins
 ====
@@ -136,11 +412,11 @@ Pins
      - west, between the two playout buffers
      - the packet engine and the bus fabric on clk_fab, the test controller
    * - ``clk_ref``, ``rst_ref_n``, ``pps``
-     - north, over the arm above the notch (from x = 2,103 um)
+     - north, over the arm above the notch (from x = 2,045 um)
      - the station reference. ``pps`` is synchronous to ``clk_ref`` and arrives at
        most 40 ns after its edge.
    * - ``clk_dsp``, ``rst_dsp_n``, ``if_data[15:0]``
-     - the notch edge (x = 2,103 um), ``clk_dsp`` at its north end
+     - the notch edge (x = 2,045 um), ``clk_dsp`` at its north end
      - the converter interface, which samples ``if_data`` on ``clk_dsp`` at the pin
    * - VDD, VSS
      - vertical TopMetal1 straps
@@ -178,7 +454,208 @@ Each corner's timing model is written in a session with only that corner loaded,
 because with both loaded the fast model would carry the slow clock-to-output delays
 and hide hold misses at the chip level. The models are written from the functional
 constraints without their driving cell, which the chip's own drivers replace. The
-timing models leave out the exceptions that name ``-through`` or ``-to`` points (the
-bounded crossings and reset paths), so they are tighter than the block itself on those
-paths. The block is one level with no partitions, so no flat timing across a
-hierarchy applies inside it.
+block is one level with no partitions, so no flat timing across a hierarchy applies
+inside it.
+
+What the timing models leave out
+--------------------------------
+
+The timing models describe the block at its pins only. Every path inside it,
+including every clock crossing, is timed by the block's own sign-off. The model
+writer drops each exception that names a ``-to`` or ``-through`` point, and warns
+that the model may then be too tight. In the functional constraints these are the
+crossing exceptions, a ``set_max_delay`` of 8.0 ns with ``-ignore_clock_latency``
+and a ``set_false_path -hold`` for each ordered pair of the three clocks, and there
+is no ``-through`` exception. The reset pins carry a ``set_max_delay`` of 8.0 ns and
+a ``set_false_path -hold`` from the pins. In the models each reset pin has a setup
+check against each of the three clocks, because it reaches reset synchronizers in all
+three domains, and no hold check, and the 8.0 ns bound is not in them. ``test_mode``
+and ``scan_en`` have no arc, because the models are written with both at 0, and the
+shift mode has no model.
+
+The crossing bound keeps the skew between the bits of a Gray pointer or a held value
+under one clk_dsp period, and a hold check between unrelated edges has no meaning.
+The reset bound brings the raw pin to every flop that it clears directly within one
+clk_dsp period, ahead of the synchronized release, and the release is retimed inside,
+so there is no removal check on the pin. A chip that times the block flat from its
+netlist and parasitics applies these exceptions as the SDC view gives them. With
+the timing models the chip's constraints hold the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - functional mode
+     - scan shift
+   * - ``clk_dsp``, ``clk_fab``, ``clk_ref``
+     - 8.333 ns, 10 ns and 100 ns, three asynchronous clock groups, with the
+       chip's logic on each port clocked by the same clock
+     - all three 40 ns from the tester, still asynchronous to each other
+   * - ``rst_fab_n``, ``rst_dsp_n``, ``rst_ref_n``
+     - asynchronous, asserted and released at any time. The model's checks on each
+       pin are cut (``set_false_path`` to the pin), except that the check against
+       the pin's own clock may be kept where the chip releases the reset in that
+       clock. Each pin is driven from a flop or a reset synchronizer, never from a
+       gate that can glitch.
+     - held off by ``test_mode``, not timed
+   * - ``test_mode``
+     - 0, static
+     - 1, static
+   * - ``scan_en``
+     - 0, static
+     - 1, changed only with the scan clocks stopped
+   * - ``scan_in``, ``scan_out``
+     - not used
+     - 10 ns of external delay on each side (25% of the period) against the chain's
+       clock
+   * - data ports
+     - timed against their own clock from the models, within the budgets of the
+       Sirtaki-DUC specification, Port budgets
+     - 10 ns of external delay, as for the scan ports
+
+The block's shift timing is signed off with the same crossing bounds and no hold
+check between the scan clocks (run R5, worst setup slack +1.549 ns and hold slack
++0.083 ns), so the chip times its scan ports against the budget above and relies on
+that sign-off for the block's inside.
+
+Measured figures
+================
+
+The figures come from the routed layout of run R5, from the project's clock and
+reset checks on that layout and from the whole sign-off run. The limits are those of
+the Sirtaki-DUC specification, Clock tree and Clock and reset scheme.
+
+Insertion delay is the latest arrival of the rising clock edge at a register or SRAM
+clock pin, and skew is the spread of the arrivals midway between early and late.
+Every domain and branch has a limit of 2.7 ns of insertion and 0.6 ns of skew. The
+sign-off command's own clock check puts the worst skew at 0.081 ns (run R5).
+
+.. list-table:: Clock tree
+   :header-rows: 1
+
+   * - domain
+     - sinks
+     - insertion, slow (ns)
+     - skew, slow (ns)
+     - insertion, fast (ns)
+     - skew, fast (ns)
+     - run
+   * - clk_dsp, all sinks
+     - 6,599
+     - 1.424
+     - 0.052
+     - 0.640
+     - 0.049
+     - R5
+   * - clk_dsp, branch 0
+     - 2,458
+     - 1.419
+     - 0.036
+     - 0.627
+     - 0.026
+     - R5
+   * - clk_dsp, branch 1
+     - 2,458
+     - 1.424
+     - 0.044
+     - 0.640
+     - 0.033
+     - R5
+   * - clk_dsp, shared logic
+     - 1,683
+     - 1.407
+     - 0.045
+     - 0.638
+     - 0.049
+     - R5
+   * - clk_fab
+     - 5,456
+     - 1.147
+     - 0.068
+     - 0.555
+     - 0.033
+     - R5
+   * - clk_ref
+     - 245
+     - 0.957
+     - 0.009
+     - 0.453
+     - 0.009
+     - R5
+
+Recovery and removal are checked on every asynchronous reset pin in the functional
+constraints, and the limit is a slack of 0 ns at both corners. Registers without a
+reset have their reset pin tied off (174 in clk_dsp, 2,496 in clk_fab) and are not
+counted.
+
+.. list-table:: Reset timing
+   :header-rows: 1
+
+   * - domain
+     - corner
+     - reset pins
+     - recovery slack (ns)
+     - removal slack (ns)
+     - run
+   * - clk_dsp
+     - slow
+     - 6,421
+     - +2.399
+     - +0.719
+     - R5
+   * - clk_dsp
+     - fast
+     - 6,421
+     - +5.740
+     - +0.253
+     - R5
+   * - clk_fab
+     - slow
+     - 2,958
+     - +4.117
+     - +0.850
+     - R5
+   * - clk_fab
+     - fast
+     - 2,958
+     - +6.412
+     - +0.311
+     - R5
+   * - clk_ref
+     - slow
+     - 245
+     - +4.673
+     - +0.627
+     - R5
+   * - clk_ref
+     - fast
+     - 245
+     - +6.582
+     - +0.223
+     - R5
+
+Power is computed at the typical corner (1.2 V, 25 C) with the activity of the
+workload bench run (631 us), taken from a simulation without cell delays, so glitch
+power is left out.
+
+.. list-table:: Power on the workload
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+     - run
+   * - clock network
+     - 19.7
+     - R5
+   * - registers
+     - 53.3
+     - R5
+   * - combinational logic
+     - 8.6
+     - R5
+   * - SRAMs
+     - 9.1
+     - R5
+   * - total
+     - 90.7
+     - R5

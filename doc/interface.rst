@@ -193,7 +193,12 @@ No port accepts a transfer while the logic behind it is in reset.
    * - AHB-Lite, clk_dsp and clk_ref registers
      - a transfer ends with ERROR at once while the domain is in reset
        (``STATUS.dsp_in_reset`` or ``STATUS.ref_in_reset`` is 1)
-     - the first transfer after that status bit reads 0
+     - the first transfer after the domain's bridge has left reset. The status bit
+       clears two clk_fab edges after the pin rises, before the far side of the
+       bridge has released, so a transfer still ends with ERROR at once for about
+       0.1 us (clk_dsp registers) or 0.5 us (clk_ref registers) after the release of
+       the domain's own reset or of ``rst_fab_n``. Such a refusal has no effect, and
+       the transfer is retried.
    * - ``if_data``
      - 0 while ``rst_dsp_n`` is asserted and until carriers start again, and from
        two cycles after ``rst_fab_n`` is seen in clk_dsp
@@ -381,7 +386,9 @@ A fractional timestamp of 10^12 or more is always late. The comparison with the
 DSP time is made only while the fabric's snapshot of the DSP time is valid, with the
 snapshot of the cycle in which the packet's last beat is taken. Without a valid
 snapshot no packet is late by time. The snapshot is at most 32 clk_dsp cycles old,
-and ``LATE_GUARD`` covers that age.
+and ``LATE_GUARD`` covers that age. During ``rst_ref_n`` and shortly after it the
+snapshot is not refreshed, so it is older than that or invalid (Sirtaki-DUC
+specification, Each reset alone).
 
 The overflow check compares n with the free space (2,048 samples less ``FILL``) in
 the third clk_fab cycle after beat 3 (words 6 and 7) is taken, when the payload
@@ -479,7 +486,8 @@ Global registers lie at 0x000 to 0x0FF. Carrier c has its registers at 0x100 +
      - ``CARRIER_CTRL``
      - RW
      - 0
-     - [1:0] requested state, 0 stopped, 1 hold, 2 run, 3 stopped
+     - [1:0] requested state, 0 stopped, 1 hold, 2 run, 3 stopped with the fabric
+       side closing late (see Requests that meet)
    * - 0x104
      - ``CARRIER_STATUS``
      - RO
@@ -547,7 +555,7 @@ reports a clock stopped after 16 (clk_dsp) or 32 (clk_ref) clk_fab cycles withou
 beacon change. The in-reset bits are the domain's reset seen through a synchronizer
 in clk_fab. ``CARRIER_STATUS`` follows the carrier control through synchronizers, a
 few clk_fab cycles late. ``open`` is 1 while the branch is out of reset and unmasked
-and the request is not stopped.
+and ``CARRIER_CTRL`` is not 0.
 
 DSP registers
 -------------
@@ -669,11 +677,11 @@ carrier c has its registers at 0x400 + 0x100·c, shown below for carrier 0.
      -
      - [31:16] sine, [15:0] cosine
 
-The tables of carrier c lie at 0x4000 + 0x2000·c (coefficients) and 0x4800 +
-0x2000·c (sine). Their contents are not reset, and are kept through every reset and
-clock stop while the supply is on. The two halves of the time increment are not
-written together, so between the two writes the increment holds one new and one old
-half.
+The tables of carrier c lie at 0x4000 + 0x2000·c (coefficients) and 0x4800 + 0x2000·c
+(sine). Their contents are not reset, and are kept through every clock stop and every
+reset that does not meet a table write, while the supply is on (see ERROR cases). The
+two halves of the time increment are not written together, so between the two writes
+the increment holds one new and one old half.
 
 Reference registers
 -------------------
@@ -721,10 +729,15 @@ A table word is read or written over the bus only while its carrier is in hold, 
 ``CARRIER_STATUS`` showing state 1 and ``open`` 1. The coefficient and sine SRAMs are
 read in every cycle of run, and a stopped carrier's SRAM clock is gated, so in those
 states a table access ends with ERROR at once. The fabric side refuses the access
-when ``CARRIER_CTRL`` does not request hold. The DSP side refuses it, with an ERROR
-after the bridge's wait states, when the carrier has not yet reached hold there. A
-table write that ends with OKAY is read back unchanged in hold, and is kept when the
-carrier later runs, stops or is reset.
+when ``CARRIER_CTRL`` does not request hold. On the DSP side the access ends with
+ERROR after the bridge's wait states while the carrier control there still sees run.
+Once it sees hold, the access goes to the branch. A branch that the start sequence
+has not yet released gives no acknowledge, and the access ends with ERROR after a
+timeout in clk_dsp, still within the bridge's wait states. A branch released in the
+last cycles of the start sequence serves the access before ``CARRIER_STATUS`` shows
+hold. A table write that ends with OKAY is read back unchanged in hold, and is kept
+when the carrier later runs or stops and through clock stops and resets, unless a
+reset meets a later table write (see ERROR cases).
 
 ERROR cases
 -----------
@@ -740,13 +753,15 @@ ERROR cases
      - ERROR, at once or after the far side answers
    * - table access while ``CARRIER_CTRL`` does not request hold
      - ERROR at once
-   * - table access while the carrier has not reached hold on the DSP side
+   * - table access while the DSP side still sees run, or before the start
+       sequence has released the branch
      - ERROR after wait states
    * - bridged access while its domain is in reset (``STATUS`` bit 2 or 3)
      - ERROR at once
    * - bridged access while its clock is reported stopped (``STATUS`` bit 0 or 1)
      - ERROR at once
-   * - bridged access while its bridge is still recovering from an earlier ERROR
+   * - bridged access while its bridge is still recovering from an earlier ERROR,
+       or has not yet left reset (see Ports during reset)
      - ERROR at once
    * - bridged access whose domain stops or enters reset during the access
      - ERROR when the monitor or the reset synchronizer reports it
@@ -754,15 +769,19 @@ ERROR cases
        clk_fab cycles (clk_ref), counted from its address phase
      - ERROR at the end of that count
 
-An access refused at once has no effect in any domain and leaves both bridges as
-they are. Only a bridged access that was started into its far domain and ends with
-ERROR resets that bridge on both sides,
-asynchronously on the far side through a reset synchronizer in the far clock. The
-bridge refuses new accesses until both sides have released, which takes a few cycles
-of each clock once the far clock runs. The register or table word targeted by a write
-that ended with ERROR holds either its old value or that write's data, never the data
-of another access. A read that ended with ERROR has no effect, except that a read of
-``DSP_SEC`` may have latched the picoseconds.
+An access refused at once has no effect in any domain and leaves both bridges as they
+are. Only a bridged access that was started into its far domain and ends with ERROR
+resets that bridge on both sides, asynchronously on the far side through a reset
+synchronizer in the far clock. The bridge refuses new accesses until both sides have
+released, which takes a few cycles of each clock once the far clock runs. The register
+or table word targeted by a write that ended with ERROR holds either its old value or
+that write's data, never the data of another access. The exception is a table write
+that meets the assertion of ``rst_dsp_n`` or ``rst_fab_n`` at the clk_dsp edge that
+loads the SRAM inputs. Some address or data bits can then clear while the write stays
+enabled, so the word can take a partly cleared value, or another word of the same
+table can take the data. After such a reset the tables are read back. A read that
+ended with ERROR has no effect, except that a read of ``DSP_SEC`` may have latched the
+picoseconds.
 
 Requests that meet
 ==================
@@ -781,8 +800,12 @@ Requests that meet
    * - descriptor push by the parser and descriptor taken by the branch in one cycle
      - both happen. A descriptor taken in the cycle in which a packet is decided may
        or may not count as free for that packet (order free).
-   * - packet in flight and a write of its carrier's ``CARRIER_CTRL`` to stopped
+   * - packet in flight and a write of 0 to its carrier's ``CARRIER_CTRL``
      - the carrier closes in that cycle and the packet is dropped as stopped
+   * - packet in flight and a write of 3 to its carrier's ``CARRIER_CTRL``
+     - the fabric side closes only when the stop has reached clk_dsp and come back,
+       about 0.1 us later. A packet decided in between is accepted and then flushed
+       with the buffer.
    * - packet in flight and a write of ``CLASS_CODE``, ``LATE_GUARD``,
        ``STREAM_ID`` or ``SAMPLE_PERIOD``
      - the packet is judged with the old or the new value (order free). Later
@@ -792,7 +815,9 @@ Requests that meet
    * - table access and a running or stopped carrier
      - ERROR at once, no SRAM access, the running carrier's samples unchanged
    * - ``CARRIER_CTRL`` written while the carrier's start or stop sequence runs
-     - the sequence finishes, and the new request is taken after it
+     - a stop that reaches clk_dsp during a start sequence ends it at once, and the
+       carrier never opens. A start during a stop sequence is taken once the stop
+       sequence has finished. A change between hold and run applies at once.
    * - ``CARRIER_CTRL`` written from hold to run
      - the carrier may start from its next frame-phase-0 compare
    * - bridged write of a DSP register that a running carrier uses
