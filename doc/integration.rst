@@ -447,8 +447,16 @@ Hand-off views
      - timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners
    * - ``sirtaki_duc_slow.spef``, ``sirtaki_duc_fast.spef``
      - extracted parasitics
-   * - ``sirtaki_duc_func.sdc``
-     - functional constraints with the clock tree propagated
+   * - ``sirtaki_duc_func.sdc``, ``sirtaki_duc_shift.sdc``
+     - constraints of the functional and scan shift modes with the clock tree
+       propagated, as the block was signed off
+
+``make check-views`` loads the LEF and both timing models in a fresh session and
+compares them with the block's own timing. On the R6 views it found the 213 signal pins
+on Metal3 and Metal4 and the supply pins on TopMetal1 only, the same pins in both models,
+and setup, hold and clock-to-output figures at eight ports within 0.6 ps of the block's
+timing at the same corner. ``test_mode``, ``scan_en`` and the unread ``ahb_hburst``,
+``ahb_hprot`` and ``ahb_htrans[0]`` have no arc.
 
 Each corner's timing model is written in a session with only that corner loaded,
 because with both loaded the fast model would carry the slow clock-to-output delays
@@ -514,23 +522,25 @@ the timing models the chip's constraints hold the following.
      - 10 ns of external delay, as for the scan ports
 
 The block's shift timing is signed off with the same crossing bounds and no hold
-check between the scan clocks (run R5, worst setup slack +1.549 ns and hold slack
-+0.083 ns), so the chip times its scan ports against the budget above and relies on
+check between the scan clocks (run R6, worst setup slack +1.157 ns and hold slack
++0.099 ns), so the chip times its scan ports against the budget above and relies on
 that sign-off for the block's inside.
 
 Measured figures
 ================
 
-The figures come from the routed layout of run R5, from the project's clock and
-reset checks on that layout and from the whole sign-off run. The limits are those of
-the Sirtaki-DUC specification, Clock tree and Clock and reset scheme.
+The figures come from the routed layout of run R6, at the specification's outline, from
+the project's clock and reset checks on that layout (``make check-clocks`` and ``make
+check-resets``) and from the whole sign-off run on it. The limits are those of the
+Sirtaki-DUC specification, Clock tree and Clock and reset scheme.
 
 Insertion delay is the latest arrival of the rising clock edge at a register or SRAM
 clock pin, and skew is the spread of the arrivals midway between early and late.
 Every domain and branch has a limit of 2.7 ns of insertion and 0.6 ns of skew. The
-sign-off command's own clock check puts the worst skew at 0.081 ns (run R5).
+sign-off command's port skew check puts the worst skew among the port registers at
+0.031 ns (run R6).
 
-.. list-table:: Clock tree
+.. list-table:: Clock tree, run R6
    :header-rows: 1
 
    * - domain
@@ -539,56 +549,51 @@ sign-off command's own clock check puts the worst skew at 0.081 ns (run R5).
      - skew, slow (ns)
      - insertion, fast (ns)
      - skew, fast (ns)
-     - run
    * - clk_dsp, all sinks
      - 6,599
-     - 1.424
-     - 0.052
-     - 0.640
-     - 0.049
-     - R5
+     - 1.421
+     - 0.061
+     - 0.641
+     - 0.048
    * - clk_dsp, branch 0
      - 2,458
-     - 1.419
-     - 0.036
-     - 0.627
-     - 0.026
-     - R5
+     - 1.421
+     - 0.053
+     - 0.641
+     - 0.045
    * - clk_dsp, branch 1
      - 2,458
-     - 1.424
-     - 0.044
-     - 0.640
-     - 0.033
-     - R5
-   * - clk_dsp, shared logic
+     - 1.405
+     - 0.041
+     - 0.632
+     - 0.037
+   * - clk_dsp, shared logic at the root
      - 1,683
-     - 1.407
-     - 0.045
-     - 0.638
-     - 0.049
-     - R5
+     - 1.405
+     - 0.056
+     - 0.630
+     - 0.029
    * - clk_fab
      - 5,456
-     - 1.147
-     - 0.068
-     - 0.555
-     - 0.033
-     - R5
+     - 1.095
+     - 0.046
+     - 0.530
+     - 0.043
    * - clk_ref
      - 245
-     - 0.957
-     - 0.009
-     - 0.453
-     - 0.009
-     - R5
+     - 0.899
+     - 0.010
+     - 0.431
+     - 0.008
 
 Recovery and removal are checked on every asynchronous reset pin in the functional
 constraints, and the limit is a slack of 0 ns at both corners. Registers without a
 reset have their reset pin tied off (174 in clk_dsp, 2,496 in clk_fab) and are not
-counted.
+counted. The sign-off command's own figures on the same layout are +2.616 ns of
+recovery and +0.223 ns of removal, worst over the domains and corners. The report is
+written by ``make check-resets`` to ``build/flow/final/reset_timing.rpt``.
 
-.. list-table:: Reset timing
+.. list-table:: Reset timing, run R6
    :header-rows: 1
 
    * - domain
@@ -596,66 +601,53 @@ counted.
      - reset pins
      - recovery slack (ns)
      - removal slack (ns)
-     - run
    * - clk_dsp
      - slow
      - 6,421
-     - +2.399
-     - +0.719
-     - R5
+     - +2.724
+     - +0.799
    * - clk_dsp
      - fast
      - 6,421
-     - +5.740
-     - +0.253
-     - R5
+     - +5.871
+     - +0.294
    * - clk_fab
      - slow
      - 2,958
-     - +4.117
-     - +0.850
-     - R5
+     - +4.135
+     - +0.828
    * - clk_fab
      - fast
      - 2,958
-     - +6.412
-     - +0.311
-     - R5
+     - +6.419
+     - +0.307
    * - clk_ref
      - slow
      - 245
-     - +4.673
-     - +0.627
-     - R5
+     - +4.841
+     - +0.631
    * - clk_ref
      - fast
      - 245
-     - +6.582
-     - +0.223
-     - R5
+     - +6.651
+     - +0.224
 
 Power is computed at the typical corner (1.2 V, 25 C) with the activity of the
-workload bench run (631 us), taken from a simulation without cell delays, so glitch
-power is left out.
+workload bench run, taken from a simulation without cell delays, so glitch power is
+left out.
 
-.. list-table:: Power on the workload
+.. list-table:: Power on the workload, run R6
    :header-rows: 1
 
    * - part
      - power (mW)
-     - run
-   * - clock network
-     - 19.7
-     - R5
+   * - clock network and root gates
+     - 19.8
    * - registers
      - 53.3
-     - R5
-   * - combinational logic
-     - 8.6
-     - R5
+   * - combinational logic and buffers
+     - 8.5
    * - SRAMs
      - 9.1
-     - R5
    * - total
      - 90.7
-     - R5

@@ -5,20 +5,80 @@ Each row is one run of the flow from a clean build folder, at the commit named. 
 slow corner (1.08 V, 125 C) in mode ``func``, worst of the three clocks, in ns. Area is the
 synthesized cell and macro area. A record of each run that decided something follows the table.
 
-========  ========  ==============  =========  ========  =========  ========  =====  =============
-Run       Commit    Stage reached   Setup WNS  Setup TNS Hold WNS   Overflow  DRC    Area (mm2)
-========  ========  ==============  =========  ========  =========  ========  =====  =============
-R1        32e4adf   placement       +0.138     0.000     -0.501     not run   not run 2.102
-R2        fd9fc4b   whole sign-off  +0.755     0.000     +0.028     0         0      not recorded
-R3        730149d   routed          +0.727     0.000     +0.051     3         0      2.105
-R4        b07f766   whole sign-off  +0.703     0.000     +0.065     1         0      2.105
-R5        db37f9a   whole sign-off  +0.687     0.000     +0.083     1         0      2.104
-========  ========  ==============  =========  ========  =========  ========  =====  =============
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (mm2)
+   * - R1
+     - 32e4adf
+     - placement
+     - +0.138
+     - 0.000
+     - -0.501
+     - not run
+     - not run
+     - 2.102
+   * - R2
+     - fd9fc4b
+     - whole sign-off
+     - +0.755
+     - 0.000
+     - +0.028
+     - 0
+     - 0
+     - not recorded
+   * - R3
+     - 730149d
+     - routed
+     - +0.727
+     - 0.000
+     - +0.051
+     - 3
+     - 0
+     - 2.105
+   * - R4
+     - b07f766
+     - whole sign-off
+     - +0.703
+     - 0.000
+     - +0.065
+     - 0 (1 before the last iteration)
+     - 0
+     - 2.105
+   * - R5
+     - db37f9a
+     - whole sign-off
+     - +0.687
+     - 0.000
+     - +0.083
+     - 0 (1 before the last iteration)
+     - 0
+     - 2.104
+   * - R6
+     - 797f15d
+     - whole sign-off
+     - +0.718
+     - 0.000
+     - +0.075
+     - 0
+     - 0
+     - 2.104
 
 R1 is timed with ideal clocks and estimated wires, before the clock tree and hold repair. R3 is
-timed by the flow's own report (``make final-report``), R2 and R4 by the sign-off command, whose
-hold figure is the fast corner's. Overflow is the global router's last count in tracks; DRC is the
-detailed router's violation count, and the sign-off DRC of R2, R4 and R5 found no marker either.
+timed by the flow's own report (``make final-report``), the other runs by the sign-off command,
+whose hold figure is the fast corner's. Overflow is the global router's count in its final
+congestion report. The records of R4 and R5 gave the count printed before the router's last
+extra iteration (1 track), which the final report of both runs shows resolved. DRC is the
+detailed router's violation count, and the sign-off DRC of R2 and R4 to R6 found no marker
+either.
 
 Records
 -------
@@ -29,7 +89,12 @@ Records
 - ``r4_signoff_pass.rst``: cells spread over the whole L, and the whole run that passes.
 - ``r5_holdover.rst``: the DSP time's integral gain cut for holdover, a holdover run, and the
   whole run on that RTL.
+- ``r6_outline.rst``: the outline from the measured growth at 52% over the L, the placement of
+  the units with and without regions, the ECO stage, violations by class, and the whole run at
+  the specification's outline.
 
-Excerpts: ``signoff_whole.txt`` (the R5 run), ``signoff_drc.txt`` (the kit's extra DRC rules),
-``signoff.csv`` (figures recorded by the R5 run). Pictures: ``placed.png`` and
-``sirtaki_duc_routed.png`` of the R5 layout.
+Excerpts: ``signoff_whole.txt`` (the R6 run), ``signoff_drc.txt`` (the kit's extra DRC rules),
+``signoff.csv`` (figures recorded by the R6 run). Pictures of the R6 layout:
+``placed_units.png`` (global placement, one colour per unit, drawn by ``flow/unit_picture.py``),
+``placed_units_regions.png`` (the same with all four unit regions, not applied) and
+``sirtaki_duc_routed.png`` (routed, downscaled from ``make routed-picture``).

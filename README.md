@@ -11,17 +11,19 @@ stopped while the other keeps transmitting.
 
 ![routed layout](runs/sirtaki_duc_routed.png)
 
-The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the
-design review in `doc/design_review.rst`, and the reset and clock-stop notes for integrators in
-`doc/integration.rst`. The run records are in `runs/`.
+The block is described in the Sirtaki-DUC specification, its ports and registers in the
+Sirtaki-DUC interface specification, the findings on the design in the design review, and the
+reset and clock-stop scheme for chip integrators in the integration notes, all under `doc/`.
+The run records are in `runs/`, and the tools that run each step in `tools/README.rst`.
 
 ## Status
 
-Signed off: the whole `signoff run signoff/sirtaki_duc.toml --record` on commit `db37f9a`
-ended in **SIGNOFF PASS**, with 29 checks passed and no open item (run R5, excerpt in
-`runs/signoff_whole.txt`). DRC ran the kit's main rules, as a release of over 10,000 cells
-does; the extra rules were run separately on the R5 layout and passed (`runs/signoff_drc.txt`).
-The project's own checks pass on the same layout. `signoff/pending` is empty.
+Signed off at the specification's outline: the whole `signoff run signoff/sirtaki_duc.toml
+--record` on commit `797f15d` ended in **SIGNOFF PASS**, with 30 checks passed, the die area
+goal met and the nine planted faults of the project's own checks caught (run R6, excerpt in
+`runs/signoff_whole.txt`, record `runs/r6_outline.rst`). DRC ran the kit's main rules, as a
+release of over 10,000 cells does. The project's own checks pass on the same layout.
+`signoff/pending` is empty.
 
 RTL freeze is declared at commit `730149d`, made for the two crossing faults of run R3. One
 RTL change has been made since: commit `f05a400` cuts the DSP time's integral gain, for a
@@ -29,41 +31,114 @@ review of the time base that found the rate frozen in holdover up to 760 ppm off
 review R2-1, run R5). Any later RTL change names its reason from a report, a review or a
 failing test.
 
-Figures come from run R5 (commit `db37f9a`) unless the row says otherwise.
+Figures come from run R6 (commit `797f15d`, layout built on `0a94410` with the same flow)
+unless the row says otherwise.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, func, slow corner, 5% OCV | 8.333 / 10 / 100 ns | +0.687 ns worst | R5 whole run | met |
-| Setup, func, fast and typical corners | | +2.951 / +2.219 ns | R5 whole run | met |
-| Hold, slow, typical and fast corners | 0.05 ns uncertainty | +0.255 / +0.154 / +0.083 ns | R5 whole run | met |
-| Scan shift (25 MHz), setup and hold | 40 ns | +1.549 / +0.083 ns worst | R5 whole run | met |
-| Clock insertion delay, each domain | 2.7 ns | 1.424 ns (clk_dsp with gated branches, slow) | R5 `make check-clocks` | met |
-| Clock skew, each domain | 0.6 ns | 0.081 ns (sign-off), 0.068 ns (own check) | R5 | met |
-| Recovery and removal, every reset pin | 0 ns at both corners | +2.399 / +0.222 ns worst | R5 `make check-resets` | met |
-| Latency, compare to IF output | 34 cycles | 31 cycles | R5 bench `latency` | met |
-| Carrier throughput | 15 MS/s | 15.0006 MS/s | R5 bench `workload` | met |
-| DRC, LVS, routing, antenna | clean | clean (main rules in the whole run, extra rules in their own run) | R5 | met |
-| Stop and restart on RTL and netlist | pass | bench and gatesim pass (12 runs) | R5 whole run | met |
-| Crossings, structure | every crossing listed | 21 of 21, 7 of 7 items | R5 whole run | met |
-| Coverage | 90% lines and branches | 97.9% / 97.2% | R5 whole run | met |
-| Mutants | 85% general, 70% control | 90% (27 of 30) / 95% (19 of 20) | R5 whole run | met |
-| Static IR drop | 3% per rail | 0.077% (0.93 mV) | R5 whole run | met |
-| Power on the workload | | 90.7 mW (clock 19.7 mW, SRAMs 9.1 mW) | R5 whole run | measured |
-| Holdover, learnt rate | | FREQ_CORR 3.0 ppm off, 3.3 ns drift in 1 ms | R5 bench `holdover` | measured |
-| Utilization | 52% over the L | 49.1% over the L (41.7% of the core's box) | R5 `make check-final` | below target |
-| Size | about 32,000 instances | 82,290 synthesized cells | R5 whole run | over the estimate |
+| Die area, bounding box of the L | 5,460,000 um2 | 5,449,188 um2 (3,067.20 x 1,776.60 um) | R6 whole run | met |
+| Utilization over the L | 52% | 51.97% | R6 `make check-final` | met |
+| Setup, func, slow corner, 5% OCV | 8.333 / 10 / 100 ns | +0.718 ns worst | R6 whole run | met |
+| Setup, func, typical and fast corners | | +2.208 / +2.917 ns | R6 whole run | met |
+| Hold, slow, typical and fast corners | 0.05 ns uncertainty | +0.251 / +0.146 / +0.075 ns | R6 whole run | met |
+| Scan shift (25 MHz), setup and hold | 40 ns | +1.157 / +0.099 ns worst | R6 whole run | met |
+| Clock insertion delay, each domain and branch | 2.7 ns | 1.421 ns worst (clk_dsp, slow) | R6 `make check-clocks` | met |
+| Clock skew, each domain and branch | 0.6 ns | 0.061 ns (own check), 0.031 ns port skew (sign-off) | R6 | met |
+| Recovery and removal, every reset pin | 0 ns at both corners | +2.616 / +0.223 ns worst | R6 whole run | met |
+| Latency, compare to IF output | 34 cycles | 31 cycles | R6 bench `latency` | met |
+| Carrier throughput | 15 MS/s | 15.0006 MS/s | R6 bench `workload` | met |
+| DRC, LVS, routing, antenna | clean | clean (main rules) | R6 whole run | met |
+| Stop and restart on RTL and routed netlist | pass | every scenario passes (table below) | R6 | met |
+| Crossings, structure | every crossing listed | 21 of 21, 7 of 7 items | R6 whole run | met |
+| Coverage | 90% lines and branches | 97.9% / 97.2% | R6 whole run | met |
+| Mutants | 85% general, 70% control | 90% (27 of 30) / 95% (19 of 20) | R6 whole run | met |
+| Static IR drop | 3% per rail | 0.059% (0.71 mV) | R6 whole run | met |
+| Power on the workload | | 90.7 mW (clock 19.8 mW, SRAMs 9.1 mW) | R6 whole run | measured |
+| Holdover, learnt rate | | FREQ_CORR 3.0 ppm off, 3.3 ns drift in 1 ms | R5 bench `holdover` (RTL unchanged since) | measured |
+| Size | about 32,000 instances planned | 82,290 synthesized cells, 92,265 routed | R6 whole run | planned size corrected |
+
+### Clock trees and resets per domain
+
+Own checks on the R6 layout (`make check-clocks`, `make check-resets`), in ns.
+
+| Domain | Sinks | Insertion slow | Skew slow | Insertion fast | Skew fast |
+|---|---|---|---|---|---|
+| clk_dsp, all sinks | 6,599 | 1.421 | 0.061 | 0.641 | 0.048 |
+| clk_dsp, branch 0 | 2,458 | 1.421 | 0.053 | 0.641 | 0.045 |
+| clk_dsp, branch 1 | 2,458 | 1.405 | 0.041 | 0.632 | 0.037 |
+| clk_dsp, shared logic at the root | 1,683 | 1.405 | 0.056 | 0.630 | 0.029 |
+| clk_fab | 5,456 | 1.095 | 0.046 | 0.530 | 0.043 |
+| clk_ref | 245 | 0.899 | 0.010 | 0.431 | 0.008 |
+
+| Domain | Reset pins | Recovery slow | Removal slow | Recovery fast | Removal fast |
+|---|---|---|---|---|---|
+| clk_dsp | 6,421 | +2.724 | +0.799 | +5.871 | +0.294 |
+| clk_fab | 2,958 | +4.135 | +0.828 | +6.419 | +0.307 |
+| clk_ref | 245 | +4.841 | +0.631 | +6.651 | +0.224 |
+
+### Clock stop and restart
+
+Each scenario stops a clock in mid-traffic; the running carrier is compared with the model
+sample for sample, and a restarted carrier's first scheduled sample must leave within one IF
+sample of its presentation time. RTL and gate-level results are the whole run's bench and
+gatesim checks (R6); the SDF runs are `make stop-sdf` on the routed netlist with the routed
+layout's delays (R6 layout).
+
+| Scenario | RTL bench | Synthesized netlist | Routed netlist | Routed, SDF slow | Routed, SDF fast |
+|---|---|---|---|---|---|
+| `stop_carrier`: one carrier's branch stopped and restarted | pass | pass | pass | pass (163 s) | pass (157 s) |
+| `stop_dsp`: all of clk_dsp stopped and restarted | pass | pass | pass | pass (151 s) | pass (129 s) |
+| `stop_ref`: clk_ref stopped and restarted | pass | pass | pass | pass (92 s) | pass (84 s) |
+
+The other nine bench runs (`workload`, `latency`, `parser`, `registers`, `rate_loop`,
+`reset_fab`, `reset_dsp`, `reset_ref`, `holdover`) pass on the RTL and on both netlists in the
+same run. The gate-level runs start from four initial states each.
+
+## Hand-off
+
+`make views` builds the hand-off views of the routed block into `build/flow/views/`, and
+`make check-views` reads them back in a fresh session against the block's own timing.
+
+| File | Contents |
+|---|---|
+| `sirtaki_duc.gds` | routed layout with the cells and SRAMs merged |
+| `sirtaki_duc.lef` | abstract: signal pins on Metal3 and Metal4, supply pins on TopMetal1 |
+| `sirtaki_duc_slow.lib`, `sirtaki_duc_fast.lib` | timing models at the slow and fast corners, each written with one corner loaded |
+| `sirtaki_duc_slow.spef`, `sirtaki_duc_fast.spef` | extracted parasitics |
+| `sirtaki_duc.v`, `sirtaki_duc.pg.v` | routed netlist without and with supply connections |
+| `sirtaki_duc_func.sdc`, `sirtaki_duc_shift.sdc` | constraints of both modes as signed off |
+
+The integration notes list what the timing models leave out (the `-to` exceptions of the
+crossing and reset paths) and what the chip's constraints must hold in each mode.
 
 ## Known limits and open points
 
-- Size: the block has 2.6 times the customer's estimate of about 32,000 instances, within
-  the specification's limit. Registers dominate (12,294 scan flops), and a third carrier
-  would not bring the count nearer the estimate (run R1).
+- Size: the planned size of about 32,000 instances was an estimate made before the RTL; the
+  block has 82,290 synthesized cells with `CARRIERS` at its minimum of 2, within the
+  specification's limit. Registers dominate (12,294 scan flops). The cells, registers and
+  area of each unit are in the specification's Size section.
 - Holdover: the frozen rate of the DSP time is within about 15 ppm of clk_dsp's offset by
   the tracking-loop model, so the 136 us by which a full playout buffer can lead lasts
   about 9 s of holdover at the worst error, and a holdover of over about 2 ms at that
   error ends in a step when the reference returns, which ends the carriers' streams
   (Sirtaki-DUC specification, Time base). A step shows in `DSP_STATUS` for under 100 ns
-  and leaves no sticky record, so software sees it only as a carrier's stream ending.
+  and leaves no sticky record, so software sees it only as a carrier's stream ending
+  (run R5).
+- Open hazards from reading the frozen RTL (design review R4, none reproduced on the bench),
+  each with its workaround there: a reset asserted at the clk_dsp edge of a table write can
+  write a partly cleared word (R4-1); stale reference seconds after a clk_dsp stop of over
+  half a second (R4-2); clk_ref pauses between 33 ns and about 0.22 us go unreported and
+  cost two time steps (R4-3); a pending `REF_SEC_LOAD` across a clk_ref stop (R4-4);
+  `rst_fab_n` can corrupt one `if_data` sample and one time increment (R4-5); `rst_dsp_n`
+  clears the learnt clock rate for about 3 ms (R4-6); the first tick after a clk_dsp restart
+  in holdover can set the time up to about 80 ns behind (R4-7); scan capture mode and
+  `scan_en` are not timed (R4-8); `rst_fab_n` can tear the reference's copy of the DSP time
+  (R4-9).
+- In the timing-annotated `stop_dsp` runs, reset synchronizer outputs that assert in the
+  middle of a clk_dsp stop feed data pins of registers that are not reset (time snapshot
+  hold registers, the DSP bridge's read data) and break their setup checks. Those registers
+  are loaded again before they are read and the runs pass, but the paths are listed as an
+  open point (run R6).
 - Surviving mutants, each with its reason: rate loop integrator hold of carrier 1 (the
   integrator adds 0 when the error is 0, so holding it changes nothing at the ports);
   carrier 1's clock-control phase after a start withdrawn during the start sequence (a
@@ -71,13 +146,17 @@ Figures come from run R5 (commit `db37f9a`) unless the row says otherwise.
   carrier 1's presentation error (a descriptor more than a second away stops the stream
   whichever limit it takes); the clk_dsp register block's error for an unmapped address
   (the fabric side refuses every such address first).
+- Weaknesses of the own checks, seen while planting their faults: the reset simulation
+  looks only for unknown values, so a domain that never leaves reset still passes; the
+  model self-test does not cover the CIC output rounding; the reset timing check cannot see
+  a synchronizer with one stage removed, which the sign-off crossings check covers.
 - The latency figure is the rounded centre of the response, 0.12 cycles above the rounding
   point, so a change of the bench's clock phases could move it by one cycle.
-- The timing models in the hand-off views leave out the `-through` and `-to` exceptions, so
-  they are tighter than the block on the bounded crossings and reset paths
-  (`doc/integration.rst`, Hand-off views).
-- The global router ends with one track of overflow, which the detailed router resolves with
-  no violation (runs R4 and R5).
+- The timing models in the hand-off views leave out the `-to` exceptions of the crossing and
+  reset paths, so they are tighter than the block on those paths (integration notes,
+  What the timing models leave out).
+- The kit's extra DRC rules passed on the R4 and R5 layouts (`runs/signoff_drc.txt`); on the
+  R6 layout see that file.
 
 ## Building
 
@@ -89,7 +168,9 @@ Which tool runs each step, and their versions, is in `tools/README.rst`.
 |---|---|
 | `make ci` | the test command: model self-test, bench on the RTL with coverage and mutants (`signoff run --only lock,design,bench,coverage,mutants`), flow through placement with the floorplan check and equivalence, `signoff run --early` on the placed design, scan shift and reset simulations |
 | `make place` | synthesis to detailed placement |
-| `make signoff` | every stage to GDS and the hand-off views, then the whole `signoff run` and the project's own checks |
-| `make views` | GDS, netlists, LEF abstract, Liberty and SPEF per corner, and SDC of the routed block |
+| `make gds` | every stage to GDS, the ECO stage included |
+| `make signoff` | every stage to GDS and the hand-off views, then the whole `signoff run` and every own check (floorplan, clock tree, reset timing, views, scan shift, reset simulation, clock stops with SDF) |
+| `make views`, `make check-views` | the hand-off views of the routed block, and their check |
+| `make size-table` | cells, registers and area of each unit |
 
 `build/` is the build folder; every result is rebuilt from committed files.
