@@ -299,6 +299,99 @@ both models, and 32 setup, hold and clock-to-output figures at eight ports withi
 of the block's own timing at the same corner (R5 views, and ``views check: PASS`` on the
 R6 views).
 
+Clock trees and resets per domain
+---------------------------------
+
+``make check-clocks`` on the R6 layout, in ns (insertion is the latest arrival of the rising
+edge at a register or SRAM clock pin, skew the spread of the arrivals)::
+
+  domain           corner  sinks  insertion     skew
+  clk_dsp          slow     6599      1.421    0.061
+  clk_dsp branch 0 slow     2458      1.421    0.053
+  clock tree check: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - sinks
+     - insertion, slow
+     - skew, slow
+     - insertion, fast
+     - skew, fast
+   * - clk_dsp, all sinks
+     - 6,599
+     - 1.421
+     - 0.061
+     - 0.641
+     - 0.048
+   * - clk_dsp, branch 0
+     - 2,458
+     - 1.421
+     - 0.053
+     - 0.641
+     - 0.045
+   * - clk_dsp, branch 1
+     - 2,458
+     - 1.405
+     - 0.041
+     - 0.632
+     - 0.037
+   * - clk_dsp, shared logic at the root
+     - 1,683
+     - 1.405
+     - 0.056
+     - 0.630
+     - 0.029
+   * - clk_fab
+     - 5,456
+     - 1.095
+     - 0.046
+     - 0.530
+     - 0.043
+   * - clk_ref
+     - 245
+     - 0.899
+     - 0.010
+     - 0.431
+     - 0.008
+
+``make check-resets`` on the R6 layout, in ns; every domain has recovery and removal checks
+at both corners, and a domain without one now fails the check::
+
+  domain   corner   pins   tied  timed   recovery    removal
+  clk_dsp  slow     6421    174   6421   2.724469   0.799276
+  clk_ref  fast      245      0    245   6.651124   0.224244
+  reset timing check: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - reset pins
+     - recovery, slow
+     - removal, slow
+     - recovery, fast
+     - removal, fast
+   * - clk_dsp
+     - 6,421
+     - +2.724
+     - +0.799
+     - +5.871
+     - +0.294
+   * - clk_fab
+     - 2,958
+     - +4.135
+     - +0.828
+     - +6.419
+     - +0.307
+   * - clk_ref
+     - 245
+     - +4.841
+     - +0.631
+     - +6.651
+     - +0.224
+
 Not run
 -------
 
