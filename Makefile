@@ -265,7 +265,7 @@ reset-sim:
 	printf '%s\n' -DFUNCTIONAL $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v $(RESET_RTL) tests/reset/reset_tb.sv \
 	  > $(RESET_WORK)/reset.f
 	timeout $(SIM_TIMEOUT) $(SIMULATE) --top reset_tb -f $(RESET_WORK)/reset.f 2>&1 | tee $(RESET_WORK)/reset.log
-	grep -qx 'reset sim: 8 of 8 checks passed' $(RESET_WORK)/reset.log
+	grep -qx 'reset sim: 14 of 14 checks passed' $(RESET_WORK)/reset.log
 
 # clock stop runs on the routed netlist with delays of the routed layout, at each corner
 STOP_WORK ?= build/stop_sdf

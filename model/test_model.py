@@ -1,5 +1,7 @@
+import math
 import os
 import sys
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -26,6 +28,26 @@ def test_flat_impulse_through_cic():
 def test_cic_unity_dc_gain():
     cic = model.cic_interpolate([(1000, -3000)] * 10)
     assert cic[40:] == [(1000, -3000)] * 40
+
+
+# four boxcars of eight, the impulse response of the order four, rate eight CIC before its 2^9 scaling
+def cic_impulse_response():
+    response = [1]
+    for _ in range(4):
+        response = [sum(response[n - k] for k in range(8) if 0 <= n - k < len(response))
+                    for n in range(len(response) + 7)]
+    return response
+
+
+# the output is rounded half up, so -0.5 goes to 0 and 0.5 to 1
+def test_cic_output_rounding():
+    response = cic_impulse_response()
+    assert len(response) == 29 and sum(response) == 4096
+    for i, q in ((256, -256), (300, -700), (-1, 1)):
+        cic = model.cic_interpolate([(i, q)] + [(0, 0)] * 4)
+        expected = [(math.floor(Fraction(i * tap, 512) + Fraction(1, 2)),
+                     math.floor(Fraction(q * tap, 512) + Fraction(1, 2))) for tap in response]
+        assert cic == expected + [(0, 0)] * 11, (i, q)
 
 
 def test_flat_table_passes_samples():

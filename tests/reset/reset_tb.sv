@@ -8,6 +8,15 @@ module reset_tb;
   localparam realtime ASSERTED = 1000.0;
   localparam realtime SETTLE = 3000.0;
   localparam realtime WINDOW = 2000.0;
+  localparam int CHECKS = 14;
+
+  // bridged registers refuse accesses for about these times after a release, and an access they take
+  // is acknowledged within 64 (clk_dsp) or 256 (clk_ref) clk_fab cycles
+  localparam realtime DSP_REFUSAL = 100.0;
+  localparam realtime DSP_ACKNOWLEDGE = 64 * FAB_PERIOD;
+  localparam realtime REF_REFUSAL = 500.0;
+  localparam realtime REF_ACKNOWLEDGE = 256 * FAB_PERIOD;
+  localparam logic [31:0] SECONDS = 32'h5EC0_0017;
 
   logic        clk_dsp = 1'b0;
   logic        clk_fab = 1'b0;
@@ -76,6 +85,140 @@ module reset_tb;
     end
   endtask
 
+  // clk_fab edges since the last release
+  int fab_edges = 0;
+  int release_edge = 0;
+  realtime release_time = 0.0;
+
+  always @(posedge clk_fab) fab_edges++;
+
+  function automatic int edges_since_release();
+    return fab_edges - release_edge;
+  endfunction
+
+  // one single-word AHB transfer, given up at the deadline
+  logic [31:0] bus_rdata;
+  bit          bus_okay;
+  bit          bus_hung;
+  int          bus_taken_edge;
+
+  task automatic bus_transfer(bit write, logic [15:0] address, logic [31:0] wdata, realtime deadline);
+    bus_okay = 1'b0;
+    bus_hung = 1'b0;
+    bus_rdata = 'x;
+    @(posedge clk_fab);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    while (!ahb_hreadyout && $realtime < deadline) begin
+      @(posedge clk_fab);
+      #1;
+    end
+    if (!ahb_hreadyout) begin
+      bus_hung = 1'b1;
+    end else begin
+      @(posedge clk_fab);
+      #1;
+      bus_taken_edge = edges_since_release();
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwrite = 1'b0;
+      ahb_hwdata = wdata;
+      while (!ahb_hreadyout && $realtime < deadline) begin
+        @(posedge clk_fab);
+        #1;
+      end
+      if (!ahb_hreadyout) begin
+        bus_hung = 1'b1;
+      end else begin
+        bus_okay = !ahb_hresp;
+        bus_rdata = ahb_hrdata;
+      end
+    end
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+  endtask
+
+  // a bridged access refused at once is retried until the deadline
+  task automatic bridged_transfer(bit write, logic [15:0] address, logic [31:0] wdata, realtime deadline);
+    do begin
+      bus_transfer(write, address, wdata, deadline);
+    end while (!bus_okay && !bus_hung && $realtime < deadline);
+  endtask
+
+  task automatic release_result(string phase, string domain, string problem);
+    if (problem == "") begin
+      $display("reset %s %s release: pass", phase, domain);
+    end else begin
+      $display("reset %s %s release: FAIL, %s", phase, domain, problem);
+      failures++;
+    end
+  endtask
+
+  // ahb_hreadyout and s_axis_tready low after the first two clk_fab edges and high after the third
+  task automatic check_fabric_release(string phase);
+    string problem = "";
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      @(posedge clk_fab);
+      #1;
+      if (problem == "" && (ahb_hreadyout !== (edge_count == 3) || s_axis_tready !== (edge_count == 3)))
+        problem = $sformatf("ahb_hreadyout %b and s_axis_tready %b after clk_fab edge %0d",
+                            ahb_hreadyout, s_axis_tready, edge_count);
+    end
+    release_result(phase, "fabric", problem);
+  endtask
+
+  // the in-reset bit clears two clk_fab edges after the pin rises, so the first read, taken at the third
+  // edge or later, shows it clear
+  task automatic check_status_bit(int bit_index, string name, realtime deadline, inout string problem);
+    if (edges_since_release() < 1) @(posedge clk_fab);
+    bus_transfer(1'b0, 16'h0004, '0, deadline);
+    if (bus_hung || !bus_okay)
+      problem = $sformatf("no OKAY read of STATUS by %0.1f ns", $realtime - release_time);
+    else if (bus_rdata[bit_index] !== 1'b0)
+      problem = $sformatf("STATUS.%s reads %b at clk_fab edge %0d", name, bus_rdata[bit_index], bus_taken_edge);
+  endtask
+
+  // a bridged access ends with OKAY by the end of the refusal window plus one acknowledge limit
+  task automatic check_dsp_release(string phase);
+    string problem = "";
+    realtime deadline = release_time + DSP_REFUSAL + DSP_ACKNOWLEDGE;
+    check_status_bit(2, "dsp_in_reset", deadline, problem);
+    if (problem == "") begin
+      bridged_transfer(1'b0, 16'h0200, '0, deadline);
+      if (!bus_okay)
+        problem = $sformatf("no OKAY read of TIME_INC_LO within %0.1f ns", deadline - release_time);
+      else if (bus_rdata !== 32'h08D5_5555)
+        problem = $sformatf("TIME_INC_LO reads %h", bus_rdata);
+      else
+        $display("reset %s: TIME_INC_LO read OKAY %0.1f ns after the release", phase, $realtime - release_time);
+    end
+    release_result(phase, "clk_dsp", problem);
+  endtask
+
+  task automatic check_ref_release(string phase);
+    string problem = "";
+    realtime deadline = release_time + REF_REFUSAL + REF_ACKNOWLEDGE;
+    check_status_bit(3, "ref_in_reset", deadline, problem);
+    if (problem == "") begin
+      bridged_transfer(1'b1, 16'h0300, SECONDS, deadline);
+      if (!bus_okay) problem = $sformatf("no OKAY write of REF_SEC_LOAD within %0.1f ns", deadline - release_time);
+    end
+    if (problem == "") begin
+      bridged_transfer(1'b0, 16'h0300, '0, $realtime + REF_ACKNOWLEDGE);
+      if (!bus_okay)
+        problem = $sformatf("no OKAY read of REF_SEC_LOAD within %0.1f ns of the write", REF_ACKNOWLEDGE);
+      else if (bus_rdata !== SECONDS)
+        problem = $sformatf("REF_SEC_LOAD reads %h after a write of %h", bus_rdata, SECONDS);
+      else
+        $display("reset %s: REF_SEC_LOAD read back %0.1f ns after the release", phase, $realtime - release_time);
+    end
+    release_result(phase, "clk_ref", problem);
+  endtask
+
   // apply and release one or more resets with the clocks running
   task automatic cycle_reset(string phase, bit fab, bit dsp, bit ref_domain);
     if (fab) rst_fab_n = 1'b0;
@@ -83,10 +226,22 @@ module reset_tb;
     if (ref_domain) rst_ref_n = 1'b0;
     #(ASSERTED / 2);
     check_outputs({phase, " asserted"}, ASSERTED / 2);
+
+    // released mid-cycle of clk_fab, so the edge count after the release is exact
+    @(negedge clk_fab);
+    release_edge = fab_edges;
+    release_time = $realtime;
     if (fab) rst_fab_n = 1'b1;
     if (dsp) rst_dsp_n = 1'b1;
     if (ref_domain) rst_ref_n = 1'b1;
-    #(SETTLE);
+    fork
+      #(SETTLE);
+      begin
+        if (fab) check_fabric_release(phase);
+        if (dsp) check_dsp_release(phase);
+        if (ref_domain) check_ref_release(phase);
+      end
+    join
     check_outputs({phase, " released"}, WINDOW);
   endtask
 
@@ -95,7 +250,7 @@ module reset_tb;
     cycle_reset("rst_fab_n", 1, 0, 0);
     cycle_reset("rst_dsp_n", 0, 1, 0);
     cycle_reset("rst_ref_n", 0, 0, 1);
-    $display("reset sim: %0d of 8 checks passed", 8 - failures);
+    $display("reset sim: %0d of %0d checks passed", CHECKS - failures, CHECKS);
     if (failures != 0) $fatal(1, "reset sim failed");
     $finish;
   end
