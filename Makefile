@@ -281,6 +281,9 @@ $(STOP_WORK)/$(DESIGN)_%.sdf: $(FINAL)/$(DESIGN).odb flow/write_sdf.tcl $(FUNC_S
 	mkdir -p $(@D)
 	CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" SDF_FILE=$@ $(LAYOUT) -log $(STOP_WORK)/sdf_$*.log flow/write_sdf.tcl
 
+# the sign-off command's faults check runs a stop scenario on these, so they are written before it
+signoff: $(STOP_WORK)/$(DESIGN)_slow.sdf $(STOP_WORK)/$(DESIGN)_fast.sdf
+
 stop-sdf: $(STOP_WORK)/$(DESIGN)_slow.sdf $(STOP_WORK)/$(DESIGN)_fast.sdf
 	$(SIMULATE_STOPS) --netlist $(FINAL)/$(DESIGN).v --sdf-dir $(STOP_WORK) --design $(DESIGN) --work $(STOP_WORK) \
 	  --tests "$(STOP_TESTS)" --corners "$(STOP_CORNERS)" --timeout $(STOP_TIMEOUT)
