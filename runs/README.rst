@@ -71,13 +71,22 @@ synthesized cell and macro area. A record of each run that decided something fol
      - 0
      - 0
      - 2.104
+   * - R7
+     - 7bb98bf
+     - release 1.0
+     - +0.718
+     - 0.000
+     - +0.075
+     - 0
+     - 0
+     - 2.104
 
 R1 is timed with ideal clocks and estimated wires, before the clock tree and hold repair. R3 is
 timed by the flow's own report (``make final-report``), the other runs by the sign-off command,
 whose hold figure is the fast corner's. Overflow is the global router's count in its final
 congestion report. The records of R4 and R5 gave the count printed before the router's last
 extra iteration (1 track), which the final report of both runs shows resolved. DRC is the
-detailed router's violation count, and the sign-off DRC of R2 and R4 to R6 found no marker
+detailed router's violation count, and the sign-off DRC of R2 and R4 to R7 found no marker
 either.
 
 Records
@@ -92,8 +101,11 @@ Records
 - ``r6_outline.rst``: the outline from the measured growth at 52% over the L, the placement of
   the units with and without regions, the ECO stage, violations by class, and the whole run at
   the specification's outline.
+- ``r7_release.rst``: release 1.0, ``make signoff`` from a fresh clone and the release run.
 
-Excerpts: ``signoff_whole.txt`` (the R6 run), ``signoff_drc.txt`` (the kit's extra DRC rules),
+Excerpts: ``signoff_whole.txt`` (the R6 run), ``signoff_release.txt`` (the R7 release run),
+``clock_reset.txt`` (the clock tree and reset timing reports of the R6 layout),
+``signoff_drc.txt`` (the kit's extra DRC rules),
 ``signoff.csv`` (figures recorded by the R6 run). Pictures of the R6 layout:
 ``placed_units.png`` (global placement, one colour per unit, drawn by ``flow/unit_picture.py``),
 ``placed_units_regions.png`` (the same with all four unit regions, not applied) and

@@ -392,8 +392,9 @@ at both corners, and a domain without one now fails the check::
      - +6.651
      - +0.224
 
-Not run
--------
+Not run in the whole run
+------------------------
 
-The kit's extra DRC rules were not run on the R6 layout (they passed on R4 and R5 in a run
-of about an hour each). The timing-check reports of the SDF runs are sorted, not judged.
+The kit's extra DRC rules were not part of the whole run; their own run on the R6 layout
+passed (``signoff_drc.txt``, 7,286 s on a shared machine). Density was not checked. The
+timing-check reports of the SDF runs are sorted, not judged.

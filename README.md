@@ -18,12 +18,16 @@ The run records are in `runs/`, and the tools that run each step in `tools/READM
 
 ## Status
 
-Signed off at the specification's outline: the whole `signoff run signoff/sirtaki_duc.toml
---record` on commit `797f15d` ended in **SIGNOFF PASS**, with 30 checks passed, the die area
-goal met and the nine planted faults of the project's own checks caught (run R6, excerpt in
-`runs/signoff_whole.txt`, record `runs/r6_outline.rst`). DRC ran the kit's main rules, as a
-release of over 10,000 cells does. The project's own checks pass on the same layout.
-`signoff/pending` is empty.
+**Release 1.0**, on commit `7bb98bf`. From a fresh clone with an empty build folder, `make
+signoff` rebuilt every stage to GDS, the hand-off views, the whole sign-off command
+(**SIGNOFF PASS**, 31 checks, the record and the 11 planted faults of the own checks included)
+and every own check, and `signoff run signoff/sirtaki_duc.toml --release` on the same build
+ended in **SIGNOFF PASS** with the release bars, 31 checks passed (run R7,
+`runs/r7_release.rst`). The release rebuilt the layout of run R6 (the same DEF, byte for
+byte), which was signed off at the specification's outline with the die area goal met
+(`runs/r6_outline.rst`). DRC ran the kit's main rules, as a release of over 10,000 cells
+does. `signoff/pending` is empty: nothing is open against the specification's limits. What
+remains open is listed under Known limits.
 
 RTL freeze is declared at commit `730149d`, made for the two crossing faults of run R3. One
 RTL change has been made since: commit `f05a400` cuts the DSP time's integral gain, for a
@@ -31,35 +35,35 @@ review of the time base that found the rate frozen in holdover up to 760 ppm off
 review R2-1, run R5). Any later RTL change names its reason from a report, a review or a
 failing test.
 
-Figures come from run R6 (commit `797f15d`, layout built on `0a94410` with the same flow)
-unless the row says otherwise.
+Figures come from the release run R7 (commit `7bb98bf`), which equal those of run R6 (commit
+`797f15d`) on the same layout, unless the row says otherwise.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Die area, bounding box of the L | 5,460,000 um2 | 5,449,188 um2 (3,067.20 x 1,776.60 um) | R6 whole run | met |
-| Utilization over the L | 52% | 51.97% | R6 `make check-final` | met |
-| Setup, func, slow corner, 5% OCV | 8.333 / 10 / 100 ns | +0.718 ns worst | R6 whole run | met |
-| Setup, func, typical and fast corners | | +2.208 / +2.917 ns | R6 whole run | met |
-| Hold, slow, typical and fast corners | 0.05 ns uncertainty | +0.251 / +0.146 / +0.075 ns | R6 whole run | met |
-| Scan shift (25 MHz), setup and hold | 40 ns | +1.157 / +0.099 ns worst | R6 whole run | met |
-| Clock insertion delay, each domain and branch | 2.7 ns | 1.421 ns worst (clk_dsp, slow) | R6 `make check-clocks` | met |
-| Clock skew, each domain and branch | 0.6 ns | 0.061 ns (own check), 0.031 ns port skew (sign-off) | R6 | met |
-| Recovery and removal, every reset pin | 0 ns at both corners | +2.616 / +0.223 ns worst | R6 whole run | met |
-| Latency, compare to IF output | 34 cycles | 31 cycles | R6 bench `latency` | met |
-| Carrier throughput | 15 MS/s | 15.0006 MS/s | R6 bench `workload` | met |
-| DRC, LVS, routing, antenna | clean | clean (main rules) | R6 whole run | met |
-| Stop and restart on RTL and routed netlist | pass | every scenario passes (table below) | R6 | met |
-| Crossings, structure | every crossing listed | 21 of 21, 7 of 7 items | R6 whole run | met |
-| Coverage | 90% lines and branches | 97.9% / 97.2% | R6 whole run | met |
-| Mutants | 85% general, 70% control | 90% (27 of 30) / 95% (19 of 20) | R6 whole run | met |
-| Static IR drop | 3% per rail | 0.059% (0.71 mV) | R6 whole run | met |
-| Power on the workload | | 90.7 mW (clock 19.8 mW, SRAMs 9.1 mW) | R6 whole run | measured |
+| Die area, bounding box of the L | 5,460,000 um2 | 5,449,188 um2 (3,067.20 x 1,776.60 um) | R7 whole run | met |
+| Utilization over the L | 52% | 51.97% | R7 `make check-final` | met |
+| Setup, func, slow corner, 5% OCV | 8.333 / 10 / 100 ns | +0.718 ns worst | R7 whole run | met |
+| Setup, func, typical and fast corners | | +2.208 / +2.917 ns | R7 whole run | met |
+| Hold, slow, typical and fast corners | 0.05 ns uncertainty | +0.251 / +0.146 / +0.075 ns | R7 whole run | met |
+| Scan shift (25 MHz), setup and hold | 40 ns | +1.157 / +0.099 ns worst | R7 whole run | met |
+| Clock insertion delay, each domain and branch | 2.7 ns | 1.421 ns worst (clk_dsp, slow) | R7 `make check-clocks` | met |
+| Clock skew, each domain and branch | 0.6 ns | 0.061 ns (own check), 0.031 ns port skew (sign-off) | R7 | met |
+| Recovery and removal, every reset pin | 0 ns at both corners | +2.616 / +0.223 ns worst | R7 whole run | met |
+| Latency, compare to IF output | 34 cycles | 31 cycles | R7 bench `latency` | met |
+| Carrier throughput | 15 MS/s | 15.0006 MS/s | R7 bench `workload` | met |
+| DRC, LVS, routing, antenna | clean | clean (main rules) | R7 whole run | met |
+| Stop and restart on RTL and routed netlist | pass | every scenario passes (table below) | R7 | met |
+| Crossings, structure | every crossing listed | 21 of 21, 7 of 7 items | R7 whole run | met |
+| Coverage | 90% lines and branches | 97.9% / 97.2% | R7 whole run | met |
+| Mutants | 85% general, 70% control | 90% (27 of 30) / 95% (19 of 20) | R7 whole run | met |
+| Static IR drop | 3% per rail | 0.059% (0.71 mV) | R7 whole run | met |
+| Power on the workload | | 90.7 mW (clock 19.8 mW, SRAMs 9.1 mW) | R7 whole run | measured |
 | Holdover, learnt rate | | FREQ_CORR 3.0 ppm off, 3.3 ns drift in 1 ms | R5 bench `holdover` (RTL unchanged since) | measured |
-| Size | about 32,000 instances planned | 82,290 synthesized cells, 92,265 routed | R6 whole run | planned size corrected |
+| Size | about 32,000 instances planned | 82,290 synthesized cells, 92,265 routed | R7 whole run | planned size corrected |
 
 ### Clock trees and resets per domain
 
-Own checks on the R6 layout (`make check-clocks`, `make check-resets`), in ns.
+Own checks of the release run R7 (`make check-clocks`, `make check-resets`), in ns, equal to those of R6 on the same layout.
 
 | Domain | Sinks | Insertion slow | Skew slow | Insertion fast | Skew fast |
 |---|---|---|---|---|---|
@@ -81,14 +85,14 @@ Own checks on the R6 layout (`make check-clocks`, `make check-resets`), in ns.
 Each scenario stops a clock in mid-traffic; the running carrier is compared with the model
 sample for sample, and a restarted carrier's first scheduled sample must leave within one IF
 sample of its presentation time. RTL and gate-level results are the whole run's bench and
-gatesim checks (R6); the SDF runs are `make stop-sdf` on the routed netlist with the routed
-layout's delays (R6 layout).
+gatesim checks, and the SDF runs are `make stop-sdf` on the routed netlist with the routed
+layout's delays, all in the release run R7.
 
 | Scenario | RTL bench | Synthesized netlist | Routed netlist | Routed, SDF slow | Routed, SDF fast |
 |---|---|---|---|---|---|
-| `stop_carrier`: one carrier's branch stopped and restarted | pass | pass | pass | pass (163 s) | pass (157 s) |
-| `stop_dsp`: all of clk_dsp stopped and restarted | pass | pass | pass | pass (151 s) | pass (129 s) |
-| `stop_ref`: clk_ref stopped and restarted | pass | pass | pass | pass (92 s) | pass (84 s) |
+| `stop_carrier`: one carrier's branch stopped and restarted | pass | pass | pass | pass (160 s) | pass (148 s) |
+| `stop_dsp`: all of clk_dsp stopped and restarted | pass | pass | pass | pass (152 s) | pass (147 s) |
+| `stop_ref`: clk_ref stopped and restarted | pass | pass | pass | pass (90 s) | pass (83 s) |
 
 The other nine bench runs (`workload`, `latency`, `parser`, `registers`, `rate_loop`,
 `reset_fab`, `reset_dsp`, `reset_ref`, `holdover`) pass on the RTL and on both netlists in the
@@ -138,7 +142,7 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   middle of a clk_dsp stop feed data pins of registers that are not reset (time snapshot
   hold registers, the DSP bridge's read data) and break their setup checks. Those registers
   are loaded again before they are read and the runs pass, but the paths are listed as an
-  open point (run R6).
+  open point (runs R6 and R7).
 - Surviving mutants, each with its reason: rate loop integrator hold of carrier 1 (the
   integrator adds 0 when the error is 0, so holding it changes nothing at the ports);
   carrier 1's clock-control phase after a start withdrawn during the start sequence (a
@@ -146,17 +150,19 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   carrier 1's presentation error (a descriptor more than a second away stops the stream
   whichever limit it takes); the clk_dsp register block's error for an unmapped address
   (the fabric side refuses every such address first).
-- Weaknesses of the own checks, seen while planting their faults: the reset simulation
-  looks only for unknown values, so a domain that never leaves reset still passes; the
-  model self-test does not cover the CIC output rounding; the reset timing check cannot see
-  a synchronizer with one stage removed, which the sign-off crossings check covers.
+- A weakness of the own checks, seen while planting their faults: the reset timing check
+  cannot see a synchronizer with one stage removed, which the sign-off crossings check
+  covers. The two others found then (the reset simulation looked only for unknown values,
+  and the model self-test did not cover the CIC rounding) were closed on commit `71ef2f9`.
 - The latency figure is the rounded centre of the response, 0.12 cycles above the rounding
-  point, so a change of the bench's clock phases could move it by one cycle.
+  point, so a change of the bench's clock phases could move it by one cycle (31 cycles in
+  the bench run `latency`, run R7).
 - The timing models in the hand-off views leave out the `-to` exceptions of the crossing and
   reset paths, so they are tighter than the block on those paths (integration notes,
   What the timing models leave out).
-- The kit's extra DRC rules passed on the R4 and R5 layouts (`runs/signoff_drc.txt`); on the
-  R6 layout see that file.
+- The release runs check the kit's main DRC rules only, as a release of over 10,000 cells
+  does. The extra rules were run on their own on the release layout and passed, as they did
+  on R4 and R5 (`runs/signoff_drc.txt`). Density was not checked in either.
 
 ## Building
 
