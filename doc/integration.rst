@@ -454,7 +454,7 @@ Hand-off views
 ``make check-views`` loads the LEF and both timing models in a fresh session and
 compares them with the block's own timing. On the R6 views it found the 213 signal pins
 on Metal3 and Metal4 and the supply pins on TopMetal1 only, the same pins in both models,
-and setup, hold and clock-to-output figures at eight ports within 0.6 ps of the block's
+and setup, hold and clock-to-output figures at eight ports within 1.7 ps of the block's
 timing at the same corner. ``test_mode``, ``scan_en`` and the unread ``ahb_hburst``,
 ``ahb_hprot`` and ``ahb_htrans[0]`` have no arc.
 

@@ -105,6 +105,7 @@ Records
 
 Excerpts: ``signoff_whole.txt`` (the R6 run), ``signoff_release.txt`` (the R7 release run),
 ``clock_reset.txt`` (the clock tree and reset timing reports of the R6 layout),
+``views_check.txt`` (the views check of the release run),
 ``signoff_drc.txt`` (the kit's extra DRC rules),
 ``signoff.csv`` (figures recorded by the R6 run). Pictures of the R6 layout:
 ``placed_units.png`` (global placement, one colour per unit, drawn by ``flow/unit_picture.py``),

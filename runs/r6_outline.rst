@@ -296,8 +296,8 @@ open point.
 The views check read the LEF abstract and both Liberty models in a fresh session: 213
 signal pins on Metal3 and Metal4 and the supply pins on TopMetal1 only, the same pins in
 both models, and 32 setup, hold and clock-to-output figures at eight ports within 0.6 ps
-of the block's own timing at the same corner (R5 views, and ``views check: PASS`` on the
-R6 views).
+of the block's own timing at the same corner on the R5 views and within 1.7 ps on the R6
+views, against a tolerance of 10 ps (``views_check.txt``, from the release run R7).
 
 Clock trees and resets per domain
 ---------------------------------
