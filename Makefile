@@ -207,7 +207,8 @@ check-final: $(FINAL)/$(DESIGN).odb
 	python3 flow/check_floorplan.py --final $(FINAL)/$(DESIGN).def
 
 # sign-off: every stage to GDS, then the sign-off command and the own checks, which run even where it fails
-OWN_CHECKS = check-floorplan check-final check-clocks check-resets check-views check-abstract scan-sim reset-sim stop-sdf
+OWN_CHECKS = check-floorplan check-final check-clocks check-resets check-views check-abstract scan-sim reset-sim stop-sdf \
+             step-count-sim
 signoff: $(FINAL)/$(DESIGN).gds views final-report routed-picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
@@ -232,7 +233,7 @@ clean-flow:
 
 # continuous integration
 SIGNOFF_CONFIG = signoff/sirtaki_duc.toml
-CI_CHECKS = ci-model ci-bench ci-flow ci-early ci-scan ci-reset
+CI_CHECKS = ci-model ci-bench ci-flow ci-early ci-scan ci-reset step-count-sim
 
 .PHONY: ci $(CI_CHECKS)
 
@@ -280,6 +281,22 @@ reset-sim:
 	  > $(RESET_WORK)/reset.f
 	timeout $(SIM_TIMEOUT) $(SIMULATE) --top reset_tb -f $(RESET_WORK)/reset.f 2>&1 | tee $(RESET_WORK)/reset.log
 	grep -qx 'reset sim: 14 of 14 checks passed' $(RESET_WORK)/reset.log
+
+# STEP_COUNT driven to its limit of 0xFFFF, about 13 ms of simulated time, too long for the sign-off bench's runs
+STEP_COUNT_WORK = build/step_count
+BENCH_RTL ?= $(RTL)
+BENCH_DIR ?= tb
+
+.PHONY: step-count-sim
+
+step-count-sim:
+	mkdir -p $(STEP_COUNT_WORK)
+	printf '%s\n' -DFUNCTIONAL $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v $(BENCH_RTL) $(BENCH_DIR)/axis_source.sv \
+	  $(BENCH_DIR)/ahb_master.sv $(BENCH_DIR)/sirtaki_duc_tb.sv > $(STEP_COUNT_WORK)/bench.f
+	timeout $(SIM_TIMEOUT) $(SIMULATE) --top sirtaki_duc_tb -f $(STEP_COUNT_WORK)/bench.f +incdir+$(BENCH_DIR) \
+	  +test=step_count +period_ns=8.333 2>&1 | tee $(STEP_COUNT_WORK)/step_count.log
+	grep -qx 'BENCH PASS' $(STEP_COUNT_WORK)/step_count.log
+	! grep -q 'BENCH FAIL' $(STEP_COUNT_WORK)/step_count.log
 
 # clock stop runs on the routed netlist with delays of the routed layout, at each corner
 STOP_WORK ?= build/stop_sdf

@@ -200,9 +200,20 @@ No port accepts a transfer while the logic behind it is in reset.
        the domain's own reset. After ``rst_fab_n`` the refusal lasts until the
        domain has taken the reset and released it, about 0.1 us or 0.6 us (see
        ERROR cases). Such a refusal has no effect, and the transfer is retried.
+       A ``rst_ref_n`` pulse shorter than about 0.25 us can hold the reference's
+       beacon long enough for the clock monitor to report clk_ref stopped about
+       0.3 us after the pulse (run R11). ``STATUS.ref_running`` then reads 0, and
+       clk_ref transfers end with ERROR at once again until it reads 1, as after a
+       clk_ref stop.
    * - ``if_data``
      - 0 while ``rst_dsp_n`` is asserted and until carriers start again, and from
-       two cycles after ``rst_fab_n`` is seen in clk_dsp
+       two cycles after ``rst_fab_n`` is seen in clk_dsp. ``rst_dsp_n`` clears the
+       output register through its reset synchronizer and the reset tree, so the
+       clear lags the pin. With the layout's delays ``if_data`` was not yet 0 at
+       the first falling clk_dsp edge after the pin fell, 3.6 ns after it, at
+       either corner, and at the fast corner that sample had some bits already
+       cleared (run R11). The sample presented in the clk_dsp cycle in which
+       ``rst_dsp_n`` falls is therefore invalid.
      -
    * - ``pps``
      - ignored while ``rst_ref_n`` is asserted
