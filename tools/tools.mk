@@ -3,6 +3,8 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 SYNTHESIZE_UNITS = gatesyn tools/unit_synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 LAYOUT_VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
+# highlights are drawn only in the viewer's window mode; the script ends with exit
+LAYOUT_VIEWER_WINDOW = QT_QPA_PLATFORM=offscreen openroad -gui -threads $(THREADS) -no_splash
 EQUIVALENCE = tools/equivalence.sh
 SIMULATE_STOPS = tools/stop_sdf.sh
 GROUP_CHECKS = python3 tools/check_groups.py
