@@ -52,15 +52,28 @@ if {$corner == "slow"} {
   foreach inst [$block getInsts] {
     if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
       lassign [$inst getLocation] x y
-      lappend rows [format "%s,%s,%.3f,%.3f,%s" [$inst getName] [[$inst getMaster] getName] \
-                      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]]
+      # a spare whose output drives a net has been taken by a metal-only change
+      set use free
+      if {[[$inst getMaster] getName] eq [lindex [split $::env(SPARE_TIE) /] 0]} {
+        set use tie
+      }
+      foreach iterm [$inst getITerms] {
+        if {$use eq "tie"} {
+          break
+        }
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set use used
+        }
+      }
+      lappend rows [format "%s,%s,%.3f,%.3f,%s,%s" [$inst getName] [[$inst getMaster] getName] \
+                      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient] $use]
     }
   }
   if {[llength $rows] == 0} {
     error "views: no spare cells named $::env(SPARE_PREFIX)*"
   }
   set out [open ${stem}_spares.csv w]
-  puts $out "instance,master,x_um,y_um,orientation"
+  puts $out "instance,master,x_um,y_um,orientation,use"
   puts $out [join [lsort -dictionary $rows] \n]
   close $out
 }
