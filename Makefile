@@ -219,7 +219,7 @@ CHANGE_MAKE = $(MAKE) CHANGE_BUILD=1 FLOW_DIR=$(CHANGE_FLOW) SIGNOFF_CONFIG=sign
 CHANGE_OWN_CHECKS = check-final check-clocks check-resets check-views check-abstract scan-sim reset-sim stop-sdf \
                     step-count-sim
 
-.PHONY: change change-sources change-synth change-signoff base-digest check-base
+.PHONY: change change-sources change-synth change-signoff change-checks base-digest check-base
 
 # the patched sources, a copy of rtl/, tb/ and tests/ with the patches of eco/ applied
 change-sources: $(CHANGE_SOURCES)/applied
@@ -286,8 +286,11 @@ change-signoff: change
 	$(CHANGE_MAKE) views final-report routed-picture || status=1; \
 	signoff run signoff/sirtaki_duc_eco.toml -j $(THREADS) || status=1; \
 	$(MAKE) -k check-floorplan || status=1; \
-	$(CHANGE_MAKE) -k $(CHANGE_OWN_CHECKS) NETLIST=$(CHANGE_FINAL)/$(DESIGN).v || status=1; \
+	$(MAKE) change-checks || status=1; \
 	exit $$status
+
+change-checks:
+	$(CHANGE_MAKE) -k $(CHANGE_OWN_CHECKS) NETLIST=$(CHANGE_FINAL)/$(DESIGN).v
 
 # own checks on the routed layout
 check-clocks: $(FINAL)/$(DESIGN).odb

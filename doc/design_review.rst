@@ -566,6 +566,81 @@ bench and at 40 in ``make far-reset-sdf``, which runs ``reset_dsp``, ``reset_ref
        on ``632308a`` (``STATUS.dsp_running`` 1 during the stop and two steps) and on
        ``671c474`` (the stale tick slewed), and passes from ``67b4b53``.
 
+The seventh round (F-1 to F-4) is the review of the release 1.2 plan, which raises each
+carrier's upper step clamp as a metal-only change on the release 1.1 layout. It read the
+1.1 RTL, the specification, the spare cell list and the sign-off command's notes on frozen
+checks and changes after release. Checked with no fault found: at 0x10080 the start position
+``step_now * 1007`` stays below 2^27 and a frame shifts at most two samples, the frozen
+check's keep list allows rewiring, no spare flop is needed (so scan and the clock tree stay),
+and the release 1.1 layout rebuilds exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - F-1
+     - Cones copied from a new synthesis share only register names with the layout,
+       so the cone of ``step_now[7:0]`` and ``clamped_high`` reaches back through the
+       19-bit adder: about 65 cells per carrier against 20 two-input gates in the four
+       nearest spare groups and 39 MUX2 in the whole L.
+     - high
+     - The patch is a difference against the routed 1.1 netlist
+       (``flow/change_patch.py``). It keeps the adder, moves the comparator's low term
+       from ``s[14:0] > 0x40`` to ``s[14:0] > 0x80`` with one spare NAND2 and one spare
+       inverter per carrier, and swaps the data inputs and outputs of the gates in
+       front of ``step_now[6]`` and ``step_now[7]``. The spares and tie nets used have
+       ``dont_touch`` cleared and set again.
+     - ``make change``: the patch is proved over every step, correction and flag value
+       against the RTL's clamp (the 1.1 netlist at 0x10040, the patched one at
+       0x10080), timed on the 1.1 parasitics before routing, and the sign-off
+       command's equivalence check passes against the synthesized patched RTL (run
+       R14).
+   * - F-2
+     - No model covers the rate loop. With the bench gains (``LOOP_KP`` 0x100,
+       ``LOOP_KI`` 0x10), clk_dsp 1,000 ppm slow, a cleared integrator and the fill 12
+       samples under target, the lag peaks near 16 samples (1.07 us), past the 1 us
+       descriptor check, although the step never reaches the clamp.
+     - high
+     - A per-descriptor model of the rate loop, bit for bit (``model/rate_loop.py``),
+       checked against ``rtl/rate_loop.sv`` and the bench's ``rate_loop`` run. The
+       limit and the gains for which the range holds come from its worst case
+       (Sirtaki-DUC specification, Rate loop).
+     - ``python3 model/test_rate_loop.py``; the closed-loop runs at 1,000 ppm slow use
+       the derived gains (run R13 on 1.1, run R14 on 1.2).
+   * - F-3
+     - The 1.1 ``rate_loop`` run sends 1.02 ms of packets. At 1,000 ppm slow the 1.1
+       clamp loses 24 ns per ms, about 18 ns in that window, buried in the loop's
+       transient, and its checks (mean step, ``step_high`` below 0x10040) are written
+       for 100 ppm and fail a correct 1.2 too.
+     - high
+     - A short sample-exact case with both gains at 0 and ``STEP`` at 0x10060,
+       0x10080, 0x10081 and 0x100A0, and closed-loop runs at 1,000 ppm slow over 45 ms
+       and with a forward slew of over 7 ms, with checks of their own.
+     - Run R13: each fails on the 1.1 RTL. Run R14: each passes on the 1.2 RTL, the
+       sample-exact case also on both netlists.
+   * - F-4
+     - The stock change route reroutes neighbours and the clock trunks, and the frozen
+       check's clock tree item compares cells, not wires, while fast hold slack is
+       0.048 ns and no hold buffer may be added. A long patch net can break an antenna
+       rule, and the only repair, a diode, is a new cell.
+     - medium
+     - Only the patch nets are routed, every other net held as special wiring in a
+       scratch session and the patch spliced back (``flow/change_route.tcl``,
+       ``flow/change_splice.py``). The patch's global route runs on Metal4 and Metal5.
+       A goal holds rerouted nets to the patch's 22.
+     - Run R14: 22 nets rerouted, no cell added, removed, moved or resized, the DEF's
+       components, pins and special nets equal to the base, no antenna violation, and
+       fast hold slack unchanged at +0.048 ns.
+
+Also found while checking the plan: the lock compares a configuration's limits only when a
+locked limits file of its name exists, so the change's configuration has its own,
+``sirtaki_duc_eco.limits.toml``, with the block's limits unchanged.
+
 The budgets that the first review recomputed and found closing (the L and its
 utilization, the SRAM reads, the port budgets, the crossings, the one-cycle loops,
 the reset release, the clock insertion, the west pins and the static drop) are

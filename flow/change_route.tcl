@@ -54,13 +54,14 @@ foreach net [$block getNets] {
 puts [format "change route: %d nets held as special wiring, %d shapes" $held $shapes]
 
 # the patch runs on Metal4 and Metal5 and drops to the pins beside them, because no diode may be added against
-# an antenna on a lower layer; the detailed route follows those guides and reaches the pins from below
+# an antenna on a lower layer; the detailed route takes the patch nets first, which keeps them to their guides'
+# layers, and reaches the pins from below
 set_routing_layers -signal $::env(CHANGE_LAYERS)
 global_route -guide_file $stage/route.guide -verbose
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 # a further call goes on from the wires of the last
 for {set call 1} {1} {incr call} {
-  detailed_route -no_timing -bridge_antennas -output_drc $stage/route_drc.rpt -verbose 1
+  detailed_route -no_timing -bridge_antennas -first_nets [dict keys $touched] -output_drc $stage/route_drc.rpt -verbose 1
   set in [open $stage/route_drc.rpt]
   set violations [regexp -all -line {^violation type} [read $in]]
   close $in
@@ -83,6 +84,30 @@ foreach name [dict keys $touched] {
     error "change route: net $name has no wire"
   }
 }
+
+# wire of each patch net by layer, in um
+set dbu [$block getDbUnitsPerMicron]
+set out [open $stage/patch_layers.rpt w]
+foreach name [lsort [dict keys $touched]] {
+  set lengths [dict create]
+  $iterator begin [[$block findNet $name] getWire]
+  while {[$iterator next $shape]} {
+    if {![$shape isVia]} {
+      set layer [[$shape getTechLayer] getName]
+      set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin]) / double($dbu)}]
+      if {![dict exists $lengths $layer]} {
+        dict set lengths $layer 0.0
+      }
+      dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
+    }
+  }
+  set row [format "%-24s" $name]
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    append row [format " %s %7.1f" $layer [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0}]]
+  }
+  puts $out $row
+}
+close $out
 
 # only the patch is written: the held nets go back to plain nets without wires
 foreach net [$block getNets] {
