@@ -306,7 +306,7 @@ check-final: $(FINAL)/$(DESIGN).odb
 
 # sign-off: every stage to GDS, then the sign-off command and the own checks, which run even where it fails
 OWN_CHECKS = check-floorplan check-final check-clocks check-resets check-views check-abstract scan-sim reset-sim stop-sdf \
-             step-count-sim
+             step-count-sim rate-loop-check
 signoff: $(FINAL)/$(DESIGN).gds views final-report routed-picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
@@ -331,7 +331,7 @@ clean-flow:
 
 # continuous integration
 SIGNOFF_CONFIG = signoff/sirtaki_duc.toml
-CI_CHECKS = ci-model ci-bench ci-flow ci-early ci-scan ci-reset step-count-sim
+CI_CHECKS = ci-model ci-bench ci-change ci-flow ci-early ci-scan ci-reset step-count-sim
 
 .PHONY: ci $(CI_CHECKS)
 
@@ -340,9 +340,14 @@ ci: $(CI_CHECKS)
 
 ci-model:
 	python3 model/test_model.py
+	python3 model/test_rate_loop.py
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
+# release 1.2: the lock, the design and the bench on the patched sources
+ci-change: change-sources
+	signoff run signoff/sirtaki_duc_eco.toml --only lock,design,bench
 
 ci-flow: check-floorplan equivalence
 
@@ -379,6 +384,12 @@ reset-sim:
 	  > $(RESET_WORK)/reset.f
 	timeout $(SIM_TIMEOUT) $(SIMULATE) --top reset_tb -f $(RESET_WORK)/reset.f 2>&1 | tee $(RESET_WORK)/reset.log
 	grep -qx 'reset sim: 14 of 14 checks passed' $(RESET_WORK)/reset.log
+
+# the rate loop model against the RTL: the unit alone on random updates, and the bench's rate_loop run replayed
+.PHONY: rate-loop-check
+rate-loop-check:
+	python3 -B tests/rate_loop/unit_check.py --simulator "$(SIMULATE)" --work build/rate_loop_unit
+	python3 -B tests/rate_loop/bench_replay.py --simulator "$(SIMULATE)" --work build/rate_loop_bench
 
 # STEP_COUNT driven to its limit of 0xFFFF, about 13 ms of simulated time, too long for the sign-off bench's runs
 STEP_COUNT_WORK = build/step_count

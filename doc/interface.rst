@@ -645,12 +645,14 @@ for carrier 0.
      - ``LOOP_KP``
      - RW
      - 0
-     - [15:0] proportional gain, signed
+     - [15:0] proportional gain of the rate loop, signed, 2^-8 step units per unit
+       of error
    * - 0x40C
      - ``LOOP_KI``
      - RW
      - 0
-     - [15:0] integral gain, signed
+     - [15:0] integral gain of the rate loop, signed, 2^-8 step units per unit of
+       error and descriptor
    * - 0x410
      - ``FILL_TARGET``
      - RW
@@ -670,7 +672,7 @@ for carrier 0.
      - ``RATE_STATUS``
      - RO
      - 0
-     - [16:0] step in use, [31] active
+     - [16:0] step in use (0 to 0x10080), [31] active
    * - 0x420
      - ``UNDERFLOW``
      - RO
@@ -716,6 +718,21 @@ bit written as 1 and leaves each bit written as 0, and bits [2:0] ignore writes.
 event in the cycle of a clearing write leaves its bit set. ``rst_dsp_n`` clears the
 bits, so the first step after it sets bit 8. ``FREQ_LOAD`` is written after
 ``rst_dsp_n`` with a value read before it, so that the learnt rate is not lost.
+
+Each carrier's rate loop (Sirtaki-DUC specification, Rate loop) adds a correction of
+at most ±256 step units (2^-16) to ``STEP`` at each descriptor check and clamps the
+step in use to 0 to 0x10080, 1,953 ppm above a step of 1.0. Release 1.1 clamped it at
+0x10040. The error counts one unit per sample of fill against ``FILL_TARGET`` and per
+65.536 ns of presentation error. With a 15 MS/s source (``STEP`` 0x10000) in packets of
+128 samples, streams keep within the descriptor check with clk_dsp from 0 to 1,000 ppm
+slow, from a start with the integrator cleared and through a holdover-return slew of up
+to 30 ms, for ``LOOP_KP`` from 0x3000 to 0x7FFF with ``LOOP_KI`` from 0x10 to 0x800. The
+values 0x4000 and 0x100 are recommended. This holds while ``FILL_TARGET`` is within 12
+samples of the fill at a descriptor check, which is the number of samples committed
+ahead of the descriptor's presentation time less one, and while no commit comes within
+a slew's travel of a check (Sirtaki-DUC specification, Holdover return). At the reset
+values the loop is off and the step in use is ``STEP``, clamped. ``LOOP_KP`` 0x100 with ``LOOP_KI`` 0x10 does not hold
+1,000 ppm slow with the fill 12 samples under its target.
 
 Reference registers
 -------------------

@@ -595,24 +595,37 @@ so the rate and its bound come from the loop's range:
 
 * The correction reaches ±256 x 2^-16 (±3,906 ppm), of which clk_dsp's offset uses up
   to 1,000 ppm. The 2,906 ppm left are more than 20 times the slew.
-* The clamp of ``step_now`` at 0x10040 leaves a 15 MS/s source (``STEP`` 0x10000)
-  977 ppm above its nominal step. A slew that advances the DSP time is followed while
-  that carrier's clk_dsp is no more than about 840 ppm slow, and a source of at most
-  14.997 MS/s (``STEP`` 0xFFF5 or less) is followed at every clk_dsp offset within
-  ±1,000 ppm. A slew that holds the DSP time back lowers the step and meets no clamp.
+* The clamp of ``step_now`` at 0x10080 leaves a 15 MS/s source (``STEP`` 0x10000)
+  1,953 ppm above its nominal step, which covers clk_dsp 1,000 ppm slow and the slew
+  together (1,135 ppm). In release 1.1 the clamp at 0x10040 (977 ppm) followed a slew
+  that advances the DSP time only while that carrier's clk_dsp was at most about
+  840 ppm slow. A slew that holds the DSP time back lowers the step and meets no clamp.
 * The loop's integrator takes up the slew's rate, so a stream follows it with no lasting
-  presentation error. With ``LOOP_KP`` and ``LOOP_KI`` at 0 the step is held, and a
-  stream's presentation error grows at up to 135 ppm until the descriptor check stops
-  it after 1 us (7.4 ms). The carrier then restarts at its next descriptor that is
-  ahead, on the slewed time, and packets that start one at a time follow the slew
-  start by start.
+  presentation error. With the gains of the Rate loop section and clk_dsp up to
+  1,000 ppm slow, a 135 ppm slew of 10 ms from a start with the integrator cleared, or
+  of 10 or 30 ms after the loop has settled, leaves ``pterr`` within 0.938 us. With
+  ``LOOP_KP`` and ``LOOP_KI`` at 0 the step is held, and a stream's presentation error
+  grows at up to 135 ppm until the descriptor check stops it after 1 us (7.4 ms). The
+  carrier then restarts at its next descriptor that is ahead, on the slewed time, and
+  packets that start one at a time follow the slew start by start.
+* The fill counts samples committed on the sender's clock, which follows the reference,
+  while ``pterr`` is taken on the DSP time. A slew therefore moves the checks against
+  the commits by its travel, 135 ppm of its length. A stream follows the slew only while
+  no commit comes within that travel of its checks. When one does, the fill seen drops
+  by a packet, the loop holds the checks at that commit, ``pterr`` grows with the slew
+  and the check stops the stream with every pair of gains tried in the model. The
+  carrier then restarts as above.
+  With 128-sample packets committed 2.5 packets ahead a check is 4.3 us from a commit,
+  so slews of up to 30 ms (4.05 us) are followed. A 100 ms slew at 1,000 ppm stops the
+  stream after 38.6 ms of slew, and the commits of the bench's rate loop run, which lie
+  next to its checks, let a 10 ms slew stop it.
 * The slew moves a carrier's playout by the error that the holdover built up, at most
   2^27 ps. A DSP time that was behind has left that much more in the buffer and one
   that was ahead that much less, so the fill returns to its target within the 136.5 us
   of the buffer, with neither overflow nor underflow.
 
 The rate is a single bit of ``phase_correction``. A slower one would need more than a
-second to remove 134 us, and a faster one would use more of the 977 ppm above a 15 MS/s
+second to remove 134 us, and a faster one would use more of the 1,953 ppm above a 15 MS/s
 step. The cycle-by-cycle model (``model/time_loop.py --slew``, seed 1) runs holdover
 returns at ±40 ns and ±134 us with the integral 15 ppm off either way, at clk_dsp
 offsets of 0, ±100 and ±1,000 ppm, and tracks for 3 ms after each slew. No slew ends in
@@ -1140,16 +1153,99 @@ the check stops:
 | ``integ <= integ + ((KI * e) >>> 8)``, unless the output is clamped in the
   direction of e
 | ``corr = ((KP * e) >>> 8) + integ``, clamped to [−256, +256] (units of 2^-16)
-| ``step_now = STEP + corr``, clamped to at least 0 and at most 0x10040
+| ``step_now = STEP + corr``, clamped to at least 0 and at most 0x10080
 
-The upper clamp, 1 + 2^-10, is 977 ppm above a step of 1.0. It holds a 15 MS/s source
-with clk_dsp up to 975 ppm slow, and a source of 14.997 MS/s or less (``STEP`` 0xFFF5
-or less) at every clk_dsp offset within ±1,000 ppm. With clk_dsp between 975 and
-1,000 ppm slow a 15 MS/s stream falls behind by up to 25 ns per ms, until the
-descriptor check stops it after about 40 ms and it restarts at its next descriptor
-that is ahead. At ``KP = KI = 0`` the correction is 0 and ``step_now = STEP``, which
-the sample-exact runs use. With the source at 15 MS/s and clk_dsp 100 ppm slow the loop
-settles with neither drop nor underflow.
+The new ``step_now`` is in force from the ninth clk_dsp cycle after the check, so it
+first moves the position two frames after the frame of the check. Each unit of e is one
+sample of fill or 65,536 ps of ``pterr``.
+
+The upper clamp, 1 + 2^-9, is 1,953 ppm above a step of 1.0 (release 1.1 clamped at
+0x10040, 977 ppm, and held a 15 MS/s source only with clk_dsp up to 975 ppm slow). A
+15 MS/s source (``STEP`` 0x10000) needs 1,000 ppm with clk_dsp 1,000 ppm slow and
+1,135 ppm (74.4 units of 2^-16, a step of 0x1004B) while a slew advances the DSP time
+at 135 ppm, which leaves 53 units for the loop's transients. Over the range below, the
+lowest clamp that holds is 0x1004C, and at 0x10048 18 of the 630 cases stop. Higher
+clamps change no figure, because the correction limits the step to ``STEP`` + 256.
+0x10080 is taken because, like 0x10040, it is 2^16 plus a power of two. The compare is
+then bit 17 of the sum, or bit 16 with any of bits 15 to 8 or with bit 7 and any of
+bits 6 to 0, and the clamped value differs from release 1.1 in bits 6 and 7 only. Every
+17-bit step keeps ``step_now * 1007`` below 2^27 (0x1FFFF x 1007 = 131,988,497), and
+``p + step_now`` stays below 0x30000, so a frame still shifts at most two samples.
+
+The integrator brings the mean of e to 0. The fill seen at the checks changes only when
+a check passes a commit, by the packet's length, so between such steps the loop holds
+``pterr`` at −(fill − ``FILL_TARGET``) x 65,536 ps. ``FILL_TARGET`` is therefore set to
+the fill at a check, the samples committed ahead of the descriptor's presentation time
+less one. With an error of 14 samples or more the model's streams are stopped by the
+check with the gains below. The check reads ``pterr`` as the sample enters the history,
+2.5 samples on average (108 to 176 ns) before the sample reaches the kernel centre, so
+the output's presentation error is later than ``pterr`` by that much.
+
+The gains come from the per-descriptor model of the loop (``model/rate_loop.py``). It
+is bit-exact with the RTL: the check cycle, ``time_error``, fill, error, integrator
+and every change of ``step_now`` match for all descriptors of the bench's rate loop run
+at 100 and 1,000 ppm, on the RTL of release 1.1 and of release 1.2. Its range
+(``rate_loop.py derive``) is 15 MS/s sources with 128-sample packets, clk_dsp 0 to
+1,000 ppm slow, starts with the integrator cleared and two start phases, and the fill
+seen in three ways:
+
+* Flat, with packets committed 2.5 packets ahead, so a check is 4.3 us from a commit,
+  and ``FILL_TARGET`` off the fill by −12 to +12 samples. Each case runs with no slew, a
+  135 ppm slew of 10 ms from the start, one of 10 ms after 30 ms and one of 30 ms.
+* Next to a commit, as in the bench's rate loop run, with ``FILL_TARGET`` 16, 64 or 112
+  above the lower fill.
+* Following the lag, with single samples committed and ``FILL_TARGET`` off by −24 to
+  +24.
+
+No stream of the 630 cases is stopped and none underflows for ``LOOP_KP`` from 0x3000 to
+0x7FFF with ``LOOP_KI`` from 0x10 to 0x800 (``rate_loop.py gains``). The bench's
+1,000 ppm runs use ``LOOP_KP`` 0x4000 and ``LOOP_KI`` 0x100, which give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fill seen
+     - Slew
+     - Largest ``pterr``
+     - Largest output error
+     - Lowest fill
+   * - Flat, offset −12 to +12
+     - none, or 10 or 30 ms after 30 ms
+     - 0.934 us
+     - 1.050 us
+     - 255
+   * - Flat, offset −12 to +12
+     - 10 ms from the start
+     - 0.938 us
+     - 1.060 us
+     - 383
+   * - Next to a commit
+     - none
+     - 0.277 us
+     - 0.406 us
+     - 255
+   * - Following the lag, offset −24 to +24
+     - none
+     - 0.911 us
+     - 1.027 us
+     - 286
+
+The worst case is the fill 12 samples under its target at 1,000 ppm, which holds
+``pterr`` near 0.8 us before any transient. ``LOOP_KP`` 0x2000 and below let that case
+stop. ``LOOP_KI`` below 0x100 adds nothing to the integral for errors between 0 and
+256/``LOOP_KI`` but takes 1 for each small negative one, which biases the loop late. At
+``LOOP_KP`` 0x100 and ``LOOP_KI`` 0x10 a start at 1,000 ppm with the fill 12 samples
+under target is stopped after 80 descriptors (0.68 ms), with ``pterr`` at 1.005 us and
+the output 1.153 us (17.3 samples) late, although the step never exceeds 0xFFF0. With
+``LOOP_KP`` 0x4000 one unit of e moves the step by 64 units of 2^-16, so at 1,000 ppm
+the settled step moves between about 0x10000 and 0x10080, and next to a commit between
+0xFF00 and 0x10080. With 64-sample packets the same gains hold every case but the 30 ms
+slews, whose 4 us exceed the 2.1 us from a check to a commit (Holdover return). With
+256 or 512 samples they hold every case of a sweep at 0, 500 and 1,000 ppm.
+
+At ``KP = KI = 0`` the correction is 0 and ``step_now = STEP``, which the sample-exact
+runs use. With the source at 15 MS/s, clk_dsp 100 ppm slow and gains of 0x100 and 0x10
+(the bench's rate loop run) the loop settles with neither drop nor underflow.
 
 IF summer
 ---------
