@@ -219,7 +219,7 @@ CHANGE_MAKE = $(MAKE) CHANGE_BUILD=1 FLOW_DIR=$(CHANGE_FLOW) SIGNOFF_CONFIG=sign
 CHANGE_OWN_CHECKS = check-final check-clocks check-resets check-views check-abstract scan-sim reset-sim stop-sdf \
                     step-count-sim
 
-.PHONY: change change-sources change-synth change-signoff change-checks base-digest check-base
+.PHONY: change change-sources change-synth change-signoff change-checks change-timing base-digest check-base
 
 # the patched sources, a copy of rtl/, tb/ and tests/ with the patches of eco/ applied
 change-sources: $(CHANGE_SOURCES)/applied
@@ -276,6 +276,17 @@ $(CHANGE)/patch.png: $(CHANGE_FINAL)/$(DESIGN).v flow/change_picture.tcl
 	FLOW_DIR=$(CHANGE_FLOW) CHANGE_DIR=$(CHANGE) PICTURE_WIDTH=1400 $(LAYOUT_VIEWER_WINDOW) -log $(CHANGE)/picture.log \
 	  flow/change_picture.tcl
 
+# the patched clamp timed on the patched layout's parasitics, after the views have extracted them
+$(CHANGE)/timing_after_route_slow.rpt: CORNER_LIBS = $(SLOW_LIBS)
+$(CHANGE)/timing_after_route_fast.rpt: CORNER_LIBS = $(FAST_LIBS)
+$(CHANGE)/timing_after_route_%.rpt: $(CHANGE_FLOW)/views/$(DESIGN)_slow.lib $(CHANGE_FLOW)/views/$(DESIGN)_fast.lib \
+                                     flow/change_timing.tcl
+	rm -f $@
+	CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" FLOW_DIR=$(CHANGE_FLOW) CHANGE_DIR=$(CHANGE) \
+	  $(LAYOUT) -log $(CHANGE)/timing_after_route_$*.log flow/change_timing.tcl
+
+change-timing: $(CHANGE)/timing_after_route_slow.rpt $(CHANGE)/timing_after_route_fast.rpt
+
 change: $(CHANGE_FINAL)/$(DESIGN).v $(CHANGE)/synth/$(DESIGN).v $(CHANGE)/patch.png
 	$(CHANGE_MAKE) $(CHANGE_FINAL)/$(DESIGN).gds
 
@@ -284,6 +295,7 @@ change: $(CHANGE_FINAL)/$(DESIGN).v $(CHANGE)/synth/$(DESIGN).v $(CHANGE)/patch.
 change-signoff: change
 	status=0; \
 	$(CHANGE_MAKE) views final-report routed-picture || status=1; \
+	$(MAKE) change-timing || status=1; \
 	signoff run signoff/sirtaki_duc_eco.toml -j $(THREADS) || status=1; \
 	$(MAKE) -k check-floorplan || status=1; \
 	$(MAKE) change-checks || status=1; \
