@@ -316,13 +316,15 @@ check-resets: $(FINAL)/$(DESIGN).odb
 check-final: $(FINAL)/$(DESIGN).odb
 	python3 flow/check_floorplan.py --final $(FINAL)/$(DESIGN).def
 
-# sign-off: every stage to GDS, then the sign-off command and the own checks, which run even where it fails
+# sign-off: every stage to GDS, then the sign-off command and the own checks, which run even where it fails, for
+# release 1.1 and then for the release 1.2 change on its layout
 OWN_CHECKS = check-floorplan check-final check-clocks check-resets check-views check-abstract scan-sim reset-sim stop-sdf \
              step-count-sim rate-loop-check
 signoff: $(FINAL)/$(DESIGN).gds views final-report routed-picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) NETLIST=$(FINAL)/$(DESIGN).v || status=1; \
+	$(MAKE) change-signoff || status=1; \
 	exit $$status
 
 CHECK_DEF = $(PLACED)/$(DESIGN).def

@@ -507,8 +507,8 @@ Hand-off views
      - constraints of the functional and scan shift modes with the clock tree
        propagated, as the block was signed off
    * - ``sirtaki_duc_spares.csv``
-     - every spare cell with its master, position and orientation, for a
-       metal-only change
+     - every spare cell with its master, position, orientation and use (free, used
+       or tie), for a metal-only change
 
 ``make check-views`` loads the LEF and both timing models in a fresh session and
 compares them with the block's own timing. On the R11 views it found the 213 signal pins
@@ -523,6 +523,40 @@ and hide hold misses at the chip level. The models are written from the function
 constraints without their driving cell, which the chip's own drivers replace. The
 block is one level with no partitions, so no flat timing across a hierarchy applies
 inside it.
+
+Release 1.2 views
+-----------------
+
+Release 1.2 is a metal-only change of release 1.1 (Sirtaki-DUC specification, Rate
+loop). Its views are built by ``make change-signoff`` into ``build/change/flow/views/``
+under the same names. The outline, pins, obstructions, cells and their places are those
+of release 1.1, so the LEF abstract is unchanged and a chip floorplanned on 1.1 takes
+1.2 without change. Four spare cells are used, two per carrier, and the spare list marks
+them ``used``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - carrier
+     - drives
+   * - ``spare_5_3_nand2_1_0`` (NAND2)
+     - 0
+     - ``eco_clamp0_low_or``
+   * - ``spare_5_3_inv_1_0`` (inverter)
+     - 0
+     - ``eco_clamp0_low_zero``
+   * - ``spare_6_4_nand2_1_0`` (NAND2)
+     - 1
+     - ``eco_clamp1_low_or``
+   * - ``spare_6_4_inv_1_0`` (inverter)
+     - 1
+     - ``eco_clamp1_low_zero``
+
+The spares nearest carrier 0's rate loop, in group ``spare_6_3``, are not used, because
+their NAND2 pair left a Metal1 spacing fault at its shared edge in every route with the
+other nets held. 503 spare cells remain free for a later change. The 22 nets that the
+change rewired are listed in ``build/change/patch.rpt`` with every pin that moved.
 
 What the timing models leave out
 --------------------------------
