@@ -215,9 +215,9 @@ BASE_DIGEST = eco/release_1_1_def.sha256
 CHANGE_MAKE = $(MAKE) CHANGE_BUILD=1 FLOW_DIR=$(CHANGE_FLOW) SIGNOFF_CONFIG=signoff/sirtaki_duc_eco.toml \
               RESET_RTL="$(CHANGE_RTL)" BENCH_RTL="$(CHANGE_RTL)" BENCH_DIR=$(CHANGE_SOURCES)/tb \
               RESET_WORK=$(CHANGE)/reset SCAN_WORK=$(CHANGE)/scan STOP_WORK=$(CHANGE)/stop_sdf \
-              STEP_COUNT_WORK=$(CHANGE)/step_count
+              STEP_COUNT_WORK=$(CHANGE)/step_count RATE_SIM_WORK=$(CHANGE)/rate_sim
 CHANGE_OWN_CHECKS = check-final check-clocks check-resets check-views check-abstract scan-sim reset-sim stop-sdf \
-                    step-count-sim
+                    step-count-sim step-clamp-sim rate-stream-sims
 
 .PHONY: change change-sources change-synth change-signoff change-checks change-timing base-digest check-base
 
@@ -459,3 +459,6 @@ far-reset-sdf: $(STOP_WORK)/$(DESIGN)_slow.sdf $(STOP_WORK)/$(DESIGN)_fast.sdf
 	$(GROUP_CHECKS) --work $(FAR_WORK) --tests "$(FAR_TESTS)" --corners "$(STOP_CORNERS)" | tee $(FAR_WORK)/groups.txt \
 	  || status=1; \
 	exit $$status
+
+# release 1.2 bench runs in the simulator: the step clamp case and the closed-loop streams
+include eco/bench.mk
