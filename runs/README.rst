@@ -157,13 +157,21 @@ Records
   final 1.1 RTL (run R11).
 - ``r12_release_1_1.rst``: release 1.1, ``make signoff`` from a fresh clone and the release
   run (run R12).
+- ``r13_clamp_on_1_1.rst``: the release 1.2 bench cases (step clamp, closed-loop streams at
+  1,000 ppm slow) on the 1.1 RTL, where they fail, and on the patched RTL (run R13).
+- ``r14_release_1_2_change.rst``: the metal-only change on the release 1.1 layout, its proof,
+  route and timing, and the whole runs of both configurations with closure by class against
+  release 1.1 (run R14).
 
 Excerpts: ``signoff_whole.txt`` (the R11 run), ``signoff_release.txt`` (the R12 release run;
 the R7 release run's excerpt is in the history of this file), ``clock_reset.txt`` (the clock
 tree and reset timing reports of the R11 layout), ``far_reset_sdf.txt`` (the grouped timing
 check reports of ``make far-reset-sdf`` on the R11 layout), ``views_check.txt`` (the views
 check of the R11 layout), ``signoff_drc.txt`` (the kit's extra DRC rules),
-``signoff.csv`` (figures recorded by the R11 run). Pictures: ``placed_units.png`` (global
+``signoff.csv`` (figures recorded by the R11 run for ``sirtaki_duc`` and by the R14 runs for
+``sirtaki_duc_eco``), ``signoff_change.txt`` (the R14 run of the change's configuration). Pictures: ``placed_units.png`` (global
 placement of R11, one colour per unit, drawn by ``flow/unit_picture.py``),
 ``placed_units_regions.png`` (the R6 placement with all four unit regions, not applied) and
-``sirtaki_duc_routed.png`` (R11 routed, downscaled from ``make routed-picture``).
+``sirtaki_duc_routed.png`` (R11 routed, downscaled from ``make routed-picture``),
+``release_1_2_patch.png`` (the R14 patch nets over the cells, from ``flow/change_picture.tcl``)
+and ``release_1_2_routed.png`` (the R14 layout, from ``make routed-picture`` on it).

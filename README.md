@@ -18,11 +18,68 @@ The run records are in `runs/`, and the tools that run each step in `tools/READM
 
 ## Status
 
+**Release 1.2**, a metal-only change of release 1.1, built by the change stage of commit `2a45486` (run R14). Each carrier's rate
+loop clamped `step_now` at 0x10040, 977 ppm above a step of 1.0, while clk_dsp may be up to
+1,000 ppm off the reference, so a 15 MS/s stream fell behind with clk_dsp between 975 and
+1,000 ppm slow, and a holdover return's slew was followed only to about 840 ppm. Release 1.2
+clamps at 0x10080 (1 + 2^-9, 1,953 ppm), the limit derived from a bit-exact model of the rate
+loop (Sirtaki-DUC specification, Rate loop and Holdover return), which also gives the loop
+gains for which the whole range holds (`LOOP_KP` 0x3000 to 0x7FFF with `LOOP_KI` 0x10 to 0x800).
+Nothing else in the function changes.
+
+The change was made on the release 1.1 routed database by rewiring four spare cells (two per
+carrier) and 22 nets; no cell was added, removed, moved or resized, and every other net keeps
+its wires (`make change`, run R14, `runs/r14_release_1_2_change.rst`, picture
+`runs/release_1_2_patch.png`). The whole sign-off run of the change's configuration
+(`signoff/sirtaki_duc_eco.toml`) ended in **SIGNOFF PASS** with 31 checks, and the release 1.1 configuration passes
+on the rebuilt base in the same build (SIGNOFF PASS, 30 checks). The fresh-clone release run of
+1.2 (`make signoff` and `signoff run signoff/sirtaki_duc_eco.toml --release`) has not been
+made yet; it stands in `signoff/pending`.
+
+| Release | Build | Sign-off configuration |
+|---|---|---|
+| 1.2 | `make change-signoff` (`make signoff` runs both) | `signoff/sirtaki_duc_eco.toml` |
+| 1.1 | `make gds views`, `make signoff` for its checks | `signoff/sirtaki_duc.toml` |
+| 1.0 | `git checkout 7bb98bf`, `make signoff` | as recorded in `runs/r7_release.rst` |
+
+The release 1.1 RTL in `rtl/` is frozen. The change lives in `eco/`: the RTL patch
+(`eco/rtl.patch`), the bench cases that only 1.2 passes (`eco/tb.patch`, `eco/bench.mk`), the
+digest of the release 1.1 DEF that the change checks its base against
+(`eco/release_1_1_def.sha256`, written by `make base-digest` from the rebuilt R11 layout), and
+the change's design file. `make` applies the patches to a copy in `build/change/source/`.
+
+Figures of release 1.2 come from run R14 (the whole sign-off run of the change's configuration
+and the own checks on the 1.2 layout), beside those of release 1.1 from run R12; the class by
+class comparison is in the R14 record.
+
+| Target | Limit | Release 1.2 (R14) | Release 1.1 (R12) | State |
+|---|---|---|---|---|
+| Die area, bounding box of the L | 5,460,000 um2 | 5,449,188 um2 | 5,449,188 um2 | met |
+| Setup, func, slow / typical / fast corner | 8.333 / 10 / 100 ns | +0.725 / +2.308 / +2.965 ns | the same | met |
+| Hold, slow / typical / fast corner | 0.05 ns uncertainty | +0.260 / +0.156 / +0.048 ns | the same | met |
+| Scan shift (25 MHz), setup and hold | 40 ns | +1.407 / +0.106 ns | the same | met |
+| Clock insertion and skew, each domain and branch (own) | 2.7 / 0.6 ns | 1.616 / 0.063 ns worst (clk_dsp) | 1.613 / 0.062 ns | met |
+| Recovery and removal, every reset pin (own) | 0 ns | +2.727 / +0.239 ns | the same | met |
+| Rate loop range, 15 MS/s stream | clk_dsp up to 1,000 ppm off | 1,000 ppm slow held for 50 ms, largest presentation error 243 ns; slew of 8.48 ms followed | stopped after 37 ms at 1,000 ppm slow (R13) | met in 1.2 |
+| Latency, compare to IF output | 34 cycles | 31 cycles | 31 cycles | met |
+| Carrier throughput | 15 MS/s | 15.0006 MS/s | 15.0006 MS/s | met |
+| DRC (main rules), LVS, routing, antenna | clean | clean | clean | met |
+| Frozen against release 1.1: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 22 | 0, 0, 0, 0; 22 | | met |
+| Equivalence with the synthesized patched RTL | proved | pass | | met |
+| Coverage, lines and branches | 90% | 98.1% / 97.5% | 98.1% / 97.5% | met |
+| Mutants, general and control | 85% / 70% | 86.7% / 95% | 86.7% / 95% | met |
+| Static IR drop | 3% per rail | 0.0675% | 0.068% | met |
+| Power on the workload | | 89.4 mW | 89.4 mW | measured |
+| Utilization over the L (own) | 52% +/- 0.5 point | 52.39% | 52.39% | met |
+| Fresh-clone release run of 1.2 | SIGNOFF PASS, release true | not run | SIGNOFF PASS (R12) | open |
+
+### Release 1.1
+
 **Release 1.1**, on commit `d604fda`. `make signoff` from a fresh clone with an empty build
 folder and `signoff run signoff/sirtaki_duc.toml --release` on the same build both ended in
 **SIGNOFF PASS** (run R12, `runs/r12_release_1_1.rst`). The layout is that of run R11, whose
 whole sign-off run ended in SIGNOFF PASS with 30 checks and the 12 planted faults of the own
-checks caught, and every own check passes on it. `signoff/pending` is empty.
+checks caught, and every own check passes on it.
 
 Release 1.1 changes the RTL of release 1.0 on the same floorplan, for the hazards of the
 clock-stop and reset scheme that the design review found in the 1.0 RTL (rows R4-1 to R4-7
@@ -139,7 +196,9 @@ checks of `make signoff`.
 `make views` builds the hand-off views of the routed block into `build/flow/views/`, `make
 check-views` reads them back in a fresh session against the block's own timing, and `make
 check-abstract` compares the abstract's outline, pins and obstructions with release 1.0's
-(`flow/abstract_1.0.txt`).
+(`flow/abstract_1.0.txt`). The release 1.2 views come from `make change-signoff` into
+`build/change/flow/views/`, under the same names, and their spare list marks the four spare
+cells that the change uses (integration notes, Release 1.2 views).
 
 | File | Contents |
 |---|---|
@@ -163,8 +222,12 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   not have. Their cases pass on 1.0 as well, and planted faults show that they can fail;
   the torn copy has no case. clk_ref lags of 150 and 110 ns off its grid are run
   (`stop_ref`), but not a lag whose remainder the tracking loop would take without a slew,
-  nor one close to the monitor's 0.22 us window. `STEP_COUNT` at 0xFFFF and a sticky bit
-  whose event meets its clearing write are not exercised.
+  nor one close to the monitor's 0.22 us window. `STEP_COUNT` at 0xFFFF is driven in an own
+  run (`make step-count-sim`, 13 ms simulated, too long for the sign-off bench), and a sticky
+  bit meeting its clearing write in the `registers` run, whose sweep relies on two delays
+  taken from the RTL (the clear reaches the bit at the fifth clk_dsp edge after the request
+  toggle, the pause event at the fourth after the clk_ref edge), since the ports do not fix
+  the cycle.
 - Timing-annotated runs (R11 layout): `make stop-sdf` passes, and its setup reports outside
   synchronizer first stages are carrier stops, whose registers are in reset at the edge or
   are written again before they are read, and scan data pins with `scan_en` low (design
@@ -176,17 +239,27 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   later than the first falling clk_dsp edge after the pin, 3.6 ns after it in the
   `reset_dsp` run, and at the fast corner the sample of that cycle was seen with some bits
   already cleared. The bench's check that `if_data` is 0 at that edge fails in `make
-  far-reset-sdf` at both corners (run R11). The interface specification gives no delay for
-  this path.
+  far-reset-sdf` at both corners (run R11). The interface specification's Ports during reset
+  now states this, and that the sample of that cycle is invalid; no run measured when the
+  output reaches 0.
 - A `rst_ref_n` pulse shorter than about 0.25 us stops the reference's beacon long enough
   for the clock monitor to report clk_ref stopped about 0.3 us after the pulse, so accesses
-  into clk_ref end with ERROR again for a while. By the RTL, a `REF_SEC_LOAD` written in
-  that time is cancelled by the report. The interface specification's Ports during reset
-  does not say so. The report was seen in the far-reset sweeps; the cancel was not run.
-- Rate loop range: the step's upper clamp (1 + 2^-10, 977 ppm) holds a 15 MS/s source with
-  clk_dsp up to 975 ppm slow, not the 1,000 ppm that the clocks may be off. A forward slew
-  of a holdover return is followed while clk_dsp is at most about 840 ppm slow (Sirtaki-DUC
-  specification, Rate loop and Holdover return). This is in the 1.0 RTL and unchanged.
+  into clk_ref end with ERROR again for a while. The interface specification's Ports during
+  reset now states this. A `REF_SEC_LOAD` written in that time was expected to be cancelled by
+  the report, but a scratch run outside the bench saw the write end with ERROR and stay
+  pending (`REF_STATUS` 0x2); no bench case covers it, and it is open.
+- Rate loop range: releases 1.0 and 1.1 clamp the step at 1 + 2^-10 (977 ppm), which holds a
+  15 MS/s source with clk_dsp up to 975 ppm slow only; release 1.2 clamps at 1 + 2^-9 and
+  holds the whole 1,000 ppm with the stated gains (run R13 shows both). The range holds only
+  with `LOOP_KP` 0x3000 to 0x7FFF and `LOOP_KI` 0x10 to 0x800 and `FILL_TARGET` within 13
+  samples of the fill seen at a descriptor check; the 1.1 bench gains (0x100, 0x10) stop a
+  stream late at 1,000 ppm slow with a cleared integrator and the fill 12 under target (model,
+  design review F-2). By the model, a forward slew longer than about 10 ms stops a stream
+  whose commits lie within the slew's travel of its checks (a 100 ms slew with the
+  `rate_loop` run's lead stopped after 38.6 ms), whatever the gains (Sirtaki-DUC
+  specification, Holdover return). The rate loop model leaves out the sample FIFO and the
+  DSP time's tracking noise, and its closed-loop figures were compared with the bench over
+  the `rate_loop` run's 1 ms only.
 - Holdover: the frozen rate is within about 15 ppm of clk_dsp's offset by the tracking-loop
   model. In the 20 us after a slew ends, `FREQ_CORR` was up to 23.4 ppm off in the bench
   (run R8, `holdover`), back within 15 ppm after a few hundred microseconds, so a holdover
@@ -231,10 +304,14 @@ Which tool runs each step, and their versions, is in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, bench on the RTL with coverage and mutants (`signoff run --only lock,design,bench,coverage,mutants`), flow through placement with the floorplan check and equivalence, `signoff run --early` on the placed design, scan shift and reset simulations |
+| `make ci` | the test command: model self-tests (the block and the rate loop), bench on the RTL with coverage and mutants (`signoff run --only lock,design,bench,coverage,mutants`), the change's lock, design and bench on the patched sources, flow through placement with the floorplan check and equivalence, `signoff run --early` on the placed design, scan shift and reset simulations, and the `step_count` run |
 | `make place` | synthesis to detailed placement |
 | `make gds` | every stage to GDS, the ECO stage included |
-| `make signoff` | every stage to GDS and the hand-off views, then the whole `signoff run` and every own check (floorplan, clock tree, reset timing, views, abstract, scan shift, reset simulation, clock stops with SDF) |
+| `make signoff` | every stage to GDS and the hand-off views, then the whole `signoff run` and every own check (floorplan, clock tree, reset timing, views, abstract, scan shift, reset simulation, clock stops with SDF, `step_count` run, rate loop model against the RTL) for release 1.1, then `make change-signoff` |
+| `make change` | release 1.2 on the release 1.1 database: base digest check, patch derivation and proof, rewiring, patch route, splice, GDS, the patched RTL's synthesis and the patch picture (`build/change/`) |
+| `make change-signoff` | the release 1.2 views and reports, the patch timing (`make change-timing`), the whole `signoff run signoff/sirtaki_duc_eco.toml`, and every own check on the 1.2 layout (`make change-checks`, with the step clamp and closed-loop stream runs of `eco/bench.mk`) |
+| `make check-base`, `make base-digest` | the rebuilt base DEF against the release 1.1 digest; writing that digest (run once, from the R11 layout) |
+| `make rate-loop-check` | the rate loop model against `rate_loop.sv` on random updates at both limits, and against the bench's `rate_loop` run |
 | `make views`, `make check-views`, `make check-abstract` | the hand-off views of the routed block, their check, and the abstract against release 1.0's |
 | `make size-table` | cells, registers and area of each unit |
 | `make far-reset-sdf` | the far-reset and carrier-stop sweeps of `reset_dsp`, `reset_ref` and `stop_carrier` on the routed netlist with the layout's delays at both corners, 40 offsets each, with the timing check reports grouped by register (about 20 minutes on 4 threads; not part of `make signoff`) |
