@@ -155,6 +155,11 @@ check-floorplan``, all pass.
      - 83,099
      - 83,126 (the patched RTL)
 
+The run of the bench, gate-level, coverage and mutant checks with the 1.2 bench cases passed
+all of them: bench 17 of 17, gate-level 24 of 24 (the step clamp case on the synthesized
+and the routed 1.2 netlist included), coverage 98.2% of lines and 97.6% of branches, mutants
+26 of 30 and 19 of 20, the same survivors as release 1.1 (3, 8, 11, 31, 90).
+
 Own checks on the 1.2 layout: clock tree and reset timing as above, views check and abstract
 pass, scan shift 8 of 8 chains, reset simulation 14 of 14, timing-annotated stop runs 6 of 6
 (``stop_carrier``, ``stop_dsp``, ``stop_ref`` at both corners), ``step_count`` pass, the step

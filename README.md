@@ -66,7 +66,7 @@ class comparison is in the R14 record.
 | DRC (main rules), LVS, routing, antenna | clean | clean | clean | met |
 | Frozen against release 1.1: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 22 | 0, 0, 0, 0; 22 | | met |
 | Equivalence with the synthesized patched RTL | proved | pass | | met |
-| Coverage, lines and branches | 90% | 98.1% / 97.5% | 98.1% / 97.5% | met |
+| Coverage, lines and branches | 90% | 98.2% / 97.6% (with the 1.2 cases) | 98.1% / 97.5% | met |
 | Mutants, general and control | 85% / 70% | 86.7% / 95% | 86.7% / 95% | met |
 | Static IR drop | 3% per rail | 0.0675% | 0.068% | met |
 | Power on the workload | | 89.4 mW | 89.4 mW | measured |
@@ -214,6 +214,18 @@ The integration notes list what the timing models leave out (the `-to` exception
 crossing and reset paths) and what the chip's constraints must hold in each mode.
 
 ## Known limits and open points
+
+- Release 1.2 is not yet released: the fresh-clone run (`make signoff`, which now builds 1.1,
+  signs it off, applies the change and signs off 1.2, and `signoff run
+  signoff/sirtaki_duc_eco.toml --release` on that build) has not been made. Run R14 signed
+  off the change's configuration in a working build. `make far-reset-sdf` and the kit's extra
+  DRC and density rules were not run on the 1.2 layout.
+- The base check compares the rebuilt DEF with a digest written from this session's rebuild
+  of the release 1.1 sources, since the R11 DEF itself is no longer at hand. That rebuild's
+  17 record figures equal R11's to the last digit, and R12 had rebuilt R11 byte for byte.
+- The release 1.2 closed-loop runs (`slow_stream`, `slew_stream`) run on the RTL only, in the
+  simulator; the step clamp case runs on the RTL and both netlists. The bench's twelve runs
+  take 36 to 41 s of Verilator time together, at the sign-off command's 40 s guide.
 
 - R4-8 of the design review stays open: no mode constrains scan capture and `scan_en` is
   not timed as a signal. Its workaround for the tester is in the design review.
