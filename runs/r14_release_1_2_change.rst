@@ -165,5 +165,9 @@ pass, scan shift 8 of 8 chains, reset simulation 14 of 14, timing-annotated stop
 (``stop_carrier``, ``stop_dsp``, ``stop_ref`` at both corners), ``step_count`` pass, the step
 clamp case in the simulator and both closed-loop streams pass (figures in run R13).
 
+On the rebuilt release 1.1 base the own checks of ``make signoff`` pass as well (floorplan,
+final layout, clock tree, reset timing, views, abstract, scan shift, reset simulation,
+timing-annotated stop runs 6 of 6, ``step_count``, rate loop model against the RTL).
+
 Not run on 1.2: ``make far-reset-sdf`` and the kit's extra DRC rules with density; the fresh-clone
 release run (``make signoff`` and ``--release``).
