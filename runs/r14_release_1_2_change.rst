@@ -169,5 +169,8 @@ On the rebuilt release 1.1 base the own checks of ``make signoff`` pass as well 
 final layout, clock tree, reset timing, views, abstract, scan shift, reset simulation,
 timing-annotated stop runs 6 of 6, ``step_count``, rate loop model against the RTL).
 
+``signoff run signoff/sirtaki_duc_eco.toml --release -j 12`` on the same working build: SIGNOFF
+PASS, 32 checks, record 19 of 19 (the R14 figures of ``runs/signoff.csv``), faults 2 of 2.
+
 Not run on 1.2: ``make far-reset-sdf`` and the kit's extra DRC rules with density; the fresh-clone
-release run (``make signoff`` and ``--release``).
+release run (``make signoff`` and ``--release`` from that clone).

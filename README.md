@@ -32,9 +32,10 @@ carrier) and 22 nets; no cell was added, removed, moved or resized, and every ot
 its wires (`make change`, run R14, `runs/r14_release_1_2_change.rst`, picture
 `runs/release_1_2_patch.png`). The whole sign-off run of the change's configuration
 (`signoff/sirtaki_duc_eco.toml`) ended in **SIGNOFF PASS** with 31 checks, and the release 1.1 configuration passes
-on the rebuilt base in the same build (SIGNOFF PASS, 30 checks). The fresh-clone release run of
-1.2 (`make signoff` and `signoff run signoff/sirtaki_duc_eco.toml --release`) has not been
-made yet; it stands in `signoff/pending`.
+on the rebuilt base in the same build (SIGNOFF PASS, 30 checks). `signoff run
+signoff/sirtaki_duc_eco.toml --release` on that working build also ended in **SIGNOFF PASS**
+(32 checks, record 19 of 19). The fresh-clone release run of 1.2 (`make signoff`, then
+`--release` on the same build) has not been made yet.
 
 | Release | Build | Sign-off configuration |
 |---|---|---|
@@ -218,7 +219,7 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
 - Release 1.2 is not yet released: the fresh-clone run (`make signoff`, which now builds 1.1,
   signs it off, applies the change and signs off 1.2, and `signoff run
   signoff/sirtaki_duc_eco.toml --release` on that build) has not been made. Run R14 signed
-  off the change's configuration in a working build. `make far-reset-sdf` and the kit's extra
+  off the change's configuration in a working build, and its `--release` run there passed. `make far-reset-sdf` and the kit's extra
   DRC and density rules were not run on the 1.2 layout.
 - The base check compares the rebuilt DEF with a digest written from this session's rebuild
   of the release 1.1 sources, since the R11 DEF itself is no longer at hand. That rebuild's
