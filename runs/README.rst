@@ -125,6 +125,15 @@ synthesized cell and macro area. A record of each run that decided something fol
      - 0
      - 0
      - 2.110
+   * - R15
+     - f5b756f
+     - release 1.2 (change)
+     - +0.725
+     - 0.000
+     - +0.048
+     - 0
+     - 0
+     - 2.110
 
 R1 is timed with ideal clocks and estimated wires, before the clock tree and hold repair. R3 is
 timed by the flow's own report (``make final-report``), the other runs by the sign-off command,
@@ -132,7 +141,9 @@ whose hold figure is the fast corner's. Overflow is the global router's count in
 congestion report. The records of R4 and R5 gave the count printed before the router's last
 extra iteration (1 track), which the final report of both runs shows resolved. DRC is the
 detailed router's violation count, and the sign-off DRC of R2 and R4 to R7 found no marker
-either.
+either. R15 rebuilt the R12 layout and made the release 1.2 change on it; its overflow and
+DRC columns are the base's, and the patch route of its 22 nets also ended with no violation.
+Its area is the release 1.1 synthesis that the layout holds.
 
 Records
 -------
@@ -162,12 +173,16 @@ Records
 - ``r14_release_1_2_change.rst``: the metal-only change on the release 1.1 layout, its proof,
   route and timing, and the whole runs of both configurations with closure by class against
   release 1.1 (run R14).
+- ``r15_release_1_2.rst``: release 1.2, ``make signoff`` from a fresh clone and the release
+  run of the change's configuration, with the far-reset sweeps and the kit's extra DRC rules
+  on the 1.2 layout (run R15).
 
 Excerpts: ``signoff_whole.txt`` (the R11 run), ``signoff_release.txt`` (the R12 release run;
 the R7 release run's excerpt is in the history of this file), ``clock_reset.txt`` (the clock
 tree and reset timing reports of the R11 layout), ``far_reset_sdf.txt`` (the grouped timing
-check reports of ``make far-reset-sdf`` on the R11 layout), ``views_check.txt`` (the views
-check of the R11 layout), ``signoff_drc.txt`` (the kit's extra DRC rules),
+check reports of ``make far-reset-sdf`` on the R11 layout), ``far_reset_sdf_1_2.txt`` (the same on
+the release 1.2 layout, R15), ``signoff_release_1_2.txt`` (the R15 release run), ``views_check.txt`` (the views
+check of the R11 layout), ``signoff_drc.txt`` (the kit's extra DRC rules, newest run first),
 ``signoff.csv`` (figures recorded by the R11 run for ``sirtaki_duc`` and by the R14 runs for
 ``sirtaki_duc_eco``), ``signoff_change.txt`` (the R14 run of the change's configuration). Pictures: ``placed_units.png`` (global
 placement of R11, one colour per unit, drawn by ``flow/unit_picture.py``),

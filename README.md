@@ -18,7 +18,10 @@ The run records are in `runs/`, and the tools that run each step in `tools/READM
 
 ## Status
 
-**Release 1.2**, a metal-only change of release 1.1, built by the change stage of commit `2a45486` (run R14). Each carrier's rate
+**Release 1.2**, on commit `f5b756f`: a metal-only change of release 1.1. `make signoff` from a fresh
+clone with an empty build folder (building release 1.1, signing it off, then making and signing off
+the change) and `signoff run signoff/sirtaki_duc_eco.toml --release` on the same build both
+ended in **SIGNOFF PASS** (run R15, `runs/r15_release_1_2.rst`). Each carrier's rate
 loop clamped `step_now` at 0x10040, 977 ppm above a step of 1.0, while clk_dsp may be up to
 1,000 ppm off the reference, so a 15 MS/s stream fell behind with clk_dsp between 975 and
 1,000 ppm slow, and a holdover return's slew was followed only to about 840 ppm. Release 1.2
@@ -30,12 +33,12 @@ Nothing else in the function changes.
 The change was made on the release 1.1 routed database by rewiring four spare cells (two per
 carrier) and 22 nets; no cell was added, removed, moved or resized, and every other net keeps
 its wires (`make change`, run R14, `runs/r14_release_1_2_change.rst`, picture
-`runs/release_1_2_patch.png`). The whole sign-off run of the change's configuration
-(`signoff/sirtaki_duc_eco.toml`) ended in **SIGNOFF PASS** with 31 checks, and the release 1.1 configuration passes
-on the rebuilt base in the same build (SIGNOFF PASS, 30 checks). `signoff run
-signoff/sirtaki_duc_eco.toml --release` on that working build also ended in **SIGNOFF PASS**
-(32 checks, record 19 of 19). The fresh-clone release run of 1.2 (`make signoff`, then
-`--release` on the same build) has not been made yet.
+`runs/release_1_2_patch.png`). In the release build, the whole sign-off run of the change's configuration
+(`signoff/sirtaki_duc_eco.toml`) ended in **SIGNOFF PASS** with 32 checks (frozen 7 of 7,
+goals 8 of 8, record 19 of 19, faults 2 of 2), the release 1.1 configuration passed on the
+rebuilt base in the same build (SIGNOFF PASS, 31 checks, record 19 of 19, faults 12 of 12),
+every own check of both passed, and the `--release` run ended in SIGNOFF PASS with release
+true (32 checks, 2,267 s). The 1.2 layout of that build equals run R14's byte for byte.
 
 | Release | Build | Sign-off configuration |
 |---|---|---|
@@ -49,11 +52,11 @@ digest of the release 1.1 DEF that the change checks its base against
 (`eco/release_1_1_def.sha256`, written by `make base-digest` from the rebuilt R11 layout), and
 the change's design file. `make` applies the patches to a copy in `build/change/source/`.
 
-Figures of release 1.2 come from run R14 (the whole sign-off run of the change's configuration
-and the own checks on the 1.2 layout), beside those of release 1.1 from run R12; the class by
-class comparison is in the R14 record.
+Figures of release 1.2 come from the release run R15 (commit `f5b756f`) and the own checks of
+its `make signoff`, beside those of release 1.1 from run R12; they equal run R14's, whose
+record has the class by class comparison with the patch's own timing.
 
-| Target | Limit | Release 1.2 (R14) | Release 1.1 (R12) | State |
+| Target | Limit | Release 1.2 (R15) | Release 1.1 (R12) | State |
 |---|---|---|---|---|
 | Die area, bounding box of the L | 5,460,000 um2 | 5,449,188 um2 | 5,449,188 um2 | met |
 | Setup, func, slow / typical / fast corner | 8.333 / 10 / 100 ns | +0.725 / +2.308 / +2.965 ns | the same | met |
@@ -66,13 +69,13 @@ class comparison is in the R14 record.
 | Carrier throughput | 15 MS/s | 15.0006 MS/s | 15.0006 MS/s | met |
 | DRC (main rules), LVS, routing, antenna | clean | clean | clean | met |
 | Frozen against release 1.1: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 22 | 0, 0, 0, 0; 22 | | met |
-| Equivalence with the synthesized patched RTL | proved | pass | | met |
+| Equivalence with the synthesized patched RTL | proved | pass; 612 of 38,239 compare points rest on 20,000 random cycles, not a proof | | met as the sign-off command judges it |
 | Coverage, lines and branches | 90% | 98.2% / 97.6% (with the 1.2 cases) | 98.1% / 97.5% | met |
 | Mutants, general and control | 85% / 70% | 86.7% / 95% | 86.7% / 95% | met |
 | Static IR drop | 3% per rail | 0.0675% | 0.068% | met |
 | Power on the workload | | 89.4 mW | 89.4 mW | measured |
 | Utilization over the L (own) | 52% +/- 0.5 point | 52.39% | 52.39% | met |
-| Fresh-clone release run of 1.2 | SIGNOFF PASS, release true | not run | SIGNOFF PASS (R12) | open |
+| Fresh-clone release run | SIGNOFF PASS, release true | SIGNOFF PASS, release true | SIGNOFF PASS, release true | met |
 
 ### Release 1.1
 
@@ -216,14 +219,14 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
 
 ## Known limits and open points
 
-- Release 1.2 is not yet released: the fresh-clone run (`make signoff`, which now builds 1.1,
-  signs it off, applies the change and signs off 1.2, and `signoff run
-  signoff/sirtaki_duc_eco.toml --release` on that build) has not been made. Run R14 signed
-  off the change's configuration in a working build, and its `--release` run there passed. `make far-reset-sdf` and the kit's extra
-  DRC and density rules were not run on the 1.2 layout.
-- The base check compares the rebuilt DEF with a digest written from this session's rebuild
-  of the release 1.1 sources, since the R11 DEF itself is no longer at hand. That rebuild's
-  17 record figures equal R11's to the last digit, and R12 had rebuilt R11 byte for byte.
+- Release 1.2: `make far-reset-sdf` and the kit's extra DRC and density rules ran on the 1.2
+  layout beside the release build (run R15), with the outcomes of the R11 layout: the
+  `reset_dsp` sweep fails at both corners on the torn `if_data` sample (below; trial counts
+  equal R11's, `runs/far_reset_sdf_1_2.txt`), and only density rules have markers (below).
+- The base check compares the rebuilt DEF with a digest written from run R14's rebuild of the
+  release 1.1 sources, since the R11 DEF itself is no longer at hand. That rebuild's 17
+  record figures equal R11's to the last digit, R12 had rebuilt R11 byte for byte, and the
+  fresh-clone build of R15 matched the digest.
 - The release 1.2 closed-loop runs (`slow_stream`, `slew_stream`) run on the RTL only, in the
   simulator; the step clamp case runs on the RTL and both netlists. The bench's twelve runs
   take 36 to 41 s of Verilator time together, at the sign-off command's 40 s guide.
@@ -300,8 +303,8 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   reset paths, so they are tighter than the block on those paths (integration notes,
   What the timing models leave out).
 - DRC: the sign-off runs check the kit's main rules. A run of their own with the extra rules
-  and the density rules on the R11 layout (`runs/signoff_drc.txt`) found markers of density
-  rules only: the block carries no Activ or metal fill, so the global densities of Activ,
+  and the density rules on the R11 layout and on the release 1.2 layout (`runs/signoff_drc.txt`)
+  found markers of density rules only, the same on both: the block carries no Activ or metal fill, so the global densities of Activ,
   Metal1 to Metal5 and TopMetal1 and TopMetal2, and the 800 um window coverage of Activ and
   Metal1 to Metal5 in the middle and east of the L, are under the kit's minimums. Fill is
   left to the chip; no fill step was written for the block.
