@@ -121,15 +121,9 @@ $(ECO)/$(DESIGN).odb: $(ROUTE)/$(DESIGN).odb flow/eco.tcl flow/read_corners.tcl 
 	mkdir -p $(ECO)
 	$(LAYOUT) -log $(ECO)/eco.log flow/eco.tcl
 
-ifndef CHANGE_BUILD
 $(FINAL)/$(DESIGN).odb: $(ECO)/$(DESIGN).odb flow/finish.tcl flow/read_corners.tcl $(FLOW_DIR)/final.settings
 	mkdir -p $(FINAL)
 	$(LAYOUT) -log $(FINAL)/finish.log flow/finish.tcl
-else
-# the release 1.2 database comes from the change's own stages, never from the flow's
-$(FINAL)/$(DESIGN).odb:
-	@test -f $@ || { echo "no database $@: make change builds it"; exit 1; }
-endif
 
 $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds.py $(FLOW_DIR)/gds.settings
 	$(PYTHON_EXE) flow/gds.py $(FINAL)/$(DESIGN).def $@ 2>&1 | grep -v "No mapping for layer .*purpose 'BLK'" | tee $(FINAL)/gds.log
@@ -200,110 +194,6 @@ size-table: $(SYNTH)/$(DESIGN).v
 	  --expand 'g_carrier[0]' 'g_carrier[1]' 'g_carrier[0].u_branch' 'g_carrier[1].u_branch' \
 	  --source "$(SIZE_SOURCE)" --output $(UNITS)/unit_size.rst
 
-# release 1.2: the rate loop's step clamp as a metal-only change on the release 1.1 database
-CHANGE = build/change
-CHANGE_FLOW = $(CHANGE)/flow
-CHANGE_FINAL = $(CHANGE_FLOW)/final
-CHANGE_SOURCES = $(CHANGE)/source
-CHANGE_RTL = $(addprefix $(CHANGE_SOURCES)/,$(RTL))
-CHANGE_LAYERS = Metal4-Metal5
-# the NAND2 pair of group spare_6_3, nearest carrier 0, left a Metal1 spacing fault at its shared edge in every route
-# with the other nets held, and its MUX2 two more at its own pins
-CHANGE_SKIP_GROUPS = spare_6_3
-CHANGE_ROUTE_CALLS = 3
-BASE_DIGEST = eco/release_1_1_def.sha256
-CHANGE_MAKE = $(MAKE) CHANGE_BUILD=1 FLOW_DIR=$(CHANGE_FLOW) SIGNOFF_CONFIG=signoff/sirtaki_duc_eco.toml \
-              RESET_RTL="$(CHANGE_RTL)" BENCH_RTL="$(CHANGE_RTL)" BENCH_DIR=$(CHANGE_SOURCES)/tb \
-              RESET_WORK=$(CHANGE)/reset SCAN_WORK=$(CHANGE)/scan STOP_WORK=$(CHANGE)/stop_sdf \
-              STEP_COUNT_WORK=$(CHANGE)/step_count RATE_SIM_WORK=$(CHANGE)/rate_sim
-CHANGE_OWN_CHECKS = check-final check-clocks check-resets check-views check-abstract scan-sim reset-sim stop-sdf \
-                    step-count-sim step-clamp-sim rate-stream-sims
-
-.PHONY: change change-sources change-synth change-signoff change-checks change-timing base-digest check-base
-
-# the patched sources, a copy of rtl/, tb/ and tests/ with the patches of eco/ applied
-change-sources: $(CHANGE_SOURCES)/applied
-$(CHANGE_SOURCES)/applied: $(RTL) $(wildcard tb/* tb/*/* eco/*.patch)
-	rm -rf $(CHANGE_SOURCES)
-	mkdir -p $(CHANGE_SOURCES)
-	cp -r rtl tb tests model $(CHANGE_SOURCES)/
-	for patch in eco/*.patch; do patch -p1 -s -d $(CHANGE_SOURCES) < $$patch; done
-	touch $@
-
-# the patched RTL, synthesized as the reference of the equivalence check
-change-synth: $(CHANGE)/synth/$(DESIGN).v
-$(CHANGE)/synth/$(DESIGN).v: $(CHANGE_SOURCES)/applied $(FUNC_SDC) tools/synth.tcl
-	mkdir -p $(CHANGE)/synth
-	$(SYNTHESIZE) $(CHANGE)/synth $(FUNC_SDC) $(CHANGE_RTL) 2>&1 | tee $(CHANGE)/synth/synth.log
-
-# the rebuilt base must be the release 1.1 layout (run R11), or the change stops
-base-digest:
-	sha256sum $(FINAL)/$(DESIGN).def | sed 's| .*| release 1.1 final DEF, run R11 layout|' > $(BASE_DIGEST)
-
-check-base: $(CHANGE)/base.ok
-$(CHANGE)/base.ok: $(FINAL)/$(DESIGN).def $(BASE_DIGEST)
-	@mkdir -p $(@D)
-	@expected=$$(cut -d' ' -f1 $(BASE_DIGEST)); found=$$(sha256sum $(FINAL)/$(DESIGN).def | cut -d' ' -f1); \
-	if [ "$$expected" != "$$found" ]; then \
-	  echo "check-base: the base DEF differs from the release 1.1 layout ($$found, not $$expected)"; exit 1; \
-	fi; echo "check-base: the base DEF is the release 1.1 layout ($$found)" | tee $@
-
-$(CHANGE)/patch.tcl: $(CHANGE)/base.ok $(FINAL)/$(DESIGN).v flow/change_patch.py
-	python3 -B flow/change_patch.py --netlist $(FINAL)/$(DESIGN).v --def $(FINAL)/$(DESIGN).def \
-	  --liberty $(word 1,$(SLOW_LIBS)) --skip-groups $(CHANGE_SKIP_GROUPS) --tcl $@.new --report $(CHANGE)/patch.rpt \
-	  --nets $(CHANGE)/patch_nets.txt
-	mv $@.new $@
-
-$(CHANGE)/connect.def: $(CHANGE)/patch.tcl flow/change_connect.tcl flow/read_corners.tcl $(VIEWS)/$(DESIGN)_slow.lib \
-                       $(VIEWS)/$(DESIGN)_fast.lib
-	BASE_DB=$(FINAL)/$(DESIGN).odb CHANGE_DIR=$(CHANGE) BASE_SPEF_SLOW=$(VIEWS)/$(DESIGN)_slow.spef \
-	  BASE_SPEF_FAST=$(VIEWS)/$(DESIGN)_fast.spef $(LAYOUT) -log $(CHANGE)/connect.log flow/change_connect.tcl
-
-$(CHANGE)/route.def: $(CHANGE)/connect.def flow/change_route.tcl
-	CHANGE_DIR=$(CHANGE) CHANGE_LAYERS=$(CHANGE_LAYERS) CHANGE_ROUTE_CALLS=$(CHANGE_ROUTE_CALLS) \
-	  $(LAYOUT) -log $(CHANGE)/route.log flow/change_route.tcl
-
-$(CHANGE_FINAL)/$(DESIGN).def: $(CHANGE)/route.def flow/change_splice.py
-	mkdir -p $(CHANGE_FINAL)
-	python3 -B flow/change_splice.py --base $(FINAL)/$(DESIGN).def --connect $(CHANGE)/connect.def \
-	  --routed $(CHANGE)/route.def --touched $(CHANGE)/touched_nets.txt --output $@.new --report $(CHANGE)/splice.rpt
-	mv $@.new $@
-
-$(CHANGE_FINAL)/$(DESIGN).v: $(CHANGE_FINAL)/$(DESIGN).def flow/change_finish.tcl
-	FLOW_DIR=$(CHANGE_FLOW) $(LAYOUT) -log $(CHANGE_FINAL)/finish.log flow/change_finish.tcl
-
-$(CHANGE)/patch.png: $(CHANGE_FINAL)/$(DESIGN).v flow/change_picture.tcl
-	FLOW_DIR=$(CHANGE_FLOW) CHANGE_DIR=$(CHANGE) PICTURE_WIDTH=1400 $(LAYOUT_VIEWER_WINDOW) -log $(CHANGE)/picture.log \
-	  flow/change_picture.tcl
-
-# the patched clamp timed on the patched layout's parasitics, after the views have extracted them
-$(CHANGE)/timing_after_route_slow.rpt: CORNER_LIBS = $(SLOW_LIBS)
-$(CHANGE)/timing_after_route_fast.rpt: CORNER_LIBS = $(FAST_LIBS)
-$(CHANGE)/timing_after_route_%.rpt: $(CHANGE_FLOW)/views/$(DESIGN)_slow.lib $(CHANGE_FLOW)/views/$(DESIGN)_fast.lib \
-                                     flow/change_timing.tcl
-	rm -f $@
-	CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" FLOW_DIR=$(CHANGE_FLOW) CHANGE_DIR=$(CHANGE) \
-	  $(LAYOUT) -log $(CHANGE)/timing_after_route_$*.log flow/change_timing.tcl
-
-change-timing: $(CHANGE)/timing_after_route_slow.rpt $(CHANGE)/timing_after_route_fast.rpt
-
-change: $(CHANGE_FINAL)/$(DESIGN).v $(CHANGE)/synth/$(DESIGN).v $(CHANGE)/patch.png
-	$(CHANGE_MAKE) $(CHANGE_FINAL)/$(DESIGN).gds
-
-# sign-off of release 1.2: the change's configuration and the own checks on the patched layout; the placement is
-# release 1.1's, which check-floorplan takes and the frozen check holds
-change-signoff: change
-	status=0; \
-	$(CHANGE_MAKE) views final-report routed-picture || status=1; \
-	$(MAKE) change-timing || status=1; \
-	signoff run signoff/sirtaki_duc_eco.toml -j $(THREADS) || status=1; \
-	$(MAKE) -k check-floorplan || status=1; \
-	$(MAKE) change-checks || status=1; \
-	exit $$status
-
-change-checks:
-	$(CHANGE_MAKE) -k $(CHANGE_OWN_CHECKS) NETLIST=$(CHANGE_FINAL)/$(DESIGN).v
-
 # own checks on the routed layout
 check-clocks: $(FINAL)/$(DESIGN).odb
 	CLOCK_DB=$(FINAL)/$(DESIGN).odb CLOCK_REPORT=$(FINAL)/clock_tree.rpt $(LAYOUT) -log $(FINAL)/clock_tree.log \
@@ -316,15 +206,13 @@ check-resets: $(FINAL)/$(DESIGN).odb
 check-final: $(FINAL)/$(DESIGN).odb
 	python3 flow/check_floorplan.py --final $(FINAL)/$(DESIGN).def
 
-# sign-off: every stage to GDS, then the sign-off command and the own checks, which run even where it fails, for
-# release 1.1 and then for the release 1.2 change on its layout
+# sign-off: every stage to GDS, then the sign-off command and the own checks, which run even where it fails
 OWN_CHECKS = check-floorplan check-final check-clocks check-resets check-views check-abstract scan-sim reset-sim stop-sdf \
-             step-count-sim rate-loop-check
+             step-count-sim rate-loop-check step-clamp-sim rate-stream-sims
 signoff: $(FINAL)/$(DESIGN).gds views final-report routed-picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) NETLIST=$(FINAL)/$(DESIGN).v || status=1; \
-	$(MAKE) change-signoff || status=1; \
 	exit $$status
 
 CHECK_DEF = $(PLACED)/$(DESIGN).def
@@ -345,7 +233,7 @@ clean-flow:
 
 # continuous integration
 SIGNOFF_CONFIG = signoff/sirtaki_duc.toml
-CI_CHECKS = ci-model ci-bench ci-change ci-flow ci-early ci-scan ci-reset step-count-sim
+CI_CHECKS = ci-model ci-bench ci-flow ci-early ci-scan ci-reset step-count-sim
 
 .PHONY: ci $(CI_CHECKS)
 
@@ -358,10 +246,6 @@ ci-model:
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
-
-# release 1.2: the lock, the design and the bench on the patched sources
-ci-change: change-sources
-	signoff run signoff/sirtaki_duc_eco.toml --only lock,design,bench
 
 ci-flow: check-floorplan equivalence
 
@@ -460,5 +344,35 @@ far-reset-sdf: $(STOP_WORK)/$(DESIGN)_slow.sdf $(STOP_WORK)/$(DESIGN)_fast.sdf
 	  || status=1; \
 	exit $$status
 
-# release 1.2 bench runs in the simulator: the step clamp case and the closed-loop streams
-include eco/bench.mk
+# bench runs in the simulator beyond the sign-off bench, with the case files in tests/cases
+RATE_SIM_WORK ?= build/rate_sim
+RATE_SIM_CASES ?= tests/cases
+RATE_SIM_TIMEOUT ?= 1800
+
+# closed-loop streams, too long for the sign-off bench. The period is 8.3333333 ns because the bench's 8.333 ns is
+# already 40 ppm faster than 120 MHz.
+RATE_STREAM_TESTS ?= slow_stream slew_stream
+RATE_STREAM_PLUSARGS ?= +dsp_ppm=1000 +period_ns=8.3333333
+
+.PHONY: step-clamp-sim rate-stream-sims
+
+$(RATE_SIM_WORK)/bench.f: FORCE
+	mkdir -p $(@D)
+	printf '%s\n' -DFUNCTIONAL $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v $(BENCH_RTL) $(BENCH_DIR)/axis_source.sv \
+	  $(BENCH_DIR)/ahb_master.sv $(BENCH_DIR)/sirtaki_duc_tb.sv > $@
+
+# one run per test, passed by a BENCH PASS line with no BENCH FAIL; a timed-out run has neither
+rate_sim_run = timeout $(RATE_SIM_TIMEOUT) $(SIMULATE) --top sirtaki_duc_tb -f $(RATE_SIM_WORK)/bench.f \
+  +incdir+$(BENCH_DIR) +cases=$(RATE_SIM_CASES) +test=$(1) $(2) > $(RATE_SIM_WORK)/$(1).log 2>&1; \
+  if grep -qx 'BENCH PASS' $(RATE_SIM_WORK)/$(1).log && ! grep -q 'BENCH FAIL' $(RATE_SIM_WORK)/$(1).log; then \
+    echo "$(1): pass"; \
+  else \
+    echo "$(1): FAIL $$(grep -m1 '^ERROR' $(RATE_SIM_WORK)/$(1).log || echo 'no BENCH PASS')"; status=1; \
+  fi; \
+  grep '^FIGURE' $(RATE_SIM_WORK)/$(1).log || true;
+
+step-clamp-sim: $(RATE_SIM_WORK)/bench.f
+	status=0; $(call rate_sim_run,rate_loop,+dsp_ppm=100 +period_ns=8.333) exit $$status
+
+rate-stream-sims: $(RATE_SIM_WORK)/bench.f
+	status=0; $(foreach test,$(RATE_STREAM_TESTS),$(call rate_sim_run,$(test),$(RATE_STREAM_PLUSARGS))) exit $$status

@@ -87,7 +87,7 @@
       "+test=latency",
       "+test=parser",
       "+test=registers",
-      "+test=rate_loop +dsp_ppm=100",
+      "+test=rate_loop +dsp_ppm=100 +cases=tests/cases",
       "+test=reset_fab",
       "+test=reset_dsp",
       "+test=reset_ref",

@@ -341,6 +341,20 @@ def flat_table():
     return fixed_table(0.0)
 
 
+# taps 4 and 5 weighted by the position, so every output follows the position to a quarter of 2^-10
+def linear_table():
+    table = []
+    for phase in range(PHASES):
+        for k in range(TAPS):
+            if k == 4:
+                table.append(coefficient_word(16384 - 256 * phase, -256))
+            elif k == 5:
+                table.append(coefficient_word(256 * phase, 256))
+            else:
+                table.append(0)
+    return table
+
+
 def sine_table():
     table = []
     for address in range(512):
@@ -376,6 +390,14 @@ def resampler_output(history, position, coef_table):
 def start_position(late_ps, step=0x10000):
     scale = (step * 1007) & ((1 << 27) - 1)
     return min(65535, (late_ps * scale) >> 26)
+
+
+# step_now with the rate loop's correction at 0, clamped to 0 .. STEP_LIMIT (1 + 2^-10 in release 1.1)
+STEP_LIMIT = 0x10040
+
+
+def step_in_use(step, step_limit=STEP_LIMIT):
+    return max(0, min(step, step_limit))
 
 
 def resampler_frames(samples, coef_table, step=0x10000, position=0):
@@ -484,6 +506,12 @@ def carrier_expected(samples, coef_table, table, nco_freq, step=0x10000, positio
     frames = resampler_frames(samples, coef_table, step, position)
     output = mix_samples(cic_interpolate(frames), nco_freq, table)
     return output[:checked_length(len(frames))]
+
+
+# a stream started late_ps after its descriptor's time, with the loop's correction at 0
+def started_expected(samples, coef_table, table, nco_freq, step, late_ps, step_limit=STEP_LIMIT):
+    used = step_in_use(step, step_limit)
+    return carrier_expected(samples, coef_table, table, nco_freq, used, start_position(late_ps, used))
 
 
 # if summer

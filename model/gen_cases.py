@@ -530,6 +530,70 @@ def centre_errors(scenario):
     return errors
 
 
+# The step clamp case: four starts, each carrier in turn, with the loop's correction at 0 and STEP above 1 + 2^-10.
+# The bench holds the DSP time in holdover with an increment of exactly LATTICE_PS, so every cycle's DSP time lies
+# on one lattice, and places each descriptor time, less OFFSET, late_ps before a lattice point. The remainder is then
+# late_ps plus one of eight whole cycles, which depend on the frame phase, so each start has eight expected outputs.
+STEP_CLAMP_LIMIT = 0x10080
+LATTICE_PS = 8333
+CLAMP_SAMPLES = 64
+CLAMP_VARIANTS = 8
+CLAMP_BLOCK = 512
+CLAMP_STARTS = ((0, 0x10060, 1_234), (1, 0x10080, 4_321), (0, 0x10081, 7_007), (1, 0x100A0, 2_500))
+CLAMP_META_NAMES = {
+    0: "starts",
+    1: "expected outputs per start, one for each whole cycle of the remainder",
+    2: "payload samples per packet",
+    3: "mixer samples per block of mix.hex",
+    4: "DSP time increment in holdover, ps",
+    5: "step clamp of the expected outputs",
+    8: "per start at 8 + 6 s: carrier, STEP, step in use, remainder ps within a cycle, NCO_FREQ, GAIN",
+    32: "per start at 32 + 8 s + j: mixer samples of the expected output with j whole cycles of remainder",
+}
+
+
+def clamp_payload(carrier):
+    return PAYLOADS[carrier](CLAMP_SAMPLES)
+
+
+def clamp_output(start, cycles, step_limit=STEP_CLAMP_LIMIT):
+    carrier, step, late_ps = CLAMP_STARTS[start]
+    return model.started_expected(clamp_payload(carrier), model.linear_table(), model.sine_table(), NCO_FREQS[carrier],
+                                  step, late_ps + cycles * LATTICE_PS, step_limit)
+
+
+def write_step_clamp():
+    folder = os.path.join(CASES, "step_clamp")
+    os.makedirs(folder, exist_ok=True)
+    meta = [0] * 64
+    meta[0:6] = [len(CLAMP_STARTS), CLAMP_VARIANTS, CLAMP_SAMPLES, CLAMP_BLOCK, LATTICE_PS, STEP_CLAMP_LIMIT]
+    payload = []
+    mix = []
+    for start, (carrier, step, late_ps) in enumerate(CLAMP_STARTS):
+        meta[8 + 6 * start:14 + 6 * start] = [carrier, step, model.step_in_use(step, STEP_CLAMP_LIMIT), late_ps,
+                                              NCO_FREQS[carrier], 0x4000]
+        payload += [model.pack_sample(i, q) for i, q in clamp_payload(carrier)]
+        for cycles in range(CLAMP_VARIANTS):
+            output = clamp_output(start, cycles)
+            if len(output) > CLAMP_BLOCK:
+                raise RuntimeError("step_clamp: %d mixer samples exceed the block of %d" % (len(output), CLAMP_BLOCK))
+            meta[32 + 8 * start + cycles] = len(output)
+            mix += output + [0] * (CLAMP_BLOCK - len(output))
+    write_lines(os.path.join(folder, "meta.hex"), ["%08x" % value for value in meta])
+    write_lines(os.path.join(folder, "coef.hex"), ["%08x" % word for word in model.linear_table()])
+    write_lines(os.path.join(folder, "payload.hex"), ["%08x" % word for word in payload])
+    write_lines(os.path.join(folder, "mix.hex"), ["%04x" % (value & 0xFFFF) for value in mix])
+    return meta
+
+
+# first mixer sample in which two outputs differ, or -1
+def first_difference(a, b):
+    for index, (x, y) in enumerate(zip(a, b)):
+        if x != y:
+            return index
+    return -1 if len(a) == len(b) else min(len(a), len(b))
+
+
 def scenarios():
     return [
         workload(),
@@ -562,6 +626,13 @@ def main():
         if scenario.meta[35] & CHECK_CENTRE:
             for carrier, (low, high) in enumerate(centre_errors(scenario)):
                 print("%-13s carrier %d centre error %+.3f to %+.3f cycles" % ("", carrier, low, high))
+    meta = write_step_clamp()
+    print("%-13s starts %d, %d outputs each, clamp 0x%05x" % ("step_clamp", meta[0], meta[1], meta[5]))
+    for start, (carrier, step, late_ps) in enumerate(CLAMP_STARTS):
+        release_1_1 = first_difference(clamp_output(start, 0), clamp_output(start, 0, model.STEP_LIMIT))
+        unclamped = first_difference(clamp_output(start, 0), clamp_output(start, 0, 0x1FFFF))
+        print("%-13s carrier %d STEP 0x%05x: clamp 0x10040 differs from sample %d, no clamp from %d" %
+              ("", carrier, step, release_1_1, unclamped))
 
 
 if __name__ == "__main__":

@@ -225,6 +225,22 @@ def test_start_position_scales_with_step():
     assert model.start_position(40_000, 0x18000) == (40_000 * 0x18000 * 1007) >> 26
 
 
+def test_step_in_use_clamps():
+    assert model.step_in_use(0x10060) == 0x10040
+    assert model.step_in_use(0x10060, 0x10080) == 0x10060
+    assert model.step_in_use(0x10081, 0x10080) == 0x10080
+    assert model.step_in_use(-3, 0x10080) == 0
+
+
+def test_linear_table_follows_position():
+    table = model.linear_table()
+    history = [(0, 0)] * 4 + [(1000, -2000), (3000, 2000)] + [(0, 0)] * 2
+    for position in range(0, 65536, 1000):
+        i, q = model.resampler_output(history, position, table)
+        assert abs(i - (1000 + 2000 * position / 65536)) <= 1, position
+        assert abs(q - (-2000 + 4000 * position / 65536)) <= 1, position
+
+
 def centre_impulse():
     samples = [(0, 0)] * 32
     samples[12] = (16384, 0)
@@ -307,6 +323,25 @@ def test_generated_counters_match_generator():
         meta = meta_words(scenario.name)
         for index, value in scenario.counters().items():
             assert meta[index] == value, (scenario.name, index, meta[index], value)
+
+
+# every start of the step clamp case, each remainder, against the generator, and away from release 1.1 within
+# two frames
+def test_step_clamp_case():
+    import gen_cases
+    folder = os.path.join(CASES, "step_clamp")
+    meta = read_hex(os.path.join(folder, "meta.hex"))
+    mix = read_hex(os.path.join(folder, "mix.hex"))
+    assert len(meta) == 64 and meta[5] == 0x10080
+    assert read_hex(os.path.join(folder, "coef.hex")) == model.linear_table()
+    for start in range(meta[0]):
+        for cycles in range(meta[1]):
+            expected = [value & 0xFFFF for value in gen_cases.clamp_output(start, cycles)]
+            base = (start * meta[1] + cycles) * meta[3]
+            assert meta[32 + 8 * start + cycles] == len(expected), (start, cycles)
+            assert mix[base:base + len(expected)] == expected, (start, cycles)
+        release_1_1 = gen_cases.clamp_output(start, 0, model.STEP_LIMIT)
+        assert 0 <= gen_cases.first_difference(gen_cases.clamp_output(start, 0), release_1_1) < 16, start
 
 
 def test_parser_case_counts_every_cause():

@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import rate_loop as model
 
-LIMITS = {"1.1": model.LIMIT_1_1, "1.2": model.LIMIT_1_2}
+LIMITS = {"1.2": model.LIMIT_1_2}
 PACKET = 128
 SAMPLE_PS = 66_667
 PERIOD_PS = 8_333
@@ -51,18 +51,10 @@ def case_folder(work, dsp_ppm, gains):
     return folder
 
 
+# the RTL of design.json, which holds the release 1.2 rate loop (releases 1.1 and 1.0 are built from their commits)
 def rtl_files(release, work):
     files = json.load(open(os.path.join(ROOT, "design.json")))["files"]
-    if release == "1.1":
-        return [os.path.join(ROOT, name) for name in files]
-    copy = os.path.join(work, "rtl_1_2")
-    shutil.rmtree(copy, ignore_errors=True)
-    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(copy, "rtl"))
-    patch = subprocess.run(["patch", "-p1", "--batch", "--forward", "-i", os.path.join(ROOT, "eco", "rtl.patch")],
-                           cwd=copy, capture_output=True, text=True)
-    if patch.returncode != 0:
-        raise Fault("eco/rtl.patch does not apply: " + patch.stdout + patch.stderr)
-    return [os.path.join(copy, name) for name in files]
+    return [os.path.join(ROOT, name) for name in files]
 
 
 def simulate(options, work):
@@ -233,7 +225,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "rate_loop_bench"))
-    parser.add_argument("--release", choices=sorted(LIMITS), default="1.1")
+    parser.add_argument("--release", choices=sorted(LIMITS), default="1.2")
     parser.add_argument("--dsp-ppm", type=int, default=100)
     parser.add_argument("--gains", type=lambda text: [int(value, 0) for value in text.split(",")])
     parser.add_argument("--model-limit", type=lambda text: int(text, 0))

@@ -2,7 +2,6 @@ import argparse
 import os
 import random
 import shlex
-import shutil
 import subprocess
 import sys
 
@@ -12,7 +11,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import rate_loop as model
 
-RELEASES = {"1.1": model.LIMIT_1_1, "1.2": model.LIMIT_1_2}
+RELEASES = {"1.2": model.LIMIT_1_2}
 STEPS = [0x10000, 0xFFF5, 0x10003, 0x1003F, 0x10040, 0x10041, 0x10060, 0x1007F, 0x10080, 0x10081, 0x100A0,
          0x100FF, 0x10140, 0xFF00, 0xFEFF, 0x00080, 0x00000, 0x1FFFF]
 GAINS = [0x0000, 0x0010, 0x0100, 0x0400, 0x1000, 0x4000, 0x7FFF, 0x8000, 0xFFF0, 0xFF00]
@@ -22,20 +21,9 @@ class Fault(Exception):
     pass
 
 
-# rate_loop.sv as built for a release: the frozen file for 1.1, a patched copy for 1.2
+# rate_loop.sv of rtl/, which is release 1.2's (releases 1.1 and 1.0 are built from their commits)
 def sources(release, work):
-    if release == "1.1":
-        return [os.path.join(ROOT, "rtl", "duc_pkg.sv"), os.path.join(ROOT, "rtl", "rate_loop.sv")]
-    copy = os.path.join(work, "rtl_1_2")
-    shutil.rmtree(copy, ignore_errors=True)
-    os.makedirs(os.path.join(copy, "rtl"))
-    for name in ("duc_pkg.sv", "rate_loop.sv"):
-        shutil.copy(os.path.join(ROOT, "rtl", name), os.path.join(copy, "rtl", name))
-    patch = subprocess.run(["patch", "-p1", "--batch", "--forward", "-i", os.path.join(ROOT, "eco", "rtl.patch")],
-                           cwd=copy, capture_output=True, text=True)
-    if patch.returncode != 0:
-        raise Fault("eco/rtl.patch does not apply to rtl/rate_loop.sv: " + patch.stdout + patch.stderr)
-    return [os.path.join(copy, "rtl", "duc_pkg.sv"), os.path.join(copy, "rtl", "rate_loop.sv")]
+    return [os.path.join(ROOT, "rtl", "duc_pkg.sv"), os.path.join(ROOT, "rtl", "rate_loop.sv")]
 
 
 def pick_step(rng):
@@ -173,7 +161,7 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "rate_loop_unit"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--segments", type=int, default=400)
-    parser.add_argument("--releases", default="1.1,1.2")
+    parser.add_argument("--releases", default="1.2")
     parser.add_argument("--model-limit", type=lambda text: int(text, 0),
                         help="STEP_LIMIT given to the model in place of the release's own")
     parser.add_argument("--timeout", type=int, default=600)
