@@ -231,6 +231,37 @@ check-tools:
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
+# power: the supply feed points, the enable duty of the clock gates (or of the load enables with DUTY_BY=enables) on
+# the workload run, power by part and unit from a sign-off power run, the registers behind each gate, and the
+# saving that the duty table predicts against an ungated power run
+DUTY_WORK ?= build/enable_duty
+DUTY_BY ?= gates
+POWER_RUN ?= build/signoff/$(DESIGN)
+ESTIMATE_DUTY ?= $(DUTY_WORK)/duty.csv
+ESTIMATE_RUN ?= $(POWER_RUN)
+
+.PHONY: power-sources enable-duty power-units gating-report gating-estimate
+
+power-sources: $(FINAL)/$(DESIGN).odb
+	python3 -B flow/power_sources.py $(FINAL)/$(DESIGN).def
+
+enable-duty:
+	python3 -B flow/enable_duty.py --by $(DUTY_BY) --simulator "$(SIMULATE)" --sram-models "$(SRAM_MODELS)" \
+	  --work $(DUTY_WORK) --timeout $(SIM_TIMEOUT)
+
+power-units:
+	python3 -B flow/power_units.py $(POWER_RUN) --netlist $(FINAL)/$(DESIGN).v --liberty $(TYP_LIBS) --depth 1 \
+	  --expand 'g_carrier[*].u_branch' --fold g_carrier --rst $(POWER_RUN)/power_units.rst \
+	  --csv $(POWER_RUN)/power_units.csv
+
+gating-report: $(FINAL)/$(DESIGN).odb
+	python3 -B flow/gating_report.py $(FINAL)/$(DESIGN).v $(if $(wildcard $(DUTY_WORK)/duty.csv),--duty $(DUTY_WORK)/duty.csv) \
+	  --output $(FINAL)/gating.rpt
+
+gating-estimate:
+	python3 -B flow/gating_estimate.py --duty $(ESTIMATE_DUTY) --power-run $(ESTIMATE_RUN) --liberty $(TYP_LIBS) \
+	  --output $(DUTY_WORK)/estimate.txt $(ESTIMATE_OPTIONS)
+
 # continuous integration
 SIGNOFF_CONFIG = signoff/sirtaki_duc.toml
 CI_CHECKS = ci-model ci-bench ci-flow ci-early ci-scan ci-reset step-count-sim

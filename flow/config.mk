@@ -14,6 +14,7 @@ export SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
 export FAST_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
                    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+export TYP_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export CELL_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export MACRO_GDS = $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
                    $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
@@ -59,6 +60,8 @@ export STRAP_WIDTH = 2.2
 export STRAP_PITCH = 37.8
 export STRAP_OFFSET = 10
 export SUPPLY_LAYER = TopMetal1
+# the chip's TopMetal2 straps, each net every 100 um, feed the block where they cross its own straps
+export SOURCE_PITCH = 100
 export SUPPLY_WIDTH = 2.2
 export SUPPLY_PITCH = 75.6
 
