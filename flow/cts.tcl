@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 
 # carrier root gates
 # each root gate is moved to the middle of the registers and SRAMs that it clocks, so that its branch is built
-# from there and the clk_dsp tree reaches the branch through that one pin
+# from there and the clk_dsp tree reaches the branch through that one pin. a fine gate counts once, where the
+# tree below the root gate meets it, and is left where placement put it
 set gates {}
 foreach inst [$block getInsts] {
   if {[regexp {^g_carrier\[\d+\]\.u_root_gate\.u_cell$} [string map {\\ {}} [$inst getName]]]} {
@@ -23,16 +24,22 @@ if {[llength $gates] != 2} {
 foreach gate $gates {
   set xs {}
   set ys {}
+  set fine 0
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm getInst] ne $gate} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
+    set load [$iterm getInst]
+    if {$load eq $gate} {
+      continue
     }
+    if {[$load findITerm GCLK] ne "NULL"} {
+      incr fine
+    }
+    lassign [$load getLocation] x y
+    lappend xs $x
+    lappend ys $y
   }
   set middle [expr {[llength $xs] / 2}]
   $gate setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
-  puts "cts: [$gate getName] moved to [$gate getLocation], the median of [llength $xs] sinks"
+  puts "cts: [$gate getName] moved to [$gate getLocation], the median of [llength $xs] sinks, $fine of them fine gates"
 }
 detailed_placement
 
@@ -40,10 +47,12 @@ detailed_placement
 # each SRAM stays out of the tree builder and is then hung on the leaf net of its own output registers, because
 # the read into those registers leaves about 0.9 ns and no skew may be spent on it
 set srams {}
+set sram_clocks [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm A_CLK]
     lappend srams $inst
+    dict set sram_clocks [$inst getName] [[$pin getNet] getName]
     $pin disconnect
   }
 }
@@ -68,7 +77,25 @@ proc register_loads {net} {
   return $found
 }
 
+# net at the top of a leaf's buffers, below the gate or port that heads its tree
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 # the leaf takes the clock pin only where its driver stays within the fanout limit of 8
+# a leaf behind a fine gate is passed over even where it holds the most output registers, because the SRAM would
+# then be clocked only while that gate's enable is high
 foreach sram $srams {
   set leaves [dict create]
   foreach iterm [$sram getITerms] {
@@ -81,13 +108,17 @@ foreach sram $srams {
   set chosen ""
   foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $leaves] {
     set leaf [$block findNet $name]
+    if {[[tree_root $leaf] getName] ne [dict get $sram_clocks [$sram getName]]} {
+      continue
+    }
     if {[llength [$leaf getITerms]] - 1 < 8} {
       set chosen $leaf
       break
     }
   }
   if {$chosen eq ""} {
-    error "cts: no leaf net of [$sram getName]'s output registers has room for its clock pin"
+    error "cts: no leaf net of [$sram getName]'s output registers on its own clock\
+          [dict get $sram_clocks [$sram getName]] has room for its clock pin"
   }
   [$sram findITerm A_CLK] connect $chosen
   puts "cts: [$sram getName] clocked from [$chosen getName], which holds [dict get $leaves [$chosen getName]] of\
