@@ -176,12 +176,15 @@ check-views: views $(VIEWS)/check/block_slow.txt $(VIEWS)/check/block_fast.txt
 	VIEWS_DIR=$(VIEWS) VIEWS_REPORT=$(VIEWS)/check/views.rpt $(LAYOUT) -log $(VIEWS)/check/views.log \
 	  flow/check_views.tcl
 
-# the abstract against release 1.0's: outline, pins and obstructions
+# the abstract against release 1.0's on the derived outline (pin edges, order and layers, obstruction kinds), and
+# against release 1.3's own summary shape by shape
 ABSTRACT_REFERENCE = flow/abstract_1.0.txt
+ABSTRACT_RELEASE = flow/abstract_1.3.txt
 
 .PHONY: check-abstract
 check-abstract: views
-	python3 flow/compare_lef.py compare $(VIEWS)/$(DESIGN).lef $(ABSTRACT_REFERENCE)
+	python3 flow/compare_lef.py layout $(VIEWS)/$(DESIGN).lef $(ABSTRACT_REFERENCE) --plan $(FLOORPLAN)/plan.json
+	python3 flow/compare_lef.py compare $(VIEWS)/$(DESIGN).lef $(ABSTRACT_RELEASE)
 
 # cells, registers and area of each unit, from a synthesis that keeps the modules
 UNITS = $(FLOW_DIR)/units

@@ -3,7 +3,9 @@
 
 usage: compare_lef.py summary LEF [--source TEXT] [--output FILE]
        compare_lef.py compare LEF SUMMARY
+       compare_lef.py layout LEF SUMMARY --plan PLAN_JSON
 """
+import json
 import argparse
 import re
 import sys
@@ -233,6 +235,103 @@ def compare(new, old):
     return differences
 
 
+# pins within this distance of an edge of the L lie on it
+EDGE_REACH = 1.0
+
+
+def pin_edges(macro, notch):
+    """Edge of the L and position along it of each signal pin, and the layers of its shapes."""
+    units = macro["units"]
+    width, height = (value / units for value in macro["size"])
+    notch_x, notch_y = notch
+    edges = {}
+    for name, pin in macro["pins"].items():
+        if pin["use"] != "SIGNAL":
+            continue
+        found = set()
+        for layer, kind, *values in pin["shapes"]:
+            xs = [value / units for value in values[0::2]]
+            ys = [value / units for value in values[1::2]]
+            x0, x1, y0, y1 = min(xs), max(xs), min(ys), max(ys)
+            if x0 <= EDGE_REACH:
+                found.add(("west", (y0 + y1) / 2, layer))
+            elif width - x1 <= EDGE_REACH:
+                found.add(("east", (y0 + y1) / 2, layer))
+            elif height - y1 <= EDGE_REACH:
+                found.add(("north", (x0 + x1) / 2, layer))
+            elif y0 <= EDGE_REACH and x1 <= notch_x + EDGE_REACH:
+                found.add(("south", (x0 + x1) / 2, layer))
+            elif abs(x1 - notch_x) <= EDGE_REACH and y1 <= notch_y + EDGE_REACH:
+                found.add(("notch west", (y0 + y1) / 2, layer))
+            elif abs(y0 - notch_y) <= EDGE_REACH and x0 >= notch_x - EDGE_REACH:
+                found.add(("notch north", (x0 + x1) / 2, layer))
+            else:
+                found.add(("inside", 0.0, layer))
+        sides = {side for side, _, _ in found}
+        edges[name] = (sides.pop() if len(sides) == 1 else "+".join(sorted(sides)),
+                       min(position for _, position, _ in found), sorted({layer for _, _, layer in found}))
+    return edges
+
+
+def compare_layout(new, old, plan):
+    """The new abstract against the released one on a new outline: pin edges, order and layers, supply layers,
+    obstruction kinds, and the outline against the derived plan."""
+    differences = []
+    units = new["units"]
+    die = plan["die"]
+    width = max(x for x, _ in die)
+    height = max(y for _, y in die)
+    size = tuple(value / units for value in new["size"])
+    if abs(size[0] - width) > 1e-3 or abs(size[1] - height) > 1e-3:
+        differences.append(f"size {size[0]:.3f} {size[1]:.3f}, the derived outline is {width:.3f} {height:.3f}")
+    if new["origin"] != (0, 0):
+        differences.append("origin {} {}, expected 0 0".format(*new["origin"]))
+    old_width, old_height = (value / old["units"] for value in old["size"])
+    old_notch = (old_width * (1.0 - plan["notch_width_share"]), old_height * plan["notch_height_share"])
+    new_notch = (plan["notch"][0], plan["notch"][3])
+
+    for name in sorted(set(old["pins"]) - set(new["pins"])):
+        differences.append(f"pin {name} missing")
+    for name in sorted(set(new["pins"]) - set(old["pins"])):
+        differences.append(f"pin {name} is not in the reference")
+    for name in sorted(set(old["pins"]) & set(new["pins"])):
+        for key in ("direction", "use"):
+            if new["pins"][name][key] != old["pins"][name][key]:
+                differences.append(f"pin {name} {key} {new['pins'][name][key]}, the reference has "
+                                   f"{old['pins'][name][key]}")
+        if new["pins"][name]["use"] != "SIGNAL":
+            now = sorted({(layer, kind) for layer, kind, *_ in new["pins"][name]["shapes"]})
+            then = sorted({(layer, kind) for layer, kind, *_ in old["pins"][name]["shapes"]})
+            if now != then:
+                differences.append(f"pin {name} shapes of kinds {now}, the reference has {then}")
+
+    new_edges = pin_edges(new, new_notch)
+    old_edges = pin_edges(old, old_notch)
+    for name in sorted(set(new_edges) & set(old_edges)):
+        if new_edges[name][0] != old_edges[name][0]:
+            differences.append(f"pin {name} on the {new_edges[name][0]} edge, the reference has it on the "
+                               f"{old_edges[name][0]} edge")
+        if new_edges[name][2] != old_edges[name][2]:
+            differences.append(f"pin {name} on {', '.join(new_edges[name][2])}, the reference has "
+                               f"{', '.join(old_edges[name][2])}")
+    for edge in sorted({entry[0] for entry in old_edges.values()}):
+        then = [name for name, entry in sorted(old_edges.items(), key=lambda item: item[1][1]) if entry[0] == edge]
+        now = [name for name, entry in sorted(new_edges.items(), key=lambda item: item[1][1]) if entry[0] == edge]
+        if now != then and set(now) == set(then):
+            moved = next(index for index, (a, b) in enumerate(zip(now, then)) if a != b)
+            differences.append(f"pins on the {edge} edge out of order from {now[moved]}, the reference has "
+                               f"{then[moved]} there")
+    for name, entry in sorted(new_edges.items()):
+        if entry[0] == "inside" or "+" in entry[0]:
+            differences.append(f"pin {name} lies on no single edge of the derived L ({entry[0]})")
+
+    now = sorted({(layer, kind) for layer, kind, *_ in new["obs"]})
+    then = sorted({(layer, kind) for layer, kind, *_ in old["obs"]})
+    if now != then:
+        differences.append(f"obstructions of kinds {now}, the reference has {then}")
+    return differences, new_edges
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     modes = parser.add_subparsers(dest="mode", required=True)
@@ -243,6 +342,10 @@ def main():
     check = modes.add_parser("compare", help="compare a LEF with a summary")
     check.add_argument("lef")
     check.add_argument("summary")
+    layout = modes.add_parser("layout", help="compare a LEF on a new outline with a summary and the derived plan")
+    layout.add_argument("lef")
+    layout.add_argument("summary")
+    layout.add_argument("--plan", required=True, help="plan.json of the floorplan stage")
     arguments = parser.parse_args()
 
     try:
@@ -257,9 +360,33 @@ def main():
             return 0
         old = read_summary(arguments.summary)
         new = read_lef(arguments.lef)
-    except LefError as error:
+        if arguments.mode == "layout":
+            if not Path(arguments.plan).is_file():
+                raise LefError(f"{arguments.plan}: no such file")
+            plan = json.loads(Path(arguments.plan).read_text())
+            plan.setdefault("notch_width_share", 1.0 - plan["notch"][0] / max(x for x, _ in plan["die"]))
+            plan.setdefault("notch_height_share", plan["notch"][3] / max(y for _, y in plan["die"]))
+    except (LefError, KeyError, ValueError) as error:
         print(f"abstract check: FAIL, {error}")
         return 1
+
+    if arguments.mode == "layout":
+        differences, edges = compare_layout(new, old, plan)
+        for line in differences:
+            print(f"MISS  {line}")
+        if differences:
+            print(f"abstract check: FAIL, {len(differences)} difference{'s' if len(differences) > 1 else ''} from "
+                  f"{arguments.summary} and {arguments.plan}")
+            return 1
+        counts = {}
+        for edge, _, _ in edges.values():
+            counts[edge] = counts.get(edge, 0) + 1
+        print("ok    outline {:.3f} x {:.3f} um as derived".format(*(value / new["units"] for value in new["size"])))
+        print("ok    " + ", ".join(f"{count} pins on the {edge} edge" for edge, count in sorted(counts.items())) +
+              f", in the order and on the layers of {arguments.summary}")
+        print(f"ok    supply pins and {len(new['obs'])} obstructions of the same kinds")
+        print("abstract check: PASS")
+        return 0
 
     differences = compare(new, old)
     for line in differences:

@@ -24,14 +24,15 @@ export FUNC_SDC = constraints/func.sdc
 export SHIFT_SDC = constraints/shift.sdc
 
 # floorplan
-# the routed cells took 5.5% more area than the synthesized ones with their scan twins (run R5)
+# the routed cells took 6.9% more area than the synthesized ones with their scan twins on the first gated layout
+# (5.5% before the fine clock gates, run R5)
 export UTILIZATION = 0.52
-export REPAIR_ALLOWANCE = 0.055
+export REPAIR_ALLOWANCE = 0.069
 export OUTLINE_ASPECT = 0.5794
 export NOTCH_WIDTH_SHARE = 0.3333
 export NOTCH_HEIGHT_SHARE = 0.5
-# release 1.0's outline, kept by every later release on the same floorplan
-export OUTLINE_SIZE = 3067.20 1776.60
+# release 1.3 outline, derived at 52% from the first gated synthesis
+export OUTLINE_SIZE = 3044.16 1761.48
 export MIDDLE_BAND_MIN = 300
 export CORE_MARGIN_X = 10.08
 export CORE_MARGIN_Y = 11.34
