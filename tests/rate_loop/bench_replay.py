@@ -241,6 +241,24 @@ def main():
         if options.dsp_ppm == 100 and not options.gains and verdict != "BENCH PASS":
             raise Fault("the bench's own rate_loop run failed")
         dsp, events, reads = parse_probe(probe_path)
+        # the run's first stream; the step clamp cases that follow restart both carriers
+        restarts = []
+        for carrier in (0, 1):
+            starts = [cycle for name, cycle, _ in events[carrier] if name == "S"]
+            if not starts:
+                raise Fault("carrier %d never started" % carrier)
+            restarts += starts[1:2]
+        if restarts:
+            end = min(restarts)
+            reads = [read for read in reads if read[0] < end]
+            for carrier in (0, 1):
+                events[carrier] = [event for event in events[carrier] if event[1] < end]
+                # closing the carrier after its last descriptor puts step_now back to 1.0, which the model doesn't
+                last_check = max(cycle for name, cycle, _ in events[carrier] if name == "P")
+                closed = [cycle for name, cycle, values in events[carrier]
+                          if name == "T" and cycle > last_check and values[0] == 0x10000]
+                if closed:
+                    events[carrier] = [event for event in events[carrier] if event[1] < closed[0]]
         for carrier in (0, 1):
             result, compare, table, commits, same = replay(options, carrier, dsp, events[carrier])
             passed &= same

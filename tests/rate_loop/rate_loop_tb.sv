@@ -16,6 +16,7 @@ module rate_loop_tb;
   rate_loop dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .step         (step),
     .loop_kp      (loop_kp),
     .loop_ki      (loop_ki),

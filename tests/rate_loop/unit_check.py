@@ -23,7 +23,8 @@ class Fault(Exception):
 
 # rate_loop.sv of rtl/, which is release 1.2's (releases 1.1 and 1.0 are built from their commits)
 def sources(release, work):
-    return [os.path.join(ROOT, "rtl", "duc_pkg.sv"), os.path.join(ROOT, "rtl", "rate_loop.sv")]
+    return [os.path.join(ROOT, "rtl", "duc_pkg.sv"), os.path.join(ROOT, "rtl", "clock_gate.sv"),
+            os.path.join(ROOT, "tb", "models", "sg13g2_slgcp_1.v"), os.path.join(ROOT, "rtl", "rate_loop.sv")]
 
 
 def pick_step(rng):
