@@ -6,6 +6,7 @@ LAYOUT_VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splas
 # highlights are drawn only in the viewer's window mode; the script ends with exit
 LAYOUT_VIEWER_WINDOW = QT_QPA_PLATFORM=offscreen openroad -gui -threads $(THREADS) -no_splash
 EQUIVALENCE = tools/equivalence.sh
+GATE_EQUIVALENCE = tools/gate_equivalence.sh
 SIMULATE_STOPS = tools/stop_sdf.sh
 GROUP_CHECKS = python3 tools/check_groups.py
 SIMULATE = poppy sim --threads 2 --build-threads 2
