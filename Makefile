@@ -225,6 +225,13 @@ check-floorplan: $(PLACED)/$(DESIGN).odb
 equivalence: $(PLACED)/$(DESIGN).odb
 	$(EQUIVALENCE) $(PLACED)/$(DESIGN).v
 
+# the gated RTL against the release 1.2 RTL, register by register, each fine gate taken as its registers' enable
+GATE_REFERENCE ?= 2ec4a1d
+
+.PHONY: gate-equivalence
+gate-equivalence:
+	THREADS=4 $(GATE_EQUIVALENCE) $(GATE_REFERENCE)
+
 # installed commands that the build and the checks need; a missing one fails
 check-tools:
 	@for tool in signoff verilator yosys klayout make $(TOOL_COMMANDS); do \
