@@ -79,6 +79,9 @@ export SCAN_BAND = 40
 # groups on a grid of this pitch (x y in um) over the L, about 0.5% of the routed cell area; they are placed after
 # the chains are stitched, so no spare flop joins a chain, and each tie cell drives at most the fanout limit of 8
 export SPARE_PREFIX = spare_
+# output ports taken straight from their registers: s_axis_tready must settle well before clk_fab's falling edge,
+# where a fabric source that samples on it reads the handshake (stop_carrier with the layout's delays, run R17)
+export DIRECT_PORTS = s_axis_tready
 export SPARE_PITCH = 300 300
 export SPARE_GROUP = sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_mux2_1 1 sg13g2_buf_1 1 \
                      sg13g2_dfrbp_1 2

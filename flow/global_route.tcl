@@ -9,6 +9,72 @@ set_extraction_rules_file $::env(RCX_RULES)
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 set stage $::env(FLOW_DIR)/grt
 
+# registered output ports
+# repair builds one buffer tree on a register's output net for all its loads, and a port can end at its tenth
+# level. Each port of DIRECT_PORTS takes its port buffer from the register's own net instead, so its output delay
+# is the register's and one buffer's, and the buffers that fed only the port are removed.
+set block [ord::get_db_block]
+foreach port $::env(DIRECT_PORTS) {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "grt: no port $port"
+  }
+  set port_buffer "NULL"
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq "NULL"} {
+    error "grt: no buffer drives $port"
+  }
+  set input [$port_buffer findITerm A]
+  set net [$input getNet]
+  set inversions 0
+  set chain {}
+  while 1 {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "grt: net [$net getName] before $port has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      if {[string match sg13g2_inv_* $master]} {
+        incr inversions
+      }
+      lappend chain $inst
+      set net [[$inst findITerm A] getNet]
+    } elseif {[[$inst getMaster] isSequential]} {
+      break
+    } else {
+      error "grt: $port is driven through $master [$inst getName], not by a register"
+    }
+  }
+  if {$inversions % 2} {
+    error "grt: $port is the inverse of register [$inst getName] ($inversions inverters)"
+  }
+  set old [$input getNet]
+  $input disconnect
+  $input connect $net
+  set removed 0
+  foreach buffer $chain {
+    set dead [[$buffer findITerm [expr {[string match sg13g2_inv_* [[$buffer getMaster] getName]] ? "Y" : "X"}]] getNet]
+    if {[llength [$dead getITerms]] > 1 || [llength [$dead getBTerms]] > 0} {
+      break
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $dead
+    incr removed
+  }
+  puts "grt: $port buffered from [$net getName] of [$inst getName], past [llength $chain] buffers and inverters, $removed of them removed"
+}
+
 # capacity by layer
 # Metal1 carries the rails and the cells' pins and takes few wires, and a full Metal2 slows the detailed router
 foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
