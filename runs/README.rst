@@ -135,6 +135,33 @@ synthesized cell and macro area. A record of each run that decided something fol
      - 0
      - 2.110
 
+   * - R16
+     - 550bc15
+     - release 1.2 function, GDS and power
+     - +0.649
+     - 0.000
+     - +0.089
+     - 0
+     - 0
+     - 2.111
+   * - R17
+     - 1c9622c
+     - release 1.3, first gated layout
+     - +0.693
+     - 0.000
+     - +0.092
+     - not kept
+     - 0
+     - 2.051
+   * - R18
+     - eccfb38
+     - release 1.3
+     - +0.686
+     - 0.000
+     - +0.097
+     - 0
+     - 0
+     - 2.051
 R1 is timed with ideal clocks and estimated wires, before the clock tree and hold repair. R3 is
 timed by the flow's own report (``make final-report``), the other runs by the sign-off command,
 whose hold figure is the fast corner's. Overflow is the global router's count in its final
@@ -143,7 +170,9 @@ extra iteration (1 track), which the final report of both runs shows resolved. D
 detailed router's violation count, and the sign-off DRC of R2 and R4 to R7 found no marker
 either. R15 rebuilt the R12 layout and made the release 1.2 change on it; its overflow and
 DRC columns are the base's, and the patch route of its 22 nets also ended with no violation.
-Its area is the release 1.1 synthesis that the layout holds.
+Its area is the release 1.1 synthesis that the layout holds. R16 is timed by the flow's own
+report; it laid out the folded release 1.2 RTL for its power run only. R17's global-route log
+was overwritten by R18's build.
 
 Records
 -------
@@ -176,6 +205,13 @@ Records
 - ``r15_release_1_2.rst``: release 1.2, ``make signoff`` from a fresh clone and the release
   run of the change's configuration, with the far-reset sweeps and the kit's extra DRC rules
   on the 1.2 layout (run R15).
+- ``r16_power_1_2.rst``: power of release 1.2 by part and unit, the load enable duty of every
+  register group on the workload (``r16_enable_duty_1_2.csv``) and the gating estimate
+  (``r16_gating_estimate.txt``), before the RTL changed (run R16).
+- ``r17_gated_layout.rst``: the gated RTL laid out on the outline derived at 52%, power by
+  part and unit against release 1.2, and its first whole run (run R17).
+- ``r18_release_1_3_layout.rst``: ``s_axis_tready`` taken from its register, and closure
+  by class against release 1.2 with the whole run recorded (run R18).
 
 Excerpts: ``signoff_whole.txt`` (the R11 run), ``signoff_release.txt`` (the R12 release run;
 the R7 release run's excerpt is in the history of this file), ``clock_reset.txt`` (the clock
@@ -183,10 +219,10 @@ tree and reset timing reports of the R11 layout), ``far_reset_sdf.txt`` (the gro
 check reports of ``make far-reset-sdf`` on the R11 layout), ``far_reset_sdf_1_2.txt`` (the same on
 the release 1.2 layout, R15), ``signoff_release_1_2.txt`` (the R15 release run), ``views_check.txt`` (the views
 check of the R11 layout), ``signoff_drc.txt`` (the kit's extra DRC rules, newest run first),
-``signoff.csv`` (figures recorded by the R11 run for ``sirtaki_duc`` and by the R14 runs for
-``sirtaki_duc_eco``), ``signoff_change.txt`` (the R14 run of the change's configuration). Pictures: ``placed_units.png`` (global
+``signoff.csv`` (figures recorded by the R18 run for ``sirtaki_duc``, and by the R14 runs for
+``sirtaki_duc_eco``, the release 1.2 change's configuration, which builds from commit ``b088b73``), ``signoff_whole_1_3.txt`` (the R18 run), ``signoff_change.txt`` (the R14 run of the change's configuration). Pictures: ``placed_units.png`` (global
 placement of R11, one colour per unit, drawn by ``flow/unit_picture.py``),
 ``placed_units_regions.png`` (the R6 placement with all four unit regions, not applied) and
-``sirtaki_duc_routed.png`` (R11 routed, downscaled from ``make routed-picture``),
+``sirtaki_duc_routed.png`` (R18 routed, downscaled from ``make routed-picture``),
 ``release_1_2_patch.png`` (the R14 patch nets over the cells, from ``flow/change_picture.tcl``)
 and ``release_1_2_routed.png`` (the R14 layout, from ``make routed-picture`` on it).
