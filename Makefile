@@ -211,7 +211,7 @@ check-final: $(FINAL)/$(DESIGN).odb
 
 # sign-off: every stage to GDS, then the sign-off command and the own checks, which run even where it fails
 OWN_CHECKS = check-floorplan check-final check-clocks check-resets check-views check-abstract scan-sim reset-sim stop-sdf \
-             step-count-sim rate-loop-check step-clamp-sim rate-stream-sims
+             step-count-sim rate-loop-check step-clamp-sim rate-stream-sims gate-equivalence enable-duty gating-report
 signoff: $(FINAL)/$(DESIGN).gds views final-report routed-picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
