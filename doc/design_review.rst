@@ -641,6 +641,65 @@ Also found while checking the plan: the lock compares a configuration's limits o
 locked limits file of its name exists, so the change's configuration has its own,
 ``sirtaki_duc_eco.limits.toml``, with the block's limits unchanged.
 
+The eighth round (G-1 to G-4) is the review of the release 1.3 plan, which recovers power
+by fine clock gating with the function of release 1.2 unchanged. Each fix is part of
+release 1.3 (Sirtaki-DUC specification, Power and Outline).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - G-1
+     - The plan takes the saving of a gated bit as the clock pin energy of a holding
+       flop, about 21.5 fJ a cycle. The useful bits then save 12 to 16 mW, and release
+       1.3 would draw 69 to 73 mW against the plan's goal of 67 mW.
+     - high
+     - The goal is 75 mW. The specification derives each group's saving, and the run
+       record compares the estimate with the measured figure. A register on a port
+       path may be gated within the sign-off window.
+     - Run R16: release 1.2 draws 89.43 mW, and 145 groups would save 31.9 mW with the
+       42.9 fJ that the power check charges a holding register (18.7 mW with the CLK
+       pin table alone). Run R18: the goal ``power_mw`` passes at 55.1 mW, against
+       55.8 mW estimated over the 133 gates of the RTL.
+   * - G-2
+     - Each gated bit loses its hold logic and each gate adds 30.8 um2, so utilization
+       over the release 1.0 outline falls below 52% by half a point or more, and the
+       abstract check and the feed points of release 1.0 fail by construction.
+     - medium
+     - The L is derived again at 52% from the first gated synthesis. The abstract check
+       compares pin edges, order and layers and the kinds of obstruction with release
+       1.0, the outline with the derived plan and the shapes with release 1.3's own
+       summary. The feed points lie on the new straps.
+     - Run R18: the project's floorplan check gives 52.05% routed on the outline of
+       3,044.16 x 1,761.48 um, and the static drop at the new feed points is 0.601 mV
+       on VDD. The abstract check passes both parts on the views of runs R17 and R18.
+   * - G-3
+     - The mutant draw caught 26 of 30 in release 1.2, exactly the bar. Rewriting about
+       400 load conditions draws those mutants again, one new survivor gives 25 of 30,
+       and with the bench locked no test can answer it.
+     - medium
+     - Each load condition stays one expression with its release 1.2 text. The mutant
+       check runs on the first gated RTL, a new survivor gets its test as a patch
+       against the bench, and the release waits for the renewed bench.
+     - The mutant check on the first gated RTL catches 24 of 30 in the general draw and
+       18 of 20 in the control draw. Survivors 17 and 19 are new, and their tests are
+       in ``tests/bench_renewal/``. With both patches the general draw catches 26 of 30.
+       Control survivor 108, also new, differs only with ``scan_en`` high and has no
+       test. The release waits for the renewed bench.
+   * - G-4
+     - The plan's counts of registers per branch are counts of the synthesized netlist,
+       while the routed tree has other sink counts.
+     - low
+     - The gating report takes its counts from the netlist that it reads.
+     - The gating report of run R17, on the routed netlist: 6,746 registers behind the
+       133 fine gates, and 2,495 registers behind each carrier's root gate, 1,496 of
+       them clocked by it directly.
+
 The budgets that the first review recomputed and found closing (the L and its
 utilization, the SRAM reads, the port budgets, the crossings, the one-cycle loops,
 the reset release, the clock insertion, the west pins and the static drop) are

@@ -454,6 +454,701 @@ only while all three reset pins are asserted, which are then released as at
 power-up. After scan test the registers and the tables are undefined, so software
 configures the block and writes the tables again.
 
+Fine clock gates
+================
+
+Release 1.3 clocks 6,746 of its 12,330 registers through 133 fine clock gates, 82 in
+clk_dsp (54 of them behind the carrier root gates), 47 in clk_fab and 4 in clk_ref
+(Sirtaki-DUC specification, Power). A gate opens for the edges on which its group's
+release 1.2 load condition is true, so each register takes the same value in every cycle
+as in release 1.2, and nothing changes at the ports. ``scan_en`` opens every gate, so
+every register is clocked in shift as before. The gates are cells of the block's clock
+tree, and the block's own sign-off times their enables and the insertion and skew of
+their branches (Sirtaki-DUC specification, Clock tree), so the chip adds no constraint
+for them.
+
+The table lists every fine gate with its domain, its unit, the registers behind it in
+the routed netlist and its duty, the share of the edges of its clock on which its enable
+is high in the workload run. A gate inside a carrier branch counts the edges that the
+carrier's root gate passes.
+
+.. generated from build/flow/final/gating.rpt of run R17 (flow/gating_report.py), one row per fine gate in the report's order
+
+.. list-table:: Fine clock gates, run R17
+   :header-rows: 1
+   :widths: 46 10 32 6 6
+
+   * - gate cell
+     - domain
+     - unit
+     - registers
+     - duty
+   * - ``g_carrier[0].u_branch.u_answer_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch``
+     - 32
+     - 0.013
+   * - ``g_carrier[0].u_branch.u_cic.u_comb_1_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_cic``
+     - 34
+     - 0.050
+   * - ``g_carrier[0].u_branch.u_cic.u_comb_2_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_cic``
+     - 36
+     - 0.050
+   * - ``g_carrier[0].u_branch.u_cic.u_comb_3_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_cic``
+     - 38
+     - 0.050
+   * - ``g_carrier[0].u_branch.u_cic.u_delay_0_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_cic``
+     - 32
+     - 0.050
+   * - ``g_carrier[0].u_branch.u_cic.u_delay_1_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_cic``
+     - 34
+     - 0.050
+   * - ``g_carrier[0].u_branch.u_cic.u_delay_2_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_cic``
+     - 36
+     - 0.050
+   * - ``g_carrier[0].u_branch.u_cic.u_delay_3_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_cic``
+     - 38
+     - 0.050
+   * - ``g_carrier[0].u_branch.u_nco_mixer.u_table_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_nco_mixer``
+     - 32
+     - 0.532
+   * - ``g_carrier[0].u_branch.u_rate_loop.u_correction_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_rate_loop``
+     - 12
+     - 0.000
+   * - ``g_carrier[0].u_branch.u_rate_loop.u_error_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_rate_loop``
+     - 16
+     - 0.000
+   * - ``g_carrier[0].u_branch.u_rate_loop.u_integrator_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_rate_loop``
+     - 32
+     - 0.000
+   * - ``g_carrier[0].u_branch.u_rate_loop.u_measure_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_rate_loop``
+     - 28
+     - 0.000
+   * - ``g_carrier[0].u_branch.u_rate_loop.u_product_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_rate_loop``
+     - 24
+     - 0.000
+   * - ``g_carrier[0].u_branch.u_rate_loop.u_proportional_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_rate_loop``
+     - 32
+     - 0.000
+   * - ``g_carrier[0].u_branch.u_rate_loop.u_sum_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_rate_loop``
+     - 18
+     - 0.000
+   * - ``g_carrier[0].u_branch.u_resampler.u_history_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_resampler``
+     - 256
+     - 0.050
+   * - ``g_carrier[0].u_branch.u_resampler.u_result_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_resampler``
+     - 32
+     - 0.125
+   * - ``g_carrier[0].u_branch.u_resampler.u_table_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_resampler``
+     - 32
+     - 0.532
+   * - ``g_carrier[0].u_branch.u_scheduler.u_descriptor_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_scheduler``
+     - 84
+     - 0.000
+   * - ``g_carrier[0].u_branch.u_scheduler.u_index_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_scheduler``
+     - 12
+     - 0.050
+   * - ``g_carrier[0].u_branch.u_scheduler.u_late_skip_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_scheduler``
+     - 16
+     - 0.000
+   * - ``g_carrier[0].u_branch.u_scheduler.u_position_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_scheduler``
+     - 16
+     - 0.050
+   * - ``g_carrier[0].u_branch.u_scheduler.u_staged_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_scheduler``
+     - 32
+     - 0.000
+   * - ``g_carrier[0].u_branch.u_scheduler.u_time_error_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_scheduler``
+     - 16
+     - 0.000
+   * - ``g_carrier[0].u_branch.u_scheduler.u_underflow_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_branch.u_scheduler``
+     - 16
+     - 0.000
+   * - ``g_carrier[0].u_buffer.u_commit_gate.u_cell``
+     - clk_fab
+     - ``g_carrier[0].u_buffer``
+     - 12
+     - 0.000
+   * - ``g_carrier[0].u_buffer.u_queue_gate.u_cell``
+     - clk_fab
+     - ``g_carrier[0].u_buffer``
+     - 675
+     - 0.000
+   * - ``g_carrier[0].u_buffer.u_read_gate.u_cell``
+     - clk_fab
+     - ``g_carrier[0].u_buffer``
+     - 15
+     - 0.030
+   * - ``g_carrier[0].u_crossing.u_commit_send_gate.u_cell``
+     - clk_fab
+     - ``g_carrier[0].u_crossing``
+     - 13
+     - 0.203
+   * - ``g_carrier[0].u_crossing.u_commit_take_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[0].u_crossing``
+     - 13
+     - 0.167
+   * - ``g_carrier[0].u_crossing.u_descriptor_gate.u_cell``
+     - clk_fab
+     - ``g_carrier[0].u_crossing``
+     - 85
+     - 0.000
+   * - ``g_carrier[0].u_crossing.u_storage_gate.u_cell``
+     - clk_fab
+     - ``g_carrier[0].u_crossing``
+     - 512
+     - 0.060
+   * - ``g_carrier[1].u_branch.u_answer_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch``
+     - 32
+     - 0.017
+   * - ``g_carrier[1].u_branch.u_cic.u_comb_1_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_cic``
+     - 34
+     - 0.068
+   * - ``g_carrier[1].u_branch.u_cic.u_comb_2_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_cic``
+     - 36
+     - 0.068
+   * - ``g_carrier[1].u_branch.u_cic.u_comb_3_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_cic``
+     - 38
+     - 0.068
+   * - ``g_carrier[1].u_branch.u_cic.u_delay_0_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_cic``
+     - 32
+     - 0.068
+   * - ``g_carrier[1].u_branch.u_cic.u_delay_1_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_cic``
+     - 34
+     - 0.068
+   * - ``g_carrier[1].u_branch.u_cic.u_delay_2_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_cic``
+     - 36
+     - 0.068
+   * - ``g_carrier[1].u_branch.u_cic.u_delay_3_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_cic``
+     - 38
+     - 0.068
+   * - ``g_carrier[1].u_branch.u_nco_mixer.u_table_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_nco_mixer``
+     - 32
+     - 0.363
+   * - ``g_carrier[1].u_branch.u_rate_loop.u_correction_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_rate_loop``
+     - 12
+     - 0.000
+   * - ``g_carrier[1].u_branch.u_rate_loop.u_error_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_rate_loop``
+     - 16
+     - 0.000
+   * - ``g_carrier[1].u_branch.u_rate_loop.u_integrator_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_rate_loop``
+     - 32
+     - 0.000
+   * - ``g_carrier[1].u_branch.u_rate_loop.u_measure_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_rate_loop``
+     - 28
+     - 0.000
+   * - ``g_carrier[1].u_branch.u_rate_loop.u_product_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_rate_loop``
+     - 24
+     - 0.001
+   * - ``g_carrier[1].u_branch.u_rate_loop.u_proportional_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_rate_loop``
+     - 32
+     - 0.000
+   * - ``g_carrier[1].u_branch.u_rate_loop.u_sum_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_rate_loop``
+     - 18
+     - 0.000
+   * - ``g_carrier[1].u_branch.u_resampler.u_history_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_resampler``
+     - 256
+     - 0.068
+   * - ``g_carrier[1].u_branch.u_resampler.u_result_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_resampler``
+     - 32
+     - 0.125
+   * - ``g_carrier[1].u_branch.u_resampler.u_table_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_resampler``
+     - 32
+     - 0.363
+   * - ``g_carrier[1].u_branch.u_scheduler.u_descriptor_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_scheduler``
+     - 84
+     - 0.000
+   * - ``g_carrier[1].u_branch.u_scheduler.u_index_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_scheduler``
+     - 12
+     - 0.068
+   * - ``g_carrier[1].u_branch.u_scheduler.u_late_skip_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_scheduler``
+     - 16
+     - 0.000
+   * - ``g_carrier[1].u_branch.u_scheduler.u_position_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_scheduler``
+     - 16
+     - 0.068
+   * - ``g_carrier[1].u_branch.u_scheduler.u_staged_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_scheduler``
+     - 32
+     - 0.000
+   * - ``g_carrier[1].u_branch.u_scheduler.u_time_error_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_scheduler``
+     - 16
+     - 0.000
+   * - ``g_carrier[1].u_branch.u_scheduler.u_underflow_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_branch.u_scheduler``
+     - 16
+     - 0.000
+   * - ``g_carrier[1].u_buffer.u_commit_gate.u_cell``
+     - clk_fab
+     - ``g_carrier[1].u_buffer``
+     - 12
+     - 0.000
+   * - ``g_carrier[1].u_buffer.u_queue_gate.u_cell``
+     - clk_fab
+     - ``g_carrier[1].u_buffer``
+     - 675
+     - 0.000
+   * - ``g_carrier[1].u_buffer.u_read_gate.u_cell``
+     - clk_fab
+     - ``g_carrier[1].u_buffer``
+     - 15
+     - 0.030
+   * - ``g_carrier[1].u_crossing.u_commit_send_gate.u_cell``
+     - clk_fab
+     - ``g_carrier[1].u_crossing``
+     - 13
+     - 0.415
+   * - ``g_carrier[1].u_crossing.u_commit_take_gate.u_cell``
+     - clk_dsp
+     - ``g_carrier[1].u_crossing``
+     - 13
+     - 0.167
+   * - ``g_carrier[1].u_crossing.u_descriptor_gate.u_cell``
+     - clk_fab
+     - ``g_carrier[1].u_crossing``
+     - 85
+     - 0.000
+   * - ``g_carrier[1].u_crossing.u_storage_gate.u_cell``
+     - clk_fab
+     - ``g_carrier[1].u_crossing``
+     - 512
+     - 0.060
+   * - ``u_ahb_regs.g_carrier[0].g_cause[0].u_drop_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs.g_carrier[0].g_cause[0]``
+     - 16
+     - 0.000
+   * - ``u_ahb_regs.g_carrier[0].g_cause[1].u_drop_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs.g_carrier[0].g_cause[1]``
+     - 16
+     - 0.000
+   * - ``u_ahb_regs.g_carrier[0].g_cause[2].u_drop_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs.g_carrier[0].g_cause[2]``
+     - 16
+     - 0.000
+   * - ``u_ahb_regs.g_carrier[0].g_cause[3].u_drop_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs.g_carrier[0].g_cause[3]``
+     - 16
+     - 0.000
+   * - ``u_ahb_regs.g_carrier[0].g_cause[4].u_drop_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs.g_carrier[0].g_cause[4]``
+     - 16
+     - 0.000
+   * - ``u_ahb_regs.g_carrier[0].g_cause[5].u_drop_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs.g_carrier[0].g_cause[5]``
+     - 16
+     - 0.000
+   * - ``u_ahb_regs.g_carrier[0].g_cause[6].u_drop_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs.g_carrier[0].g_cause[6]``
+     - 16
+     - 0.000
+   * - ``u_ahb_regs.g_carrier[0].u_accepted_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs.g_carrier[0]``
+     - 16
+     - 0.000
+   * - ``u_ahb_regs.g_carrier[0].u_stream_id_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs.g_carrier[0]``
+     - 32
+     - 0.000
+   * - ``u_ahb_regs.g_carrier[1].g_cause[0].u_drop_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs.g_carrier[1].g_cause[0]``
+     - 16
+     - 0.000
+   * - ``u_ahb_regs.g_carrier[1].g_cause[1].u_drop_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs.g_carrier[1].g_cause[1]``
+     - 16
+     - 0.000
+   * - ``u_ahb_regs.g_carrier[1].g_cause[2].u_drop_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs.g_carrier[1].g_cause[2]``
+     - 16
+     - 0.000
+   * - ``u_ahb_regs.g_carrier[1].g_cause[3].u_drop_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs.g_carrier[1].g_cause[3]``
+     - 16
+     - 0.000
+   * - ``u_ahb_regs.g_carrier[1].g_cause[4].u_drop_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs.g_carrier[1].g_cause[4]``
+     - 16
+     - 0.000
+   * - ``u_ahb_regs.g_carrier[1].g_cause[5].u_drop_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs.g_carrier[1].g_cause[5]``
+     - 16
+     - 0.000
+   * - ``u_ahb_regs.g_carrier[1].g_cause[6].u_drop_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs.g_carrier[1].g_cause[6]``
+     - 16
+     - 0.000
+   * - ``u_ahb_regs.g_carrier[1].u_accepted_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs.g_carrier[1]``
+     - 16
+     - 0.000
+   * - ``u_ahb_regs.g_carrier[1].u_stream_id_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs.g_carrier[1]``
+     - 32
+     - 0.000
+   * - ``u_ahb_regs.u_class_code_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs``
+     - 32
+     - 0.000
+   * - ``u_ahb_regs.u_drop_header_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs``
+     - 16
+     - 0.000
+   * - ``u_ahb_regs.u_drop_stream_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs``
+     - 16
+     - 0.000
+   * - ``u_dsp_bridge.u_access_gate.u_cell``
+     - clk_fab
+     - ``u_dsp_bridge``
+     - 49
+     - 0.032
+   * - ``u_dsp_bridge.u_far_response_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_bridge``
+     - 32
+     - 0.027
+   * - ``u_dsp_bridge.u_response_gate.u_cell``
+     - clk_fab
+     - ``u_dsp_bridge``
+     - 33
+     - 0.032
+   * - ``u_dsp_regs.g_carrier[0].u_fill_target_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_regs.g_carrier[0]``
+     - 12
+     - 0.000
+   * - ``u_dsp_regs.g_carrier[0].u_gain_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_regs.g_carrier[0]``
+     - 16
+     - 0.000
+   * - ``u_dsp_regs.g_carrier[0].u_loop_ki_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_regs.g_carrier[0]``
+     - 16
+     - 0.000
+   * - ``u_dsp_regs.g_carrier[0].u_loop_kp_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_regs.g_carrier[0]``
+     - 16
+     - 0.000
+   * - ``u_dsp_regs.g_carrier[0].u_nco_freq_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_regs.g_carrier[0]``
+     - 32
+     - 0.000
+   * - ``u_dsp_regs.g_carrier[0].u_offset_ps_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_regs.g_carrier[0]``
+     - 32
+     - 0.000
+   * - ``u_dsp_regs.g_carrier[0].u_step_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_regs.g_carrier[0]``
+     - 17
+     - 0.000
+   * - ``u_dsp_regs.g_carrier[1].u_fill_target_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_regs.g_carrier[1]``
+     - 12
+     - 0.000
+   * - ``u_dsp_regs.g_carrier[1].u_gain_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_regs.g_carrier[1]``
+     - 16
+     - 0.000
+   * - ``u_dsp_regs.g_carrier[1].u_loop_ki_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_regs.g_carrier[1]``
+     - 16
+     - 0.000
+   * - ``u_dsp_regs.g_carrier[1].u_loop_kp_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_regs.g_carrier[1]``
+     - 16
+     - 0.000
+   * - ``u_dsp_regs.g_carrier[1].u_nco_freq_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_regs.g_carrier[1]``
+     - 32
+     - 0.000
+   * - ``u_dsp_regs.g_carrier[1].u_offset_ps_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_regs.g_carrier[1]``
+     - 32
+     - 0.000
+   * - ``u_dsp_regs.g_carrier[1].u_step_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_regs.g_carrier[1]``
+     - 17
+     - 0.000
+   * - ``u_dsp_regs.u_increment_low_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_regs``
+     - 32
+     - 0.000
+   * - ``u_dsp_regs.u_latency_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_regs``
+     - 32
+     - 0.000
+   * - ``u_dsp_regs.u_ps_latch_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_regs``
+     - 40
+     - 0.000
+   * - ``u_dsp_regs.u_rdata_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_regs``
+     - 32
+     - 0.027
+   * - ``u_dsp_regs.u_table_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_regs``
+     - 43
+     - 0.025
+   * - ``u_dsp_timebase.u_capture_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_timebase``
+     - 57
+     - 0.083
+   * - ``u_dsp_timebase.u_freq_corr_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_timebase``
+     - 26
+     - 0.037
+   * - ``u_dsp_timebase.u_offset_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_timebase``
+     - 24
+     - 0.046
+   * - ``u_dsp_timebase.u_slew_floor_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_timebase``
+     - 14
+     - 0.000
+   * - ``u_dsp_timebase.u_step_count_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_timebase``
+     - 16
+     - 0.000
+   * - ``u_dsp_timebase.u_target_gate.u_cell``
+     - clk_dsp
+     - ``u_dsp_timebase``
+     - 92
+     - 0.083
+   * - ``u_parser.g_expected[0].u_expected_gate.u_cell``
+     - clk_fab
+     - ``u_parser.g_expected[0]``
+     - 72
+     - 0.000
+   * - ``u_parser.g_expected[1].u_expected_gate.u_cell``
+     - clk_fab
+     - ``u_parser.g_expected[1]``
+     - 72
+     - 0.000
+   * - ``u_parser.u_beat0_gate.u_cell``
+     - clk_fab
+     - ``u_parser``
+     - 37
+     - 0.000
+   * - ``u_parser.u_beat1_gate.u_cell``
+     - clk_fab
+     - ``u_parser``
+     - 20
+     - 0.000
+   * - ``u_parser.u_beat2_gate.u_cell``
+     - clk_fab
+     - ``u_parser``
+     - 115
+     - 0.000
+   * - ``u_parser.u_beat3_gate.u_cell``
+     - clk_fab
+     - ``u_parser``
+     - 63
+     - 0.000
+   * - ``u_parser.u_beat_count_gate.u_cell``
+     - clk_fab
+     - ``u_parser``
+     - 11
+     - 0.062
+   * - ``u_parser.u_last_gate.u_cell``
+     - clk_fab
+     - ``u_parser``
+     - 12
+     - 0.000
+   * - ``u_parser.u_stage0_gate.u_cell``
+     - clk_fab
+     - ``u_parser``
+     - 84
+     - 0.062
+   * - ``u_ref_bridge.u_access_gate.u_cell``
+     - clk_fab
+     - ``u_ref_bridge``
+     - 49
+     - 0.000
+   * - ``u_ref_bridge.u_far_response_gate.u_cell``
+     - clk_ref
+     - ``u_ref_bridge``
+     - 32
+     - 0.001
+   * - ``u_ref_bridge.u_response_gate.u_cell``
+     - clk_fab
+     - ``u_ref_bridge``
+     - 33
+     - 0.000
+   * - ``u_ref_timebase.u_rdata_gate.u_cell``
+     - clk_ref
+     - ``u_ref_timebase``
+     - 32
+     - 0.001
+   * - ``u_ref_timebase.u_sec_load_gate.u_cell``
+     - clk_ref
+     - ``u_ref_timebase``
+     - 32
+     - 0.000
+   * - ``u_time_snapshot.u_fab_hold_gate.u_cell``
+     - clk_dsp
+     - ``u_time_snapshot``
+     - 74
+     - 0.062
+   * - ``u_time_snapshot.u_fab_time_gate.u_cell``
+     - clk_fab
+     - ``u_time_snapshot``
+     - 73
+     - 0.075
+   * - ``u_time_snapshot.u_ref_hold_gate.u_cell``
+     - clk_dsp
+     - ``u_time_snapshot``
+     - 63
+     - 0.029
+   * - ``u_time_snapshot.u_ref_time_gate.u_cell``
+     - clk_ref
+     - ``u_time_snapshot``
+     - 62
+     - 0.333
+
 Pins
 ====
 
@@ -468,11 +1163,12 @@ Pins
      - west, between the two playout buffers
      - the packet engine and the bus fabric on clk_fab, the test controller
    * - ``clk_ref``, ``rst_ref_n``, ``pps``
-     - north, over the arm above the notch (from x = 2,045 um)
+     - north, over the arm above the notch (from x = 2,029 um)
      - the station reference. ``pps`` is synchronous to ``clk_ref`` and arrives at
        most 40 ns after its edge.
    * - ``clk_dsp``, ``rst_dsp_n``, ``if_data[15:0]``
-     - the notch edge (x = 2,045 um), ``clk_dsp`` at its north end
+     - the notch edge (x = 2,029 um), ``clk_dsp`` second from the north end of the
+       group, below ``rst_dsp_n``
      - the converter interface, which samples ``if_data`` on ``clk_dsp`` at the pin
    * - VDD, VSS
      - vertical TopMetal1 straps
@@ -511,11 +1207,16 @@ Hand-off views
        or tie), for a metal-only change
 
 ``make check-views`` loads the LEF and both timing models in a fresh session and
-compares them with the block's own timing. On the R11 views it found the 213 signal pins
-on Metal3 and Metal4 and the supply pins on TopMetal1 only, the same pins in both models,
-and setup, hold and clock-to-output figures at eight ports within 0.7 ps of the block's
-timing at the same corner. ``test_mode``, ``scan_en`` and the unread ``ahb_hburst``,
-``ahb_hprot`` and ``ahb_htrans[0]`` have no arc.
+compares them with the block's own timing. On the views of run R18 it found the 213
+signal pins on Metal3 and Metal4 and the supply pins on TopMetal1 only, the same pins in
+both models, and setup, hold and clock-to-output figures at eight ports within 1.1 ps of
+the block's timing at the same corner (0.7 ps on the release 1.1 views of run R11).
+``test_mode``, ``scan_en`` and the unread ``ahb_hburst``, ``ahb_hprot`` and
+``ahb_htrans[0]`` have no arc.
+
+``s_axis_tready`` is driven from the parser's stall register through one buffer. In the
+timing models of run R18 its clock-to-output from the clk_fab pin is 2.503 ns late and
+2.181 ns early at the slow corner, and 1.066 ns and 0.924 ns at the fast corner.
 
 Each corner's timing model is written in a session with only that corner loaded,
 because with both loaded the fast model would carry the slow clock-to-output delays
@@ -557,6 +1258,75 @@ The spares nearest carrier 0's rate loop, in group ``spare_6_3``, are not used, 
 their NAND2 pair left a Metal1 spacing fault at its shared edge in every route with the
 other nets held. 503 spare cells remain free for a later change. The 22 nets that the
 change rewired are listed in ``build/change/patch.rpt`` with every pin that moved.
+
+Release 1.3 views
+-----------------
+
+Release 1.3 has its own outline, derived again at 52% after the fine clock gates
+(Sirtaki-DUC specification, Outline), so its abstract differs from that of releases 1.0
+to 1.2, and a chip floorplanned on 1.2 changes with it. Every signal pin keeps its edge,
+its order along the edge and its layer, and the obstructions cover the same layers. The
+views are built by ``make views`` into ``build/flow/views`` under the same names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.0 to 1.2
+     - release 1.3 (run R17)
+   * - outline
+     - 3,067.20 x 1,776.60 um
+     - 3,044.16 x 1,761.48 um
+   * - notch (south-east), inner corner
+     - 1,022.40 x 888.30 um, at (2,044.80, 888.30)
+     - 1,014.72 x 880.74 um, at (2,029.44, 880.74)
+   * - 192 west pins, Metal3, centres
+     - y = 647.64 to 1,128.96 um
+     - y = 640.08 to 1,121.40 um, each 7.56 um lower
+   * - 18 notch pins, Metal3, on x = notch edge
+     - y = 596.82 to 639.66 um
+     - y = 593.04 to 635.88 um, each 3.78 um lower and 15.36 um west
+   * - 3 north pins, Metal4, on y = outline height
+     - x = 2,535.84 to 2,576.16 um
+     - x = 2,516.64 to 2,556.96 um, each 19.20 um west and 15.12 um lower
+   * - VDD straps, TopMetal1, 2.2 um wide
+     - 40, from x = 65.68 um every 75.6 um
+     - 40 at the same x. The strap at x = 2,031.28 um now lies over the notch and
+       starts at the arm (y = 882.38 um).
+   * - VSS straps, TopMetal1, 2.2 um wide
+     - 41, from x = 27.88 um every 75.6 um
+     - 40 at the same x. The strap at x = 3,051.88 um lies outside the new outline.
+   * - north ends of the straps
+     - 11.12 um inside the north edge (y = 1,765.48 um)
+     - the same (y = 1,750.36 um)
+   * - feed points signed off (TopMetal2 each net every 100 um)
+     - 603 on VDD, 571 on VSS
+     - 594 on VDD, 563 on VSS
+   * - obstructions
+     - 11 layers, each over the whole box
+     - the same 11 layers over the new box
+
+``make check-abstract`` compares the abstract with release 1.0's summary
+(``flow/abstract_1.0.txt``) on the edge, order and layers of every pin, the layers of
+the supply pins and the kinds of obstruction, and the outline with the derived plan
+(``build/flow/floorplan/plan.json``). It then compares every shape with release 1.3's
+own summary (``flow/abstract_1.3.txt``). On the views of runs R17 and R18 both parts pass, with
+192 pins on the west edge, 18 on the notch edge and 3 on the north edge.
+
+A chip that takes release 1.3 in place of 1.2 changes the following.
+
+* The block's place in the floorplan, for the smaller box and notch.
+* The routes to every pin, since each pin has moved with its edge by the amounts above.
+  No pin changes edge, order or layer, and no port is added or removed.
+* Its TopMetal2 straps, which cross the new TopMetal1 straps. The block is signed off
+  with feed points every 100 um of each net (Sirtaki-DUC specification, Power grid).
+* The views that it reads, which are the LEF, the timing models, the parasitics, the
+  netlists, the constraints and the spare cell list.
+* The power budget of the block, 55.1 mW on the workload (run R18) against 89.4 mW for
+  release 1.2 (run R16).
+
+Ports, registers, resets, clocks, the eight scan chains with their domains and the
+constraints that the chip applies stay those of release 1.2.
 
 What the timing models leave out
 --------------------------------
@@ -614,27 +1384,28 @@ the timing models the chip's constraints hold the following.
        Sirtaki-DUC specification, Port budgets
      - 10 ns of external delay, as for the scan ports
 
-The block's shift timing is signed off with the same crossing bounds and no hold
-check between the scan clocks (run R11, worst setup slack +1.407 ns and hold slack
-+0.106 ns), so the chip times its scan ports against the budget above and relies on
-that sign-off for the block's inside.
+The block's shift timing is signed off with the same crossing bounds and no hold check
+between the scan clocks (run R18, worst setup slack +1.430 ns and hold slack +0.097 ns,
+against +1.407 ns and +0.106 ns for release 1.1 in run R11), so the chip times its scan
+ports against the budget above and relies on that sign-off for the block's inside.
 
 Measured figures
 ================
 
-The figures are those of release 1.1. They come from the routed layout of run R11, which
-the release run R12 rebuilt, from the project's clock and reset checks on that layout
-(``make check-clocks`` and ``make check-resets``) and from the whole sign-off run on it.
-The limits are those of the Sirtaki-DUC specification, Clock tree and Clock and reset
-scheme.
+The figures are those of release 1.3, which has no release run yet. They come from the
+gated layout of commit ``eccfb38``, from the project's clock and reset checks on that
+layout (``make check-clocks`` and ``make check-resets``) and from the whole sign-off run
+on it, together run R18. The limits are those of the Sirtaki-DUC specification, Clock
+tree and Clock and reset scheme.
 
 Insertion delay is the latest arrival of the rising clock edge at a register or SRAM
 clock pin, and skew is the spread of the arrivals midway between early and late.
-Every domain and branch has a limit of 2.7 ns of insertion and 0.6 ns of skew. The
-sign-off command's port skew check puts the worst skew among the port registers at
-0.032 ns (run R11).
+Every domain and branch has a limit of 2.7 ns of insertion and 0.6 ns of skew. Free
+sinks are the registers and SRAMs that no gate clocks. The sign-off command's port skew
+check puts the worst skew among the port registers at 0.071 ns (run R18, 0.032 ns in run
+R11).
 
-.. list-table:: Clock tree, run R11
+.. list-table:: Clock tree, run R18
    :header-rows: 1
 
    * - domain
@@ -645,49 +1416,52 @@ sign-off command's port skew check puts the worst skew among the port registers 
      - skew, fast (ns)
    * - clk_dsp, all sinks
      - 6,613
-     - 1.613
-     - 0.062
-     - 0.723
-     - 0.049
-   * - clk_dsp, branch 0
-     - 2,458
-     - 1.611
+     - 1.867
+     - 0.147
+     - 0.814
+     - 0.066
+   * - clk_dsp, carrier 0 branch
+     - 2,497
+     - 1.867
+     - 0.127
+     - 0.814
      - 0.056
-     - 0.712
-     - 0.032
-   * - clk_dsp, branch 1
-     - 2,458
-     - 1.613
-     - 0.039
-     - 0.723
-     - 0.024
-   * - clk_dsp, shared logic at the root
-     - 1,697
-     - 1.605
-     - 0.062
-     - 0.711
-     - 0.037
-   * - clk_fab
+   * - clk_dsp, carrier 1 branch
+     - 2,497
+     - 1.848
+     - 0.131
+     - 0.811
+     - 0.063
+   * - clk_dsp, free sinks
+     - 760
+     - 1.814
+     - 0.071
+     - 0.778
+     - 0.035
+   * - clk_fab, all sinks
      - 5,473
-     - 1.121
-     - 0.046
-     - 0.545
-     - 0.038
-   * - clk_ref
+     - 1.770
+     - 0.114
+     - 0.781
+     - 0.071
+   * - clk_ref, all sinks
      - 250
-     - 1.059
-     - 0.019
-     - 0.490
-     - 0.011
+     - 1.482
+     - 0.015
+     - 0.667
+     - 0.020
+
+The fine gates make the clk_dsp tree 0.25 ns longer than release 1.1's (1.613 ns at the
+slow corner in run R11) and its skew 0.085 ns larger.
 
 Recovery and removal are checked on every asynchronous reset pin in the functional
 constraints, and the limit is a slack of 0 ns at both corners. Registers without a
 reset have their reset pin tied off (263 in clk_dsp, 2,660 in clk_fab, 46 in clk_ref)
 and are not counted. The sign-off command's own figures on the same layout are
-+2.653 ns of recovery and +0.235 ns of removal, worst over the domains and corners. The
++1.437 ns of recovery and +0.214 ns of removal, worst over the domains and corners. The
 report is written by ``make check-resets`` to ``build/flow/final/reset_timing.rpt``.
 
-.. list-table:: Reset timing, run R11
+.. list-table:: Reset timing, run R18
    :header-rows: 1
 
    * - domain
@@ -698,50 +1472,68 @@ report is written by ``make check-resets`` to ``build/flow/final/reset_timing.rp
    * - clk_dsp
      - slow
      - 6,346
-     - +2.727
-     - +0.670
+     - +1.551
+     - +0.592
    * - clk_dsp
      - fast
      - 6,346
-     - +5.870
-     - +0.239
+     - +5.395
+     - +0.207
    * - clk_fab
      - slow
      - 2,811
-     - +4.208
-     - +0.876
+     - +4.067
+     - +0.756
    * - clk_fab
      - fast
      - 2,811
-     - +6.477
-     - +0.320
+     - +6.404
+     - +0.275
    * - clk_ref
      - slow
      - 204
-     - +5.043
-     - +0.855
+     - +4.955
+     - +0.649
    * - clk_ref
      - fast
      - 204
-     - +6.732
-     - +0.305
+     - +6.694
+     - +0.232
 
 Power is computed at the typical corner (1.2 V, 25 C) with the activity of the
 workload bench run, taken from a simulation without cell delays, so glitch power is
-left out.
+left out. The clock network includes the root gates and, in release 1.3, the fine gates.
 
-.. list-table:: Power on the workload, run R11
+.. list-table:: Power on the workload by part
    :header-rows: 1
 
    * - part
-     - power (mW)
-   * - clock network and root gates
-     - 19.7
+     - release 1.2 (run R16), cells
+     - release 1.2, power (mW)
+     - release 1.3 (run R18), cells
+     - release 1.3, power (mW)
+   * - clock network and gates
+     - 2,181
+     - 19.71
+     - 2,577
+     - 11.52
    * - registers
-     - 53.2
+     - 12,408
+     - 53.15
+     - 12,408
+     - 27.45
    * - combinational logic and buffers
-     - 8.2
+     - 79,435
+     - 8.22
+     - 71,721
+     - 7.78
    * - SRAMs
-     - 8.4
+     - 6
+     - 8.35
+     - 6
+     - 8.35
    * - total
-     - 89.4
+     -
+     - 89.43
+     -
+     - 55.10
