@@ -18,64 +18,76 @@ The run records are in `runs/`, and the tools that run each step in `tools/READM
 
 ## Status
 
-**Release 1.2**, on commit `f5b756f`: a metal-only change of release 1.1. `make signoff` from a fresh
-clone with an empty build folder (building release 1.1, signing it off, then making and signing off
-the change) and `signoff run signoff/sirtaki_duc_eco.toml --release` on the same build both
-ended in **SIGNOFF PASS** (run R15, `runs/r15_release_1_2.rst`). Each carrier's rate
-loop clamped `step_now` at 0x10040, 977 ppm above a step of 1.0, while clk_dsp may be up to
-1,000 ppm off the reference, so a 15 MS/s stream fell behind with clk_dsp between 975 and
-1,000 ppm slow, and a holdover return's slew was followed only to about 840 ppm. Release 1.2
-clamps at 0x10080 (1 + 2^-9, 1,953 ppm), the limit derived from a bit-exact model of the rate
-loop (Sirtaki-DUC specification, Rate loop and Holdover return), which also gives the loop
-gains for which the whole range holds (`LOOP_KP` 0x3000 to 0x7FFF with `LOOP_KI` 0x10 to 0x800).
-Nothing else in the function changes.
+**Release 1.3**, on commit `eccfb38` (run R18), is open: its whole sign-off run ends in **SIGNOFF OPEN**,
+with every check passing except the mutant draw, which stands in `tb/pending`. Release 1.3 recovers
+power by fine clock gating with the function of release 1.2 unchanged. On the workload it draws
+**55.1 mW**, against 89.4 mW for release 1.2 and the target of at most 75 mW. The gated RTL's
+mutant draw has two new survivors (below), whose tests are patches against the locked testbench in
+`tests/bench_renewal/`. The release run (`signoff run --release` after `make signoff` from a fresh
+clone) waits until the testbench is renewed with them.
 
-The change was made on the release 1.1 routed database by rewiring four spare cells (two per
-carrier) and 22 nets; no cell was added, removed, moved or resized, and every other net keeps
-its wires (`make change`, run R14, `runs/r14_release_1_2_change.rst`, picture
-`runs/release_1_2_patch.png`). In the release build, the whole sign-off run of the change's configuration
-(`signoff/sirtaki_duc_eco.toml`) ended in **SIGNOFF PASS** with 32 checks (frozen 7 of 7,
-goals 8 of 8, record 19 of 19, faults 2 of 2), the release 1.1 configuration passed on the
-rebuilt base in the same build (SIGNOFF PASS, 31 checks, record 19 of 19, faults 12 of 12),
-every own check of both passed, and the `--release` run ended in SIGNOFF PASS with release
-true (32 checks, 2,267 s). The 1.2 layout of that build equals run R14's byte for byte.
+What changed from release 1.2, and why:
 
-| Release | Build | Sign-off configuration |
-|---|---|---|
-| 1.2 | `make change-signoff` (`make signoff` runs both) | `signoff/sirtaki_duc_eco.toml` |
-| 1.1 | `make gds views`, `make signoff` for its checks | `signoff/sirtaki_duc.toml` |
-| 1.0 | `git checkout 7bb98bf`, `make signoff` | as recorded in `runs/r7_release.rst` |
+| Change | Reason |
+|---|---|
+| The main line holds release 1.2's function: the step clamp in `rtl/rate_loop.sv`, its bench cases and runs in `tb/`, `model/`, `tests/cases/`, `design.json` and the Makefile. The metal-only change stage left the main line | release 1.3 starts from release 1.2's function; the locked testbench is release 1.2's |
+| 133 fine clock gates (`clock_gate`, `sg13g2_slgcp_1`) in front of 6,768 register bits with a load enable. Each enable is the group's release 1.2 load condition with its 1.2 text, and the hold branches go | 7,763 enabled bits were clocked on every edge while holding (run R16); design review G-1, G-3 |
+| The L derived again at 52% from the first gated synthesis: 3,044.16 x 1,761.48 um (5,362,227 um2), same proportions, notch, SRAM strips, pin edges, order and layers; feed points on the new straps | the gates took 60,000 um2 out of the cells, and the 1.0 outline would hold them at 50.8%; design review G-2 |
+| `s_axis_tready` buffered straight from the parser's stall register (flow step, `DIRECT_PORTS`) | the gated layout's tree put the port 5.39 ns after the clock edge, after the falling edge where a fabric source samples it (run R17) |
+| Power goal `power_mw` at most 75 in `signoff/sirtaki_duc.toml`; `clock_power_mw` and `sequential_power_mw` recorded | the target of release 1.3 |
 
-The release 1.1 RTL in `rtl/` is frozen. The change lives in `eco/`: the RTL patch
-(`eco/rtl.patch`), the bench cases that only 1.2 passes (`eco/tb.patch`, `eco/bench.mk`), the
-digest of the release 1.1 DEF that the change checks its base against
-(`eco/release_1_1_def.sha256`, written by `make base-digest` from the rebuilt R11 layout), and
-the change's design file. `make` applies the patches to a copy in `build/change/source/`.
+Ports, pin edges and order, clocks, modes, constraints, margins, the latency (31 cycles), every
+register address and field, and the reset and clock-stop behaviour are those of release 1.2. The
+pins keep their edges, order and layers, and their coordinates follow the new outline (integration
+notes, Release 1.3 views). `make gate-equivalence` proves the gated RTL equal to the release 1.2 RTL
+register by register, each fine gate taken as its registers' enable.
 
-Figures of release 1.2 come from the release run R15 (commit `f5b756f`) and the own checks of
-its `make signoff`, beside those of release 1.1 from run R12; they equal run R14's, whose
-record has the class by class comparison with the patch's own timing.
+| Release | Commit | Build | Sign-off configuration |
+|---|---|---|---|
+| 1.3 | `eccfb38` | `make signoff` | `signoff/sirtaki_duc.toml` |
+| 1.2 | `b088b73` | `git checkout b088b73`, `make signoff` (builds 1.1, then the change with `make change-signoff`) | `signoff/sirtaki_duc_eco.toml` of that commit |
+| 1.1 | `d604fda` | `git checkout d604fda`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
+| 1.0 | `7bb98bf` | `git checkout 7bb98bf`, `make signoff` | as recorded in `runs/r7_release.rst` |
 
-| Target | Limit | Release 1.2 (R15) | Release 1.1 (R12) | State |
+Figures of release 1.3 come from run R18 (the whole sign-off run with `--record` and the own
+checks on the same layout, `runs/r18_release_1_3_layout.rst`), beside release 1.2's from the
+release run R15 and its power from run R16.
+
+| Target | Limit | Release 1.3 (R18) | Release 1.2 (R15, R16) | State |
 |---|---|---|---|---|
-| Die area, bounding box of the L | 5,460,000 um2 | 5,449,188 um2 | 5,449,188 um2 | met |
-| Setup, func, slow / typical / fast corner | 8.333 / 10 / 100 ns | +0.725 / +2.308 / +2.965 ns | the same | met |
-| Hold, slow / typical / fast corner | 0.05 ns uncertainty | +0.260 / +0.156 / +0.048 ns | the same | met |
-| Scan shift (25 MHz), setup and hold | 40 ns | +1.407 / +0.106 ns | the same | met |
-| Clock insertion and skew, each domain and branch (own) | 2.7 / 0.6 ns | 1.616 / 0.063 ns worst (clk_dsp) | 1.613 / 0.062 ns | met |
-| Recovery and removal, every reset pin (own) | 0 ns | +2.727 / +0.239 ns | the same | met |
-| Rate loop range, 15 MS/s stream | clk_dsp up to 1,000 ppm off | 1,000 ppm slow held for 50 ms, largest presentation error 243 ns; slew of 8.48 ms followed | stopped after 37 ms at 1,000 ppm slow (R13) | met in 1.2 |
+| Power on the workload | at most 75 mW | 55.1 mW (clock 11.5, registers 27.4, logic 7.8, SRAMs 8.4) | 89.4 mW (19.7, 53.2, 8.2, 8.4) | met |
+| Die area, bounding box of the L | 5,460,000 um2 | 5,362,227 um2 | 5,449,188 um2 | met |
+| Utilization over the L (own) | 52% +/- 0.5 point | 52.05% | 52.39% | met |
+| Setup, func, slow / typical / fast corner | 8.333 / 10 / 100 ns | +0.686 / +2.159 / +2.872 ns | +0.725 / +2.308 / +2.965 ns | met |
+| Hold, slow / typical / fast corner | 0.05 ns uncertainty | +0.287 / +0.193 / +0.097 ns | +0.260 / +0.156 / +0.048 ns | met |
+| Clock gating checks, setup / hold, worst corner | 0 ns | +2.034 (slow) / +0.225 ns (fast) | root gates only | met |
+| Scan shift (25 MHz), setup and hold | 40 ns | +1.430 / +0.097 ns | +1.407 / +0.106 ns | met |
+| Clock insertion and skew, each domain, gated branches included (own) | 2.7 / 0.6 ns | 1.867 / 0.147 ns worst (clk_dsp) | 1.616 / 0.063 ns | met |
+| Recovery and removal, every reset pin (own) | 0 ns | +1.551 / +0.207 ns | +2.727 / +0.239 ns | met |
 | Latency, compare to IF output | 34 cycles | 31 cycles | 31 cycles | met |
 | Carrier throughput | 15 MS/s | 15.0006 MS/s | 15.0006 MS/s | met |
+| Rate loop range, 15 MS/s stream at 1,000 ppm slow | held | 243 ns largest presentation error; slew of 8.48 ms followed | the same | met |
 | DRC (main rules), LVS, routing, antenna | clean | clean | clean | met |
-| Frozen against release 1.1: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 22 | 0, 0, 0, 0; 22 | | met |
-| Equivalence with the synthesized patched RTL | proved | pass; 612 of 38,239 compare points rest on 20,000 random cycles, not a proof | | met as the sign-off command judges it |
-| Coverage, lines and branches | 90% | 98.2% / 97.6% (with the 1.2 cases) | 98.1% / 97.5% | met |
-| Mutants, general and control | 85% / 70% | 86.7% / 95% | 86.7% / 95% | met |
-| Static IR drop | 3% per rail | 0.0675% | 0.068% | met |
-| Power on the workload | | 89.4 mW | 89.4 mW | measured |
-| Utilization over the L (own) | 52% +/- 0.5 point | 52.39% | 52.39% | met |
-| Fresh-clone release run | SIGNOFF PASS, release true | SIGNOFF PASS, release true | SIGNOFF PASS, release true | met |
+| Clock stops with the layout's delays (own) | pass | 6 of 6 | 6 of 6 | met |
+| Equivalence with the RTL (sign-off) | proved | pass; 491 of 38,239 compare points on 20,000 random cycles | the same kind | met as the sign-off command judges it |
+| Gated RTL against release 1.2 RTL (own) | proved | proved, 12,330 registers paired | | met |
+| Coverage, lines and branches | 90% | 98.3% / 97.6% | 98.2% / 97.6% | met |
+| Mutants, general and control | 85% / 70% | 80% (24 of 30) / 90% (18 of 20) | 86.7% / 95% | open: bench renewal |
+| Static IR drop | 3% per rail | 0.050% | 0.0675% | met |
+| Fresh-clone release run | SIGNOFF PASS, release true | not run: waits for the renewed bench | SIGNOFF PASS, release true | open |
+
+### Release 1.2
+
+**Release 1.2**, on commit `f5b756f` (recorded in `b088b73`): a metal-only change of release 1.1.
+`make signoff` from a fresh clone with an empty build folder and `signoff run
+signoff/sirtaki_duc_eco.toml --release` on the same build both ended in **SIGNOFF PASS** (run R15,
+`runs/r15_release_1_2.rst`). Each carrier's rate loop clamped `step_now` at 0x10040, 977 ppm above
+a step of 1.0, while clk_dsp may be up to 1,000 ppm off the reference, so a 15 MS/s stream fell
+behind with clk_dsp between 975 and 1,000 ppm slow. Release 1.2 clamps at 0x10080 (1 + 2^-9,
+1,953 ppm), the limit derived from a bit-exact model of the rate loop (Sirtaki-DUC specification,
+Rate loop and Holdover return). The change rewired four spare cells (two per carrier) and 22 nets
+on the release 1.1 routed database, with no cell added, removed, moved or resized (run R14,
+`runs/r14_release_1_2_change.rst`).
 
 ### Release 1.1
 
@@ -152,32 +164,32 @@ says otherwise.
 
 ### Clock trees and resets per domain
 
-Own checks on the R11 layout, which the release rebuilt (`make check-clocks`, `make
-check-resets`), in ns.
+Own checks on the R18 layout (`make check-clocks`, `make check-resets`), in ns. Skew is the
+spread of the arrivals over all the domain's sinks, those behind the 133 fine gates included;
+`make check-clocks` also reports every gate's branch.
 
 | Domain | Sinks | Insertion slow | Skew slow | Insertion fast | Skew fast |
 |---|---|---|---|---|---|
-| clk_dsp, all sinks | 6,613 | 1.613 | 0.062 | 0.723 | 0.049 |
-| clk_dsp, branch 0 | 2,458 | 1.611 | 0.056 | 0.712 | 0.032 |
-| clk_dsp, branch 1 | 2,458 | 1.613 | 0.039 | 0.723 | 0.024 |
-| clk_dsp, shared logic at the root | 1,697 | 1.605 | 0.062 | 0.711 | 0.037 |
-| clk_fab | 5,473 | 1.121 | 0.046 | 0.545 | 0.038 |
-| clk_ref | 250 | 1.059 | 0.019 | 0.490 | 0.011 |
+| clk_dsp, all sinks | 6,613 | 1.867 | 0.147 | 0.814 | 0.066 |
+| clk_dsp, carrier 0 branch (root gate) | 2,497 | 1.867 | 0.127 | 0.814 | 0.056 |
+| clk_dsp, carrier 1 branch (root gate) | 2,497 | 1.848 | 0.131 | 0.811 | 0.063 |
+| clk_dsp, sinks behind no gate | 760 | 1.814 | 0.071 | 0.778 | 0.035 |
+| clk_fab | 5,473 | 1.770 | 0.114 | 0.781 | 0.071 |
+| clk_ref | 250 | 1.482 | 0.015 | 0.667 | 0.020 |
 
 | Domain | Reset pins | Recovery slow | Removal slow | Recovery fast | Removal fast |
 |---|---|---|---|---|---|
-| clk_dsp | 6,346 | +2.727 | +0.670 | +5.870 | +0.239 |
-| clk_fab | 2,811 | +4.208 | +0.876 | +6.477 | +0.320 |
-| clk_ref | 204 | +5.043 | +0.855 | +6.732 | +0.305 |
+| clk_dsp | 6,346 | +1.551 | +0.592 | +5.395 | +0.207 |
+| clk_fab | 2,811 | +4.067 | +0.756 | +6.404 | +0.275 |
+| clk_ref | 204 | +4.955 | +0.649 | +6.694 | +0.232 |
 
 ### Clock stop and restart
 
 Each scenario stops a clock in mid-traffic; the running carrier is compared with the model
 sample for sample, and a restarted carrier's first scheduled sample must leave within one IF
-sample of its presentation time. In release 1.1 the same runs also hold the cases of the R4
-and E rows (clk_ref pauses, stops in holdover, seconds loads across a stop). RTL and
-gate-level results are the whole run's bench and gatesim checks, and the SDF runs are `make
-stop-sdf` on the routed netlist with the routed layout's delays.
+sample of its presentation time. RTL and gate-level results are the whole run's bench and
+gatesim checks, and the SDF runs are `make stop-sdf` on the routed netlist with the routed
+layout's delays (run R18).
 
 | Scenario | RTL bench | Synthesized netlist | Routed netlist | Routed, SDF slow | Routed, SDF fast |
 |---|---|---|---|---|---|
@@ -187,27 +199,26 @@ stop-sdf` on the routed netlist with the routed layout's delays.
 
 The other nine bench runs (`workload`, `latency`, `parser`, `registers`, `rate_loop`,
 `reset_fab`, `reset_dsp`, `reset_ref`, `holdover`) pass on the RTL and on both netlists in the
-same run. The gate-level runs start from four initial states each.
+same run. The gate-level runs start from four initial states each. On the first gated layout
+(run R17) `stop_carrier` failed at the slow corner on `s_axis_tready`'s delay, which the flow
+now takes straight from its register (run R18).
 
 `make far-reset-sdf` runs `reset_dsp`, `reset_ref` and `stop_carrier` the same way with 40
-offsets in their reset and stop sweeps. On the R11 layout `reset_ref` and `stop_carrier` pass
-at both corners, and `reset_dsp` fails only its check that `if_data` is 0 at the first
-falling clk_dsp edge after `rst_dsp_n` falls (see Known limits). It is not one of the own
-checks of `make signoff`.
+offsets in their reset and stop sweeps; it is not one of the own checks of `make signoff`.
 
 ## Hand-off
 
 `make views` builds the hand-off views of the routed block into `build/flow/views/`, `make
 check-views` reads them back in a fresh session against the block's own timing, and `make
-check-abstract` compares the abstract's outline, pins and obstructions with release 1.0's
-(`flow/abstract_1.0.txt`). The release 1.2 views come from `make change-signoff` into
-`build/change/flow/views/`, under the same names, and their spare list marks the four spare
-cells that the change uses (integration notes, Release 1.2 views).
+check-abstract` compares the abstract with release 1.0's (`flow/abstract_1.0.txt`: pin edges,
+order and layers, obstruction kinds) and with the derived outline, and shape by shape with
+release 1.3's own summary (`flow/abstract_1.3.txt`). The integration notes give the new
+abstract, the fine gate list and the power table.
 
 | File | Contents |
 |---|---|
 | `sirtaki_duc.gds` | routed layout with the cells and SRAMs merged |
-| `sirtaki_duc.lef` | abstract: signal pins on Metal3 and Metal4, supply pins on TopMetal1, as in release 1.0 |
+| `sirtaki_duc.lef` | abstract: signal pins on Metal3 and Metal4 on release 1.0's edges and in its order, supply pins on TopMetal1 |
 | `sirtaki_duc_slow.lib`, `sirtaki_duc_fast.lib` | timing models at the slow and fast corners, each written with one corner loaded |
 | `sirtaki_duc_slow.spef`, `sirtaki_duc_fast.spef` | extracted parasitics |
 | `sirtaki_duc.v`, `sirtaki_duc.pg.v` | routed netlist without and with supply connections |
@@ -219,17 +230,47 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
 
 ## Known limits and open points
 
-- Release 1.2: `make far-reset-sdf` and the kit's extra DRC and density rules ran on the 1.2
-  layout beside the release build (run R15), with the outcomes of the R11 layout: the
-  `reset_dsp` sweep fails at both corners on the torn `if_data` sample (below; trial counts
-  equal R11's, `runs/far_reset_sdf_1_2.txt`), and only density rules have markers (below).
-- The base check compares the rebuilt DEF with a digest written from run R14's rebuild of the
-  release 1.1 sources, since the R11 DEF itself is no longer at hand. That rebuild's 17
-  record figures equal R11's to the last digit, R12 had rebuilt R11 byte for byte, and the
-  fresh-clone build of R15 matched the digest.
-- The release 1.2 closed-loop runs (`slow_stream`, `slew_stream`) run on the RTL only, in the
-  simulator; the step clamp case runs on the RTL and both netlists. The bench's twelve runs
-  take 36 to 41 s of Verilator time together, at the sign-off command's 40 s guide.
+- Mutants of release 1.3 (open, `tb/pending`): the general draw of the gated RTL catches 24 of
+  30 (80%, bar 85%), the control draw 18 of 20. Survivors 17 (`scan_en` held at 1 on
+  `u_dsp_timebase.u_slew_floor_gate`, so `slew_floor` follows the error on every cycle) and 19
+  (`u_time_snapshot.fab_hold_valid` stuck at 1, a late check on an invalid time snapshot) are
+  new. Their tests are `tests/bench_renewal/survivor_17_slew_lost.patch` and
+  `tests/bench_renewal/survivor_19_late_without_time.patch`; in a scratch copy each fails on its
+  mutant and passes on the RTL, and the draw then catches 26 of 30. The locked testbench cannot
+  take them, so the release run waits for the bench renewed with them. Control survivor 108
+  (`write_addr[5:2] == REG_STREAM_ID` stuck at 1 in `stream_id`'s data select) is new as well
+  and has no test: the gate of `stream_id` opens only on a write to `STREAM_ID` while `scan_en`
+  is low, so the mutant differs only with `scan_en` high, which the bench never drives. The
+  other survivors are release 1.2's (numbers of this draw: 3, 12, 28, 31 and 91, explained
+  below under their release 1.2 numbers 3, 11, 8, 31 and 90).
+- Release 1.3 has no fresh-clone `make signoff` and no `--release` run yet: with the mutant item
+  open, the release bars cannot pass.
+- Registers whose reset value is not zero stay ungated (the playout buffers' `desc_free`, the
+  parser's `late_guard_ps` and `sample_period_ps`, 88 bits). The bench holds reset low from time
+  zero, and the simulator applies such a reset only at a clock edge, so behind a closed gate
+  they would start at zero.
+- The power check charges a holding register 42.9 fJ a cycle, twice its CLK pin's table. With
+  the table alone the estimate's register saving halves, and release 1.3 would come to about
+  68 mW by the same estimate, still under 75 mW (Sirtaki-DUC specification, Power).
+  Glitch power is left out, as the activity comes from a run without cell delays.
+- `make enable-duty DUTY_BY=enables` finds load enables the way Yosys's `opt_dff` does, so
+  registers that hold through a next-value function (the AHB register file's counters) are
+  not counted as enabled in run R16.
+- `make gate-equivalence` proves functional mode only (`scan_en` and `test_mode` at 0), takes
+  each gate as an ideal enable (its latch timing is left to the timing checks), and compares
+  22 time snapshot bits that synthesis drops as unread only in the jobs of each synthesis
+  against its RTL.
+- The clock tree step hangs each SRAM's clock pin on a leaf of its output registers that
+  lies on the SRAM's own clock and has room under the fanout limit of 8; where no leaf has
+  room the step stops with an error (seen once, on a placement that was not kept).
+- `make rate-loop-check` replays only the first stream of the release 1.2 bench's `rate_loop`
+  run; the step clamp cases that follow restart both carriers.
+- The closed-loop runs (`slow_stream`, `slew_stream`) run on the RTL only, in the simulator;
+  the step clamp case runs on the RTL and both netlists. The bench's twelve runs took 42 s of
+  Verilator time in run R17 and 62 s in run R18, which ran beside other jobs, against the
+  sign-off command's 40 s guide.
+- The kit's extra DRC rules and density rules were not run on the release 1.3 layout (runs on
+  the R11 and release 1.2 layouts found density markers only, below).
 
 - R4-8 of the design review stays open: no mode constrains scan capture and `scan_en` is
   not timed as a signal. Its workaround for the tester is in the design review.
@@ -309,8 +350,8 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   Metal1 to Metal5 in the middle and east of the L, are under the kit's minimums. Fill is
   left to the chip; no fill step was written for the block.
 - Size: the planned size of about 32,000 instances was an estimate made before the RTL; the
-  block has 83,099 synthesized cells with `CARRIERS` at its minimum of 2, within the
-  specification's limit (specification, Size).
+  block has 75,642 synthesized cells in release 1.3 (83,126 in release 1.2) with `CARRIERS` at
+  its minimum of 2, within the specification's limit (specification, Size).
 
 ## Building
 
@@ -320,15 +361,16 @@ Which tool runs each step, and their versions, is in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests (the block and the rate loop), bench on the RTL with coverage and mutants (`signoff run --only lock,design,bench,coverage,mutants`), the change's lock, design and bench on the patched sources, flow through placement with the floorplan check and equivalence, `signoff run --early` on the placed design, scan shift and reset simulations, and the `step_count` run |
+| `make ci` | the test command: model self-tests (the block and the rate loop), bench on the RTL with coverage and mutants (`signoff run --only lock,design,bench,coverage,mutants`, which ends open on the listed mutant item), flow through placement with the floorplan check and equivalence, `signoff run --early` on the placed design, scan shift and reset simulations, and the `step_count` run |
 | `make place` | synthesis to detailed placement |
 | `make gds` | every stage to GDS, the ECO stage included |
-| `make signoff` | every stage to GDS and the hand-off views, then the whole `signoff run` and every own check (floorplan, clock tree, reset timing, views, abstract, scan shift, reset simulation, clock stops with SDF, `step_count` run, rate loop model against the RTL) for release 1.1, then `make change-signoff` |
-| `make change` | release 1.2 on the release 1.1 database: base digest check, patch derivation and proof, rewiring, patch route, splice, GDS, the patched RTL's synthesis and the patch picture (`build/change/`) |
-| `make change-signoff` | the release 1.2 views and reports, the patch timing (`make change-timing`), the whole `signoff run signoff/sirtaki_duc_eco.toml`, and every own check on the 1.2 layout (`make change-checks`, with the step clamp and closed-loop stream runs of `eco/bench.mk`) |
-| `make check-base`, `make base-digest` | the rebuilt base DEF against the release 1.1 digest; writing that digest (run once, from the R11 layout) |
-| `make rate-loop-check` | the rate loop model against `rate_loop.sv` on random updates at both limits, and against the bench's `rate_loop` run |
-| `make views`, `make check-views`, `make check-abstract` | the hand-off views of the routed block, their check, and the abstract against release 1.0's |
+| `make signoff` | every stage to GDS and the hand-off views, then the whole `signoff run` and every own check: floorplan, clock tree with every gate's branch, reset timing, views, abstract, scan shift, reset simulation, clock stops with SDF, `step_count`, the rate loop model against the RTL, the step clamp and closed-loop stream runs, the gated RTL against release 1.2's, and the gating report with the gates' enable duty |
+| `make rate-loop-check` | the rate loop model against `rate_loop.sv` on random updates, and against the bench's `rate_loop` run |
+| `make step-clamp-sim`, `make rate-stream-sims` | the bench's `rate_loop` run with the step clamp cases, and the closed-loop `slow_stream` and `slew_stream` runs at 1,000 ppm slow |
+| `make gate-equivalence` | the gated RTL proved equal to the release 1.2 RTL (commit `2ec4a1d`), register by register |
+| `make enable-duty`, `make gating-report` | the enable duty of every clock gate on the workload run (`DUTY_BY=enables`: of every load enable group of the RTL), and the registers behind each gate counted on the routed netlist |
+| `make power-units`, `make gating-estimate`, `make power-sources` | power by part and unit from a sign-off run's instance table; the saving that a duty table predicts against an ungated power run; the feed points of the power check from the routed DEF |
+| `make views`, `make check-views`, `make check-abstract` | the hand-off views of the routed block, their check, and the abstract against release 1.0's edges and order and release 1.3's summary |
 | `make size-table` | cells, registers and area of each unit |
 | `make far-reset-sdf` | the far-reset and carrier-stop sweeps of `reset_dsp`, `reset_ref` and `stop_carrier` on the routed netlist with the layout's delays at both corners, 40 offsets each, with the timing check reports grouped by register (about 20 minutes on 4 threads; not part of `make signoff`) |
 
