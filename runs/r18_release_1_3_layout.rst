@@ -159,7 +159,8 @@ Verification
      - proved: 12,330 registers paired by name with release 1.2's, each fine gate its
        registers' enable
    * - ``make stop-sdf``: ``stop_carrier``, ``stop_dsp``, ``stop_ref`` at slow and fast
-     - see the note below
+     - 6 of 6 in one run of 725 s after commit ``8e5313c`` (the fast SDF's three negative
+       delays of ``_088536_`` taken as 0)
    * - ``make scan-sim``, ``make reset-sim``
      - 8 of 8 chains, 14 of 14
    * - ``make step-count-sim``, ``step-clamp-sim``, ``rate-stream-sims``
