@@ -217,7 +217,8 @@ Excerpts: ``signoff_whole.txt`` (the R11 run), ``signoff_release.txt`` (the R12 
 the R7 release run's excerpt is in the history of this file), ``clock_reset.txt`` (the clock
 tree and reset timing reports of the R11 layout), ``far_reset_sdf.txt`` (the grouped timing
 check reports of ``make far-reset-sdf`` on the R11 layout), ``far_reset_sdf_1_2.txt`` (the same on
-the release 1.2 layout, R15), ``signoff_release_1_2.txt`` (the R15 release run), ``views_check.txt`` (the views
+the release 1.2 layout, R15; ``far_reset_sdf_1_3.txt`` on the release 1.3 layout, R18, with
+the reports at fine gates traced), ``signoff_release_1_2.txt`` (the R15 release run), ``views_check.txt`` (the views
 check of the R11 layout), ``signoff_drc.txt`` (the kit's extra DRC rules, newest run first),
 ``signoff.csv`` (figures recorded by the R18 run for ``sirtaki_duc``, and by the R14 runs for
 ``sirtaki_duc_eco``, the release 1.2 change's configuration, which builds from commit ``b088b73``), ``signoff_whole_1_3.txt`` (the R18 run), ``signoff_change.txt`` (the R14 run of the change's configuration). Pictures: ``placed_units.png`` (global

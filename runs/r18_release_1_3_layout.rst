@@ -171,6 +171,16 @@ Verification
        descriptors with no difference
    * - floorplan, clock tree, reset timing, views, abstract, gating report
      - pass
+   * - ``make far-reset-sdf`` (``far_reset_sdf_1_3.txt``)
+     - as on releases 1.1 and 1.2: ``reset_ref`` and ``stop_carrier`` pass at both corners,
+       ``reset_dsp`` fails at both on the torn ``if_data`` sample of the cycle that
+       ``rst_dsp_n`` is asserted; every trial count equals release 1.2's
+
+Of the far-reset reports, 18 slow and 5 fast fall at the GATE pins of fine gates and 39 at
+registers behind them. Each was traced with a probe in a rerun. Their registers were in reset
+at that edge or were cleared before the next one, or the value taken was never used (the
+table write data, ``capture_tick``), or the word was written again before it was read
+(``fifo_word``). None leaves a register with a wrong value that is later read.
 
 The mutant draw's new survivors (17 and 19) have their tests in ``tests/bench_renewal/``,
 and the release run waits for the bench renewed with them.

@@ -269,6 +269,14 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   the step clamp case runs on the RTL and both netlists. The bench's twelve runs took 42 s of
   Verilator time in run R17 and 62 s in run R18, which ran beside other jobs, against the
   sign-off command's 40 s guide.
+- `make far-reset-sdf` on the release 1.3 layout (run R18, `runs/far_reset_sdf_1_3.txt`) ends as
+  on releases 1.1 and 1.2: `reset_dsp` fails at both corners on the torn `if_data` sample
+  (below), `reset_ref` and `stop_carrier` pass, and every trial count equals release 1.2's. Its
+  reports at fine gates' enable pins and at registers behind them were traced: the registers
+  were in reset at that edge or cleared before the next, or the value was not used, or the word
+  was written again before it was read. A `rst_ref_n` that meets the DSP time base's capture
+  while `pub_valid` is 1 could tear both the tick and its valid bit; no run has that case, and
+  the capture path is release 1.2's.
 - The kit's extra DRC rules and density rules were not run on the release 1.3 layout (runs on
   the R11 and release 1.2 layouts found density markers only, below).
 
