@@ -176,8 +176,8 @@ Verification
        ``reset_dsp`` fails at both on the torn ``if_data`` sample of the cycle that
        ``rst_dsp_n`` is asserted; every trial count equals release 1.2's
 
-Of the far-reset reports, 18 slow and 5 fast fall at the GATE pins of fine gates and 39 at
-registers behind them. Each was traced with a probe in a rerun. Their registers were in reset
+Of the far-reset reports, 13 at the slow corner and 5 at the fast one fall at the GATE pins
+of fine gates, beside two at power-up in each slow run, and 53 at registers behind fine gates. Each was traced with a probe in a rerun. Their registers were in reset
 at that edge or were cleared before the next one, or the value taken was never used (the
 table write data, ``capture_tick``), or the word was written again before it was read
 (``fifo_word``). None leaves a register with a wrong value that is later read.
