@@ -1229,8 +1229,8 @@ Release 1.2 views
 -----------------
 
 Release 1.2 is a metal-only change of release 1.1 (Sirtaki-DUC specification, Rate
-loop). Its views are built by ``make change-signoff`` into ``build/change/flow/views/``
-under the same names. The outline, pins, obstructions, cells and their places are those
+loop). Its views are built from commit ``b088b73`` by ``make change-signoff`` into
+``build/change/flow/views/`` under the same names. The outline, pins, obstructions, cells and their places are those
 of release 1.1, so the LEF abstract is unchanged and a chip floorplanned on 1.1 takes
 1.2 without change. Four spare cells are used, two per carrier, and the spare list marks
 them ``used``:
