@@ -219,6 +219,13 @@ The 145 groups save 26.91 mW in registers and 5.22 mW of leaf clock network, les
 is 13.7 mW, the saving 18.7 mW and the result 70.7 mW, inside the review's 69 to 73 mW.
 Either way the goal of 75 mW holds with room.
 
+Each of the three scripts was seen to fail on a bad input. ``enable_duty.py`` stops on a run
+without BENCH PASS (``+test=no_such_run``), on a log with a clock's edge count at 0, on a
+garbled or missing count line and on a missing SRAM model. ``power_units.py`` stops on a row
+cut short, on a row whose parts do not add up, on a total that differs from the run's
+recorded one, on a missing or unfinished clock log and on a cell found in no Liberty.
+``gating_estimate.py`` stops on a missing duty table and on a table cut short.
+
 Not covered here: glitch power (the power check's activity comes from a run without
 cell delays), and the growth of the clock tree below the new gates, which shows only in
 the gated layout.

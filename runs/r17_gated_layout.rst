@@ -55,6 +55,17 @@ obstructions of the same kinds, and the outline equal to the derived plan. The 1
 points of the power check (594 on VDD, 563 on VSS) come from the new TopMetal1 straps
 (``make power-sources``).
 
+The new own checks were each seen to fail on a bad input. The abstract check's comparison
+with release 1.0 fails on a LEF with two pins swapped along the west edge ("out of order")
+and on one with the Metal4 obstruction and pins moved to Metal3; a pin moved by one track
+passes it and fails the shape comparison with release 1.3's summary, as the planted fault
+``abstract_pin_moved`` shows in the faults check. The clock check fails with its limits
+lowered in a scratch run (insertion over 1.6 ns, skew over 0.09 ns) and on a database with
+no clock gates. The gating report fails on a register line with its clock pin cut, on a
+netlist without gates and on a duty table that names no gate of the netlist. ``make
+gate-equivalence`` fails (exit 1, 24 differing points) on a copy of the gated RTL with
+``pause1`` dropped from ``offset_load``.
+
 Timing and layout, class by class
 ---------------------------------
 
