@@ -162,6 +162,15 @@ synthesized cell and macro area. A record of each run that decided something fol
      - 0
      - 0
      - 2.051
+   * - R19
+     - 44161cc
+     - release 1.3, fresh clone
+     - +0.686
+     - 0.000
+     - +0.097
+     - 0
+     - 0
+     - 2.051
 R1 is timed with ideal clocks and estimated wires, before the clock tree and hold repair. R3 is
 timed by the flow's own report (``make final-report``), the other runs by the sign-off command,
 whose hold figure is the fast corner's. Overflow is the global router's count in its final
@@ -212,6 +221,8 @@ Records
   part and unit against release 1.2, and its first whole run (run R17).
 - ``r18_release_1_3_layout.rst``: ``s_axis_tready`` taken from its register, and closure
   by class against release 1.2 with the whole run recorded (run R18).
+- ``r19_fresh_clone_1_3.rst``: release 1.3, ``make signoff`` from a fresh clone, with the
+  layout of R18 byte for byte (run R19).
 
 Excerpts: ``signoff_whole.txt`` (the R11 run), ``signoff_release.txt`` (the R12 release run;
 the R7 release run's excerpt is in the history of this file), ``clock_reset.txt`` (the clock

@@ -19,7 +19,10 @@ The run records are in `runs/`, and the tools that run each step in `tools/READM
 ## Status
 
 **Release 1.3**, on commit `eccfb38` (run R18), is open: its whole sign-off run ends in **SIGNOFF OPEN**,
-with every check passing except the mutant draw, which stands in `tb/pending`. Release 1.3 recovers
+with every check passing except the mutant draw, which stands in `tb/pending`. `make signoff` from a
+fresh clone of `44161cc` with an empty build folder rebuilt the same layout byte for byte, ended in
+SIGNOFF OPEN with 30 checks passed (record 19 of 19, faults 12 of 12), and every own check passed
+(run R19, `runs/r19_fresh_clone_1_3.rst`). Release 1.3 recovers
 power by fine clock gating with the function of release 1.2 unchanged. On the workload it draws
 **55.1 mW**, against 89.4 mW for release 1.2 and the target of at most 75 mW. The gated RTL's
 mutant draw has two new survivors (below), whose tests are patches against the locked testbench in
@@ -74,7 +77,7 @@ release run R15 and its power from run R16.
 | Coverage, lines and branches | 90% | 98.3% / 97.6% | 98.2% / 97.6% | met |
 | Mutants, general and control | 85% / 70% | 80% (24 of 30) / 90% (18 of 20) | 86.7% / 95% | open: bench renewal |
 | Static IR drop | 3% per rail | 0.050% | 0.0675% | met |
-| Fresh-clone release run | SIGNOFF PASS, release true | not run: waits for the renewed bench | SIGNOFF PASS, release true | open |
+| Fresh-clone release run | SIGNOFF PASS, release true | `make signoff` from a fresh clone: SIGNOFF OPEN, own checks pass (R19); `--release` not run, waits for the renewed bench | SIGNOFF PASS, release true | open |
 
 ### Release 1.2
 
@@ -243,8 +246,8 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   is low, so the mutant differs only with `scan_en` high, which the bench never drives. The
   other survivors are release 1.2's (numbers of this draw: 3, 12, 28, 31 and 91, explained
   below under their release 1.2 numbers 3, 11, 8, 31 and 90).
-- Release 1.3 has no fresh-clone `make signoff` and no `--release` run yet: with the mutant item
-  open, the release bars cannot pass.
+- Release 1.3 has no `--release` run yet: with the mutant item open, the release bars cannot
+  pass. The fresh-clone `make signoff` ran (run R19).
 - Registers whose reset value is not zero stay ungated (the playout buffers' `desc_free`, the
   parser's `late_guard_ps` and `sample_period_ps`, 88 bits). The bench holds reset low from time
   zero, and the simulator applies such a reset only at a clock edge, so behind a closed gate
