@@ -280,8 +280,9 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   was written again before it was read. A `rst_ref_n` that meets the DSP time base's capture
   while `pub_valid` is 1 could tear both the tick and its valid bit; no run has that case, and
   the capture path is release 1.2's.
-- The kit's extra DRC rules and density rules were not run on the release 1.3 layout (runs on
-  the R11 and release 1.2 layouts found density markers only, below).
+- The kit's extra DRC rules with density on the release 1.3 layout (`runs/signoff_drc.txt`,
+  3,505 s): 3 of 17 items pass, and only density rules have markers, as on the R11 and
+  release 1.2 layouts (below).
 
 - R4-8 of the design review stays open: no mode constrains scan capture and `scan_en` is
   not timed as a signal. Its workaround for the tester is in the design review.
@@ -355,7 +356,7 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   reset paths, so they are tighter than the block on those paths (integration notes,
   What the timing models leave out).
 - DRC: the sign-off runs check the kit's main rules. A run of their own with the extra rules
-  and the density rules on the R11 layout and on the release 1.2 layout (`runs/signoff_drc.txt`)
+  and the density rules on the R11, release 1.2 and release 1.3 layouts (`runs/signoff_drc.txt`)
   found markers of density rules only, the same on both: the block carries no Activ or metal fill, so the global densities of Activ,
   Metal1 to Metal5 and TopMetal1 and TopMetal2, and the 800 um window coverage of Activ and
   Metal1 to Metal5 in the middle and east of the L, are under the kit's minimums. Fill is
