@@ -19,15 +19,15 @@ The run records are in `runs/`, and the tools that run each step in `tools/READM
 ## Status
 
 **Release 1.3**, on commit `eccfb38` (run R18), is open: its whole sign-off run ends in **SIGNOFF OPEN**,
-with every check passing except the mutant draw, which stands in `tb/pending`. `make signoff` from a
+with every check passing except the mutant draw of the earlier bench. `make signoff` from a
 fresh clone of `44161cc` with an empty build folder rebuilt the same layout byte for byte, ended in
 SIGNOFF OPEN with 30 checks passed (record 19 of 19, faults 12 of 12), and every own check passed
 (run R19, `runs/r19_fresh_clone_1_3.rst`). Release 1.3 recovers
 power by fine clock gating with the function of release 1.2 unchanged. On the workload it draws
 **55.1 mW**, against 89.4 mW for release 1.2 and the target of at most 75 mW. The gated RTL's
-mutant draw has two new survivors (below), whose tests are patches against the locked testbench in
-`tests/bench_renewal/`. The release run (`signoff run --release` after `make signoff` from a fresh
-clone) waits until the testbench is renewed with them.
+mutant draw had two new survivors, 17 and 19; the testbench was renewed with a test for each (known
+limits, below), and the draw then catches 26 of 30 (run R20). The release run (`signoff run --release`
+after `make signoff` from a fresh clone) has not been made yet.
 
 What changed from release 1.2, and why:
 
@@ -75,9 +75,9 @@ release run R15 and its power from run R16.
 | Equivalence with the RTL (sign-off) | proved | pass; 491 of 38,239 compare points on 20,000 random cycles | the same kind | met as the sign-off command judges it |
 | Gated RTL against release 1.2 RTL (own) | proved | proved, 12,330 registers paired | | met |
 | Coverage, lines and branches | 90% | 98.3% / 97.6% | 98.2% / 97.6% | met |
-| Mutants, general and control | 85% / 70% | 80% (24 of 30) / 90% (18 of 20) | 86.7% / 95% | open: bench renewal |
+| Mutants, general and control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20), renewed bench (R20) | 86.7% / 95% | met |
 | Static IR drop | 3% per rail | 0.050% | 0.0675% | met |
-| Fresh-clone release run | SIGNOFF PASS, release true | `make signoff` from a fresh clone: SIGNOFF OPEN, own checks pass (R19); `--release` not run, waits for the renewed bench | SIGNOFF PASS, release true | open |
+| Fresh-clone release run | SIGNOFF PASS, release true | `make signoff` from a fresh clone: SIGNOFF OPEN, own checks pass (R19); `--release` not run yet | SIGNOFF PASS, release true | open |
 
 ### Release 1.2
 
@@ -233,21 +233,20 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
 
 ## Known limits and open points
 
-- Mutants of release 1.3 (open, `tb/pending`): the general draw of the gated RTL catches 24 of
-  30 (80%, bar 85%), the control draw 18 of 20. Survivors 17 (`scan_en` held at 1 on
-  `u_dsp_timebase.u_slew_floor_gate`, so `slew_floor` follows the error on every cycle) and 19
-  (`u_time_snapshot.fab_hold_valid` stuck at 1, a late check on an invalid time snapshot) are
-  new. Their tests are `tests/bench_renewal/survivor_17_slew_lost.patch` and
-  `tests/bench_renewal/survivor_19_late_without_time.patch`; in a scratch copy each fails on its
-  mutant and passes on the RTL, and the draw then catches 26 of 30. The locked testbench cannot
-  take them, so the release run waits for the bench renewed with them. Control survivor 108
-  (`write_addr[5:2] == REG_STREAM_ID` stuck at 1 in `stream_id`'s data select) is new as well
-  and has no test: the gate of `stream_id` opens only on a write to `STREAM_ID` while `scan_en`
-  is low, so the mutant differs only with `scan_en` high, which the bench never drives. The
-  other survivors are release 1.2's (numbers of this draw: 3, 12, 28, 31 and 91, explained
-  below under their release 1.2 numbers 3, 11, 8, 31 and 90).
-- Release 1.3 has no `--release` run yet: with the mutant item open, the release bars cannot
-  pass. The fresh-clone `make signoff` ran (run R19).
+- Mutants of release 1.3: the locked testbench was renewed with the two tests that answered the
+  first gated RTL's new survivors 17 and 19. Both now stand in `tb/`: `slew_lost_after_dsp_reset`
+  in `tb/time_cases.svh` (run `holdover`: a holdover return soon after `rst_dsp_n`, whose slew
+  loses ground, must end in a step within 150 us) and `no_late_without_time` in
+  `tb/sirtaki_duc_tb.sv` (run `registers`: a packet stamped at second 0 while the DSP time is
+  invalid is accepted, not dropped as late). With them the general draw catches 26 of 30
+  (86.7%, bar 85%) and the control draw 18 of 20 (90%) (run R20, `runs/r20_release_1_3.rst`).
+  The survivors are 3, 12, 28 and 31 (general) and 91 and 108 (control). Control survivor 108
+  (`write_addr[5:2] == REG_STREAM_ID` stuck at 1 in `stream_id`'s data select) has no test: the
+  gate of `stream_id` opens only on a write to `STREAM_ID` while `scan_en` is low, so the mutant
+  differs only with `scan_en` high, which the bench never drives. The others are release 1.2's
+  survivors (explained below under their release 1.2 numbers 3, 11, 8, 31 and 90).
+- Release 1.3 has no `--release` run yet: it runs from a fresh clone of the commit that carries
+  the renewed bench. The fresh-clone `make signoff` of the earlier bench ran (run R19).
 - Registers whose reset value is not zero stay ungated (the playout buffers' `desc_free`, the
   parser's `late_guard_ps` and `sample_period_ps`, 88 bits). The bench holds reset low from time
   zero, and the simulator applies such a reset only at a clock edge, so behind a closed gate
@@ -373,7 +372,7 @@ Which tool runs each step, and their versions, is in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests (the block and the rate loop), bench on the RTL with coverage and mutants (`signoff run --only lock,design,bench,coverage,mutants`, which ends open on the listed mutant item), flow through placement with the floorplan check and equivalence, `signoff run --early` on the placed design, scan shift and reset simulations, and the `step_count` run |
+| `make ci` | the test command: model self-tests (the block and the rate loop), bench on the RTL with coverage and mutants (`signoff run --only lock,design,bench,coverage,mutants`, which ends partial with every item it runs passing), flow through placement with the floorplan check and equivalence, `signoff run --early` on the placed design, scan shift and reset simulations, and the `step_count` run |
 | `make place` | synthesis to detailed placement |
 | `make gds` | every stage to GDS, the ECO stage included |
 | `make signoff` | every stage to GDS and the hand-off views, then the whole `signoff run` and every own check: floorplan, clock tree with every gate's branch, reset timing, views, abstract, scan shift, reset simulation, clock stops with SDF, `step_count`, the rate loop model against the RTL, the step clamp and closed-loop stream runs, the gated RTL against release 1.2's, and the gating report with the gates' enable duty |
