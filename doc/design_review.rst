@@ -686,11 +686,12 @@ release 1.3 (Sirtaki-DUC specification, Power and Outline).
      - Each load condition stays one expression with its release 1.2 text. The mutant
        check runs on the first gated RTL, a new survivor gets its test as a patch
        against the bench, and the release waits for the renewed bench.
-     - The mutant check on the first gated RTL catches 24 of 30 in the general draw and
-       18 of 20 in the control draw. Survivors 17 and 19 are new, and their tests are
-       in ``tests/bench_renewal/``. With both patches the general draw catches 26 of 30.
+     - The mutant check on the first gated RTL caught 24 of 30 in the general draw and
+       18 of 20 in the control draw (run R17). Survivors 17 and 19 were new. The
+       testbench was renewed with a test for each, and in run R20 (the release run of
+       release 1.3) the general draw catches 26 of 30 and the control draw 18 of 20.
        Control survivor 108, also new, differs only with ``scan_en`` high and has no
-       test. The release waits for the renewed bench.
+       test.
    * - G-4
      - The plan's counts of registers per branch are counts of the synthesized netlist,
        while the routed tree has other sink counts.

@@ -1266,7 +1266,8 @@ Release 1.3 has its own outline, derived again at 52% after the fine clock gates
 (Sirtaki-DUC specification, Outline), so its abstract differs from that of releases 1.0
 to 1.2, and a chip floorplanned on 1.2 changes with it. Every signal pin keeps its edge,
 its order along the edge and its layer, and the obstructions cover the same layers. The
-views are built by ``make views`` into ``build/flow/views`` under the same names.
+views are built from commit ``ba153f6`` by ``make views`` into ``build/flow/views`` under the
+same names (release run R20; the layout is that of run R18 byte for byte).
 
 .. list-table::
    :header-rows: 1
@@ -1392,10 +1393,11 @@ ports against the budget above and relies on that sign-off for the block's insid
 Measured figures
 ================
 
-The figures are those of release 1.3, which has no release run yet. They come from the
-gated layout of commit ``eccfb38``, from the project's clock and reset checks on that
-layout (``make check-clocks`` and ``make check-resets``) and from the whole sign-off run
-on it, together run R18. The limits are those of the Sirtaki-DUC specification, Clock
+The figures are those of release 1.3. They come from the gated layout of commit
+``eccfb38``, from the project's clock and reset checks on that layout (``make
+check-clocks`` and ``make check-resets``) and from the whole sign-off run on it, together
+run R18. The release run R20 (commit ``ba153f6``) rebuilt the same layout byte for byte and
+gave the same figures. The limits are those of the Sirtaki-DUC specification, Clock
 tree and Clock and reset scheme.
 
 Insertion delay is the latest arrival of the rising clock edge at a register or SRAM

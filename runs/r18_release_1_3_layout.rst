@@ -154,7 +154,7 @@ Verification
    * - mutants, general and control
      - 80% (24 of 30) and 90% (18 of 20), open in ``tb/pending``
    * - equivalence (sign-off), rtl, structure, crossings
-     - 6 of 6, 7 of 7 (491 of 38,239 points on random cycles), 7 of 7, 23 of 23
+     - 6 of 6, 7 of 7 (489 of 38,239 points on random cycles), 7 of 7, 23 of 23
    * - ``make gate-equivalence``
      - proved: 12,330 registers paired by name with release 1.2's, each fine gate its
        registers' enable

@@ -18,26 +18,26 @@ The run records are in `runs/`, and the tools that run each step in `tools/READM
 
 ## Status
 
-**Release 1.3**, on commit `eccfb38` (run R18), is open: its whole sign-off run ends in **SIGNOFF OPEN**,
-with every check passing except the mutant draw of the earlier bench. `make signoff` from a
-fresh clone of `44161cc` with an empty build folder rebuilt the same layout byte for byte, ended in
-SIGNOFF OPEN with 30 checks passed (record 19 of 19, faults 12 of 12), and every own check passed
-(run R19, `runs/r19_fresh_clone_1_3.rst`). Release 1.3 recovers
-power by fine clock gating with the function of release 1.2 unchanged. On the workload it draws
-**55.1 mW**, against 89.4 mW for release 1.2 and the target of at most 75 mW. The gated RTL's
-mutant draw had two new survivors, 17 and 19; the testbench was renewed with a test for each (known
-limits, below), and the draw then catches 26 of 30 (run R20). The release run (`signoff run --release`
-after `make signoff` from a fresh clone) has not been made yet.
+**Release 1.3**, on commit `ba153f6` (run R20): `make signoff` from a fresh clone with an empty
+build folder and `signoff run signoff/sirtaki_duc.toml --release` on the same build both ended in
+**SIGNOFF PASS** (31 checks, lock compared, record 19 of 19, faults 12 of 12), and every own check
+passed (`runs/r20_release_1_3.rst`). The layout is run R18's byte for byte (DEF digest
+`6e4bb884...`): RTL, constraints and flow are those of commit `eccfb38`, and `ba153f6` renewed the
+testbench to the specification's locked bench, which added tests for the two mutants that
+survived the first gated RTL. Release 1.3 recovers power by fine clock gating with the function of
+release 1.2 unchanged. On the workload it draws **55.1 mW**, against 89.4 mW for release 1.2 and
+the target of at most 75 mW.
 
 What changed from release 1.2, and why:
 
 | Change | Reason |
 |---|---|
-| The main line holds release 1.2's function: the step clamp in `rtl/rate_loop.sv`, its bench cases and runs in `tb/`, `model/`, `tests/cases/`, `design.json` and the Makefile. The metal-only change stage left the main line | release 1.3 starts from release 1.2's function; the locked testbench is release 1.2's |
+| The main line holds release 1.2's function: the step clamp in `rtl/rate_loop.sv`, its bench cases and runs in `tb/`, `model/`, `tests/cases/`, `design.json` and the Makefile. The metal-only change stage left the main line | release 1.3 starts from release 1.2's function; the locked testbench was then release 1.2's |
 | 133 fine clock gates (`clock_gate`, `sg13g2_slgcp_1`) in front of 6,768 register bits with a load enable. Each enable is the group's release 1.2 load condition with its 1.2 text, and the hold branches go | 7,763 enabled bits were clocked on every edge while holding (run R16); design review G-1, G-3 |
 | The L derived again at 52% from the first gated synthesis: 3,044.16 x 1,761.48 um (5,362,227 um2), same proportions, notch, SRAM strips, pin edges, order and layers; feed points on the new straps | the gates took 60,000 um2 out of the cells, and the 1.0 outline would hold them at 50.8%; design review G-2 |
 | `s_axis_tready` buffered straight from the parser's stall register (flow step, `DIRECT_PORTS`) | the gated layout's tree put the port 5.39 ns after the clock edge, after the falling edge where a fabric source samples it (run R17) |
 | Power goal `power_mw` at most 75 in `signoff/sirtaki_duc.toml`; `clock_power_mw` and `sequential_power_mw` recorded | the target of release 1.3 |
+| The testbench renewed to the specification's locked bench, with two new cases: a holdover return after `rst_dsp_n` whose slew loses ground must step within 150 us (`holdover`), and a packet stamped at second 0 while the DSP time is invalid is accepted (`registers`) | mutants 17 and 19 of the first gated RTL survived the release 1.2 bench, and the draw stood at 24 of 30 (run R17); design review G-3 |
 
 Ports, pin edges and order, clocks, modes, constraints, margins, the latency (31 cycles), every
 register address and field, and the reset and clock-stop behaviour are those of release 1.2. The
@@ -47,16 +47,17 @@ register by register, each fine gate taken as its registers' enable.
 
 | Release | Commit | Build | Sign-off configuration |
 |---|---|---|---|
-| 1.3 | `eccfb38` | `make signoff` | `signoff/sirtaki_duc.toml` |
+| 1.3 | `ba153f6` (RTL, constraints and flow of `eccfb38`) | `make signoff` | `signoff/sirtaki_duc.toml` |
 | 1.2 | `b088b73` | `git checkout b088b73`, `make signoff` (builds 1.1, then the change with `make change-signoff`) | `signoff/sirtaki_duc_eco.toml` of that commit |
 | 1.1 | `d604fda` | `git checkout d604fda`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
 | 1.0 | `7bb98bf` | `git checkout 7bb98bf`, `make signoff` | as recorded in `runs/r7_release.rst` |
 
-Figures of release 1.3 come from run R18 (the whole sign-off run with `--record` and the own
-checks on the same layout, `runs/r18_release_1_3_layout.rst`), beside release 1.2's from the
-release run R15 and its power from run R16.
+Figures of release 1.3 come from the release run R20 (`runs/r20_release_1_3.rst`) and the own
+checks of its `make signoff`, beside release 1.2's from the release run R15 and its power from
+run R16. Apart from the bench's figures they equal run R18's, whose layout R20 rebuilt byte for
+byte.
 
-| Target | Limit | Release 1.3 (R18) | Release 1.2 (R15, R16) | State |
+| Target | Limit | Release 1.3 (R20) | Release 1.2 (R15, R16) | State |
 |---|---|---|---|---|
 | Power on the workload | at most 75 mW | 55.1 mW (clock 11.5, registers 27.4, logic 7.8, SRAMs 8.4) | 89.4 mW (19.7, 53.2, 8.2, 8.4) | met |
 | Die area, bounding box of the L | 5,460,000 um2 | 5,362,227 um2 | 5,449,188 um2 | met |
@@ -72,12 +73,12 @@ release run R15 and its power from run R16.
 | Rate loop range, 15 MS/s stream at 1,000 ppm slow | held | 243 ns largest presentation error; slew of 8.48 ms followed | the same | met |
 | DRC (main rules), LVS, routing, antenna | clean | clean | clean | met |
 | Clock stops with the layout's delays (own) | pass | 6 of 6 | 6 of 6 | met |
-| Equivalence with the RTL (sign-off) | proved | pass; 491 of 38,239 compare points on 20,000 random cycles | the same kind | met as the sign-off command judges it |
+| Equivalence with the RTL (sign-off) | proved | pass; 489 of 38,239 compare points on 20,000 random cycles | the same kind | met as the sign-off command judges it |
 | Gated RTL against release 1.2 RTL (own) | proved | proved, 12,330 registers paired | | met |
-| Coverage, lines and branches | 90% | 98.3% / 97.6% | 98.2% / 97.6% | met |
-| Mutants, general and control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20), renewed bench (R20) | 86.7% / 95% | met |
+| Coverage, lines and branches | 90% | 98.5% / 97.9% | 98.2% / 97.6% | met |
+| Mutants, general and control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | 86.7% / 95% | met |
 | Static IR drop | 3% per rail | 0.050% | 0.0675% | met |
-| Fresh-clone release run | SIGNOFF PASS, release true | `make signoff` from a fresh clone: SIGNOFF OPEN, own checks pass (R19); `--release` not run yet | SIGNOFF PASS, release true | open |
+| Fresh-clone release run | SIGNOFF PASS, release true | SIGNOFF PASS, release true; `make signoff` SIGNOFF PASS and every own check passing | SIGNOFF PASS, release true | met |
 
 ### Release 1.2
 
@@ -167,7 +168,7 @@ says otherwise.
 
 ### Clock trees and resets per domain
 
-Own checks on the R18 layout (`make check-clocks`, `make check-resets`), in ns. Skew is the
+Own checks on the R18 layout (`make check-clocks`, `make check-resets`), in ns; run R20 gave the same figures on the same layout. Skew is the
 spread of the arrivals over all the domain's sinks, those behind the 133 fine gates included;
 `make check-clocks` also reports every gate's branch.
 
@@ -192,7 +193,7 @@ Each scenario stops a clock in mid-traffic; the running carrier is compared with
 sample for sample, and a restarted carrier's first scheduled sample must leave within one IF
 sample of its presentation time. RTL and gate-level results are the whole run's bench and
 gatesim checks, and the SDF runs are `make stop-sdf` on the routed netlist with the routed
-layout's delays (run R18).
+layout's delays (run R18, and again in run R20).
 
 | Scenario | RTL bench | Synthesized netlist | Routed netlist | Routed, SDF slow | Routed, SDF fast |
 |---|---|---|---|---|---|
@@ -245,8 +246,6 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   gate of `stream_id` opens only on a write to `STREAM_ID` while `scan_en` is low, so the mutant
   differs only with `scan_en` high, which the bench never drives. The others are release 1.2's
   survivors (explained below under their release 1.2 numbers 3, 11, 8, 31 and 90).
-- Release 1.3 has no `--release` run yet: it runs from a fresh clone of the commit that carries
-  the renewed bench. The fresh-clone `make signoff` of the earlier bench ran (run R19).
 - Registers whose reset value is not zero stay ungated (the playout buffers' `desc_free`, the
   parser's `late_guard_ps` and `sample_period_ps`, 88 bits). The bench holds reset low from time
   zero, and the simulator applies such a reset only at a clock edge, so behind a closed gate
@@ -268,8 +267,8 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
 - `make rate-loop-check` replays only the first stream of the release 1.2 bench's `rate_loop`
   run; the step clamp cases that follow restart both carriers.
 - The closed-loop runs (`slow_stream`, `slew_stream`) run on the RTL only, in the simulator;
-  the step clamp case runs on the RTL and both netlists. The bench's twelve runs took 42 s of
-  Verilator time in run R17 and 62 s in run R18, which ran beside other jobs, against the
+  the step clamp case runs on the RTL and both netlists. The renewed bench's twelve runs took 41 to 52 s of
+  simulator time in run R20 (51 s with no other job on the machine, 42 s in CI), against the
   sign-off command's 40 s guide.
 - `make far-reset-sdf` on the release 1.3 layout (run R18, `runs/far_reset_sdf_1_3.txt`) ends as
   on releases 1.1 and 1.2: `reset_dsp` fails at both corners on the torn `if_data` sample
