@@ -197,6 +197,25 @@ size-table: $(SYNTH)/$(DESIGN).v
 	  --expand 'g_carrier[0]' 'g_carrier[1]' 'g_carrier[0].u_branch' 'g_carrier[1].u_branch' \
 	  --source "$(SIZE_SOURCE)" --output $(UNITS)/unit_size.rst
 
+# failing paths of one mode at each corner, one session a corner, with the worst path between each pair of clocks;
+# PATHS_SPEF_slow and PATHS_SPEF_fast name parasitics to read, else each session extracts its own
+PATHS_DB ?= $(FINAL)/$(DESIGN).odb
+PATHS_OUT ?= $(FLOW_DIR)/paths
+PATHS_MODE ?= capture
+PATHS_SPEF_slow ?=
+PATHS_SPEF_fast ?=
+
+.PHONY: mode-paths
+mode-paths: $(PATHS_OUT)/$(PATHS_MODE)_slow.tsv $(PATHS_OUT)/$(PATHS_MODE)_fast.tsv
+	python3 flow/path_classes.py --config $(SIGNOFF_CONFIG) $^ | tee $(PATHS_OUT)/$(PATHS_MODE)_classes.txt
+
+$(PATHS_OUT)/$(PATHS_MODE)_slow.tsv: CORNER_LIBS = $(SLOW_LIBS)
+$(PATHS_OUT)/$(PATHS_MODE)_fast.tsv: CORNER_LIBS = $(FAST_LIBS)
+$(PATHS_OUT)/$(PATHS_MODE)_%.tsv: $(PATHS_DB) flow/mode_paths.tcl constraints/$(PATHS_MODE).sdc
+	@mkdir -p $(@D)
+	PATHS_DB=$(PATHS_DB) PATHS_SPEF="$(PATHS_SPEF_$*)" PATHS_MODE=$(PATHS_MODE) CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" \
+	  PATHS_OUT=$(PATHS_OUT) $(LAYOUT) -log $(PATHS_OUT)/$(PATHS_MODE)_$*.log flow/mode_paths.tcl
+
 # own checks on the routed layout
 check-clocks: $(FINAL)/$(DESIGN).odb
 	CLOCK_DB=$(FINAL)/$(DESIGN).odb CLOCK_REPORT=$(FINAL)/clock_tree.rpt $(LAYOUT) -log $(FINAL)/clock_tree.log \
