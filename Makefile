@@ -35,10 +35,10 @@ global_settings = PLACE_DENSITY PLACE_REGIONS PLACE_REGION_DENSITY PLACE_WEST_SH
 stitch_settings = SCAN_CHAINS SCAN_BAND
 spares_settings = SPARE_PREFIX SPARE_PITCH SPARE_GROUP SPARE_TIE SPARE_TIE_LOADS
 placed_settings = SIGNAL_LAYERS RC_SETTINGS
-cts_settings = FAST_LIBS RCX_RULES CTS_CLUSTER_SIZE CTS_MAX_SKEW HOLD_SLACK_MARGIN
+cts_settings = FAST_LIBS RCX_RULES CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_BALANCE_CELLS HOLD_SLACK_MARGIN CAPTURE_HOLD_MARGIN
 grt_settings = SIGNAL_LAYERS ROUTE_ADJUSTMENTS HOLD_SLACK_MARGIN ANTENNA_MARGIN DIRECT_PORTS
 route_settings = SIGNAL_LAYERS
-eco_settings = RCX_RULES SIGNAL_LAYERS HOLD_SLACK_MARGIN ANTENNA_MARGIN ECO_SETUP_MARGIN
+eco_settings = RCX_RULES SIGNAL_LAYERS ECO_HOLD_MARGIN ANTENNA_MARGIN ECO_SETUP_MARGIN
 final_settings = FILL_CELLS
 gds_settings = CELL_GDS MACRO_GDS
 
@@ -102,10 +102,13 @@ $(PLACED)/$(DESIGN).odb: $(SPARES)/$(DESIGN).odb flow/detail_place.tcl flow/read
 	mkdir -p $(PLACED)
 	$(LAYOUT) -log $(PLACED)/placed.log flow/detail_place.tcl
 
+# the tree with the functional repair, then capture and func repaired in sessions of their own
 $(CTS)/$(DESIGN).odb: $(PLACED)/$(DESIGN).odb flow/cts.tcl flow/read_corners.tcl flow/slack_summary.tcl $(FUNC_SDC) \
-                      $(FLOW_DIR)/cts.settings
+                      $(CAPTURE_SDC) flow/mode_repair.tcl flow/repair_modes.sh $(FLOW_DIR)/cts.settings
 	mkdir -p $(CTS)
+	rm -f $(CTS)/*_[0-9].odb $(CTS)/*_[0-9].status
 	$(LAYOUT) -log $(CTS)/cts.log flow/cts.tcl
+	LAYOUT="$(LAYOUT)" flow/repair_modes.sh $(CTS) $(CTS)/tree.odb $@
 
 $(GRT)/$(DESIGN).odb: $(CTS)/$(DESIGN).odb flow/global_route.tcl flow/read_corners.tcl flow/slack_summary.tcl \
                       $(FUNC_SDC) $(FLOW_DIR)/grt.settings
@@ -116,10 +119,11 @@ $(ROUTE)/$(DESIGN).odb: $(GRT)/$(DESIGN).odb flow/detail_route.tcl flow/read_cor
 	mkdir -p $(ROUTE)
 	$(LAYOUT) -log $(ROUTE)/route.log flow/detail_route.tcl
 
-$(ECO)/$(DESIGN).odb: $(ROUTE)/$(DESIGN).odb flow/eco.tcl flow/read_corners.tcl flow/slack_summary.tcl $(FUNC_SDC) \
-                      $(FLOW_DIR)/eco.settings
+$(ECO)/$(DESIGN).odb: $(ROUTE)/$(DESIGN).odb flow/eco.tcl flow/eco_modes.sh flow/read_corners.tcl flow/slack_summary.tcl \
+                      $(FUNC_SDC) $(CAPTURE_SDC) $(FLOW_DIR)/eco.settings
 	mkdir -p $(ECO)
-	$(LAYOUT) -log $(ECO)/eco.log flow/eco.tcl
+	rm -f $(ECO)/*_[0-9].odb $(ECO)/*_[0-9].status $(ECO)/eco_*_[0-9].rpt
+	LAYOUT="$(LAYOUT)" flow/eco_modes.sh $(ECO) $(ROUTE)/$(DESIGN).odb $@
 
 $(FINAL)/$(DESIGN).odb: $(ECO)/$(DESIGN).odb flow/finish.tcl flow/read_corners.tcl $(FLOW_DIR)/final.settings
 	mkdir -p $(FINAL)
@@ -144,7 +148,8 @@ final-report: $(FINAL)/timing_func.rpt $(FINAL)/timing_shift.rpt
 
 # hand-off views: GDS and netlists from the last stage, with LEF, Liberty and SPEF at each corner and the SDC
 VIEWS = $(FLOW_DIR)/views
-views: $(FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_shift.sdc
+views: $(FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_shift.sdc \
+       $(VIEWS)/$(DESIGN)_capture.sdc $(VIEWS)/$(DESIGN)_capture_slow.lib $(VIEWS)/$(DESIGN)_capture_fast.lib
 	cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).pg.v $(VIEWS)/
 
 $(VIEWS)/views_input.sdc: constraints/func.sdc
@@ -155,13 +160,32 @@ $(VIEWS)/views_input.sdc: constraints/func.sdc
 $(VIEWS)/$(DESIGN)_slow.lib: CORNER_LIBS = $(SLOW_LIBS)
 $(VIEWS)/$(DESIGN)_fast.lib: CORNER_LIBS = $(FAST_LIBS)
 $(VIEWS)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl $(VIEWS)/views_input.sdc
-	CORNER=$* VIEWS_MODE=func CORNER_LIBS="$(CORNER_LIBS)" VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(VIEWS)/views_input.sdc \
-	  $(LAYOUT) -log $(VIEWS)/views_$*.log flow/views.tcl
+	CORNER=$* VIEWS_MODE=func VIEWS_WRITE=model CORNER_LIBS="$(CORNER_LIBS)" VIEWS_DIR=$(VIEWS) \
+	  VIEWS_SDC=$(VIEWS)/views_input.sdc $(LAYOUT) -log $(VIEWS)/views_$*.log flow/views.tcl
 
 # the shift constraints are read whole, driving cell included, on the slow corner's parasitics
 $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_slow.lib flow/views.tcl $(SHIFT_SDC)
-	CORNER=slow VIEWS_MODE=shift CORNER_LIBS="$(SLOW_LIBS)" VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(SHIFT_SDC) \
+	CORNER=slow VIEWS_MODE=shift VIEWS_WRITE=sdc CORNER_LIBS="$(SLOW_LIBS)" VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(SHIFT_SDC) \
 	  $(LAYOUT) -log $(VIEWS)/views_shift.log flow/views.tcl
+
+# capture: its constraints as the shift ones, and timing models at each corner from the constraints without the
+# driving cell, on the parasitics that the functional session of that corner extracted
+CAPTURE_SDC ?= constraints/capture.sdc
+
+$(VIEWS)/views_input_capture.sdc: $(CAPTURE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@.in
+	mv $@.in $@
+
+$(VIEWS)/$(DESIGN)_capture.sdc: $(VIEWS)/$(DESIGN)_slow.lib flow/views.tcl $(CAPTURE_SDC)
+	CORNER=slow VIEWS_MODE=capture VIEWS_WRITE=sdc CORNER_LIBS="$(SLOW_LIBS)" VIEWS_DIR=$(VIEWS) \
+	  VIEWS_SDC=$(CAPTURE_SDC) $(LAYOUT) -log $(VIEWS)/views_capture.log flow/views.tcl
+
+$(VIEWS)/$(DESIGN)_capture_slow.lib: CORNER_LIBS = $(SLOW_LIBS)
+$(VIEWS)/$(DESIGN)_capture_fast.lib: CORNER_LIBS = $(FAST_LIBS)
+$(VIEWS)/$(DESIGN)_capture_%.lib: $(VIEWS)/$(DESIGN)_%.lib flow/views.tcl $(VIEWS)/views_input_capture.sdc
+	CORNER=$* VIEWS_MODE=capture VIEWS_WRITE=model CORNER_LIBS="$(CORNER_LIBS)" VIEWS_DIR=$(VIEWS) \
+	  VIEWS_SDC=$(VIEWS)/views_input_capture.sdc $(LAYOUT) -log $(VIEWS)/views_capture_$*.log flow/views.tcl
 
 # the views read back in a fresh session, against the block's own timing at each corner
 $(VIEWS)/check/block_slow.txt: CORNER_LIBS = $(SLOW_LIBS)
@@ -171,10 +195,23 @@ $(VIEWS)/check/block_%.txt: $(VIEWS)/$(DESIGN)_%.lib flow/check_views.tcl
 	BLOCK_CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" VIEWS_DIR=$(VIEWS) $(LAYOUT) -log $(VIEWS)/check/block_$*.log \
 	  flow/check_views.tcl
 
+$(VIEWS)/check/block_capture_slow.txt: CORNER_LIBS = $(SLOW_LIBS)
+$(VIEWS)/check/block_capture_fast.txt: CORNER_LIBS = $(FAST_LIBS)
+$(VIEWS)/check/block_capture_%.txt: $(VIEWS)/$(DESIGN)_capture_%.lib flow/check_views.tcl
+	@mkdir -p $(@D)
+	BLOCK_CORNER=$* VIEWS_MODE=capture CORNER_LIBS="$(CORNER_LIBS)" VIEWS_DIR=$(VIEWS) \
+	  $(LAYOUT) -log $(VIEWS)/check/block_capture_$*.log flow/check_views.tcl
+
+# the functional and the capture views, each read back in a session of its own; both run where one fails
 .PHONY: check-views
-check-views: views $(VIEWS)/check/block_slow.txt $(VIEWS)/check/block_fast.txt
+check-views: views $(VIEWS)/check/block_slow.txt $(VIEWS)/check/block_fast.txt $(VIEWS)/check/block_capture_slow.txt \
+             $(VIEWS)/check/block_capture_fast.txt
+	status=0; \
 	VIEWS_DIR=$(VIEWS) VIEWS_REPORT=$(VIEWS)/check/views.rpt $(LAYOUT) -log $(VIEWS)/check/views.log \
-	  flow/check_views.tcl
+	  flow/check_views.tcl || status=1; \
+	VIEWS_MODE=capture VIEWS_DIR=$(VIEWS) VIEWS_REPORT=$(VIEWS)/check/views_capture.rpt \
+	  $(LAYOUT) -log $(VIEWS)/check/views_capture.log flow/check_views.tcl || status=1; \
+	exit $$status
 
 # the abstract against release 1.0's on the derived outline (pin edges, order and layers, obstruction kinds), and
 # against release 1.3's own summary shape by shape
@@ -216,6 +253,52 @@ $(PATHS_OUT)/$(PATHS_MODE)_%.tsv: $(PATHS_DB) flow/mode_paths.tcl constraints/$(
 	PATHS_DB=$(PATHS_DB) PATHS_SPEF="$(PATHS_SPEF_$*)" PATHS_MODE=$(PATHS_MODE) CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" \
 	  PATHS_OUT=$(PATHS_OUT) $(LAYOUT) -log $(PATHS_OUT)/$(PATHS_MODE)_$*.log flow/mode_paths.tcl
 
+# scan_en in capture at each corner, one session a corner: its arrivals at the sinks of each domain and the worst
+# setup and hold slack into it; SCAN_ENABLE_SPEF_slow and SCAN_ENABLE_SPEF_fast name parasitics to read, else each
+# session extracts its own
+SCAN_ENABLE_DB ?= $(FINAL)/$(DESIGN).odb
+SCAN_ENABLE_SDC ?= $(CAPTURE_SDC)
+SCAN_ENABLE_OUT ?= $(FINAL)/scan_enable
+SCAN_ENABLE_CORNERS ?= slow fast
+SCAN_ENABLE_SPEF_slow ?=
+SCAN_ENABLE_SPEF_fast ?=
+SCAN_ENABLE_REPORTS = $(foreach corner,$(SCAN_ENABLE_CORNERS),$(SCAN_ENABLE_OUT)/scan_enable_$(corner).rpt)
+
+.PHONY: check-scan-enable scan-enable-fault
+
+check-scan-enable: $(SCAN_ENABLE_REPORTS)
+	cat $^ > $(SCAN_ENABLE_OUT)/scan_enable.rpt
+	@passed=$$(grep -c '^scan enable [a-z]*: PASS$$' $(SCAN_ENABLE_OUT)/scan_enable.rpt); \
+	if grep -q '^FAIL' $(SCAN_ENABLE_OUT)/scan_enable.rpt || [ "$$passed" -ne $(words $^) ]; then \
+	  grep '^FAIL' $(SCAN_ENABLE_OUT)/scan_enable.rpt; \
+	  echo "scan enable check: FAIL" | tee -a $(SCAN_ENABLE_OUT)/scan_enable.rpt; exit 1; \
+	fi; \
+	echo "scan enable check: PASS" | tee -a $(SCAN_ENABLE_OUT)/scan_enable.rpt
+
+$(SCAN_ENABLE_OUT)/scan_enable_slow.rpt: CORNER_LIBS = $(SLOW_LIBS)
+$(SCAN_ENABLE_OUT)/scan_enable_fast.rpt: CORNER_LIBS = $(FAST_LIBS)
+$(SCAN_ENABLE_OUT)/scan_enable_%.rpt: $(SCAN_ENABLE_DB) flow/scan_enable.tcl $(SCAN_ENABLE_SDC) FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" SCAN_ENABLE_DB=$(SCAN_ENABLE_DB) SCAN_ENABLE_SDC=$(SCAN_ENABLE_SDC) \
+	  SCAN_ENABLE_SPEF="$(SCAN_ENABLE_SPEF_$*)" SCAN_ENABLE_REPORT=$@ \
+	  $(LAYOUT) -log $(SCAN_ENABLE_OUT)/scan_enable_$*.log flow/scan_enable.tcl
+
+# a tester that lowers scan_en 1 ns before the clk_fab edge, on a copy of the capture constraints in the build
+# folder: the check must fail on hold at the slow corner, where the release 1.3 layout has no scan_en miss
+SCAN_ENABLE_FAULT = $(FLOW_DIR)/scan_enable_fault
+
+scan-enable-fault:
+	mkdir -p $(SCAN_ENABLE_FAULT)
+	cp $(CAPTURE_SDC) $(SCAN_ENABLE_FAULT)/capture.sdc
+	echo 'set_input_delay {*}[at_mean_arrival clk_fab] -min -1.0 [get_ports scan_en]' >> $(SCAN_ENABLE_FAULT)/capture.sdc
+	if $(MAKE) check-scan-enable SCAN_ENABLE_SDC=$(SCAN_ENABLE_FAULT)/capture.sdc SCAN_ENABLE_OUT=$(SCAN_ENABLE_FAULT) \
+	     SCAN_ENABLE_CORNERS=slow SCAN_ENABLE_SPEF_slow="$(SCAN_ENABLE_SPEF_slow)"; then \
+	  echo "scan enable fault: not caught"; exit 1; \
+	fi
+	grep -q '^FAIL slow clk_fab: worst hold slack' $(SCAN_ENABLE_FAULT)/scan_enable.rpt
+	@echo "scan enable fault: caught"
+
 # own checks on the routed layout
 check-clocks: $(FINAL)/$(DESIGN).odb
 	CLOCK_DB=$(FINAL)/$(DESIGN).odb CLOCK_REPORT=$(FINAL)/clock_tree.rpt $(LAYOUT) -log $(FINAL)/clock_tree.log \
@@ -230,11 +313,15 @@ check-final: $(FINAL)/$(DESIGN).odb
 
 # sign-off: every stage to GDS, then the sign-off command and the own checks, which run even where it fails
 OWN_CHECKS = check-floorplan check-final check-clocks check-resets check-views check-abstract scan-sim reset-sim stop-sdf \
-             step-count-sim rate-loop-check step-clamp-sim rate-stream-sims gate-equivalence enable-duty gating-report
+             step-count-sim rate-loop-check step-clamp-sim rate-stream-sims gate-equivalence enable-duty gating-report \
+             check-scan-enable
+# the scan_en check reads the parasitics that the sign-off run extracted
+SIGNOFF_PARASITICS = SCAN_ENABLE_SPEF_slow=build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef \
+                     SCAN_ENABLE_SPEF_fast=build/signoff/$(DESIGN)/parasitics/fast_1p32V_m40C.spef
 signoff: $(FINAL)/$(DESIGN).gds views final-report routed-picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) NETLIST=$(FINAL)/$(DESIGN).v || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) NETLIST=$(FINAL)/$(DESIGN).v $(SIGNOFF_PARASITICS) || status=1; \
 	exit $$status
 
 CHECK_DEF = $(PLACED)/$(DESIGN).def
@@ -307,7 +394,39 @@ ci-model:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-ci-flow: check-floorplan equivalence
+ci-flow: check-floorplan equivalence check-modes
+
+# each mode's constraints on the placed layout, one session a mode: constraints that match nothing, registers
+# without a clock, ports without delays and endpoints without a check
+MODES_DB ?= $(PLACED)/$(DESIGN).odb
+MODES ?= func shift capture
+MODES_SDC_DIR ?= constraints
+MODES_OUT ?= $(PLACED)/modes
+
+.PHONY: check-modes modes-fault
+
+check-modes: $(MODES_DB) flow/check_modes.tcl $(foreach mode,$(MODES),$(MODES_SDC_DIR)/$(mode).sdc)
+	mkdir -p $(MODES_OUT)
+	status=0; \
+	for mode in $(MODES); do \
+	  MODE=$$mode MODES_DB=$(MODES_DB) MODES_SDC=$(MODES_SDC_DIR)/$$mode.sdc MODES_REPORT=$(MODES_OUT)/$$mode.rpt \
+	    $(LAYOUT) -log $(MODES_OUT)/$$mode.log flow/check_modes.tcl || status=1; \
+	done; \
+	exit $$status
+
+# a misspelt port in a copy of the capture constraints in the build folder
+MODES_FAULT = $(FLOW_DIR)/modes_fault
+
+modes-fault:
+	mkdir -p $(MODES_FAULT)
+	sed 's/ahb_hwdata\[\*\] ahb_hready rst_fab_n/ahb_hwdata[*] ahb_hredy rst_fab_n/' constraints/capture.sdc \
+	  > $(MODES_FAULT)/capture.sdc
+	! cmp -s constraints/capture.sdc $(MODES_FAULT)/capture.sdc
+	if $(MAKE) check-modes MODES=capture MODES_SDC_DIR=$(MODES_FAULT) MODES_OUT=$(MODES_FAULT); then \
+	  echo "modes fault: not caught"; exit 1; \
+	fi
+	grep -q '^FAIL capture constraint matches nothing: get_ports finds no ahb_hredy$$' $(MODES_FAULT)/capture.rpt
+	@echo "modes fault: caught"
 
 ci-early: $(PLACED)/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)/$(DESIGN).def

@@ -4,8 +4,20 @@ set work $views/check
 file mkdir $work
 set clocks {clk_dsp clk_fab clk_ref}
 
+# the functional views, or with VIEWS_MODE those of a further mode
+set mode func
+if {[info exists ::env(VIEWS_MODE)]} {
+  set mode $::env(VIEWS_MODE)
+}
+set input_sdc $views/views_input.sdc
+set prefix ""
+if {$mode ne "func"} {
+  set input_sdc $views/views_input_$mode.sdc
+  set prefix ${mode}_
+}
+
 # figures of these ports are compared; differences up to the tolerance (ns) pass
-set sample_inputs {s_axis_tvalid ahb_hwdata[0] pps scan_in[0]}
+set sample_inputs {s_axis_tvalid ahb_hwdata[0] pps scan_in[0] scan_en}
 set sample_outputs {s_axis_tready ahb_hrdata[0] if_data[0] scan_out[7]}
 set tolerance 0.010
 
@@ -33,7 +45,7 @@ if {[info exists ::env(BLOCK_CORNER)]} {
   set corner $::env(BLOCK_CORNER)
   set spef ${stem}_$corner.spef
   need_file $spef
-  need_file $views/views_input.sdc
+  need_file $input_sdc
   read_lef $::env(TECH_LEF)
   read_lef $::env(CELL_LEF)
   foreach lef $::env(MACRO_LEFS) {
@@ -44,13 +56,13 @@ if {[info exists ::env(BLOCK_CORNER)]} {
   }
   read_db $::env(FLOW_DIR)/final/$::env(DESIGN).odb
   set ::clock_tree_built 1
-  source $views/views_input.sdc
+  source $input_sdc
   set_propagated_clock [all_clocks]
   read_spef $spef
   set_clock_uncertainty -setup 0 [all_clocks]
   set_clock_uncertainty -hold 0 [all_clocks]
 
-  set out [open $work/block_$corner.txt w]
+  set out [open $work/block_$prefix$corner.txt w]
   foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name in $clocks} {
@@ -69,14 +81,21 @@ if {[info exists ::env(BLOCK_CORNER)]} {
     }
   }
 
+  # a port timed into several clocks, such as scan_en in capture, is taken from 0 against each in turn, so its
+  # own delays go first
   foreach name $sample_inputs {
     set port [get_ports $name]
+    set reached {}
     foreach clock $clocks {
-      if {![llength [find_timing_paths -from $port -to [get_clocks $clock] -path_delay max]]} {
-        continue
+      if {[llength [find_timing_paths -from $port -to [get_clocks $clock] -path_delay max]]} {
+        lappend reached $clock
       }
-      set period [get_property [get_clocks $clock] period]
+    }
+    foreach clock $clocks {
       unset_input_delay -clock [get_clocks $clock] $port
+    }
+    foreach clock $reached {
+      set period [get_property [get_clocks $clock] period]
       set_input_delay 0 -clock [get_clocks $clock] $port
       foreach {delay role} {max setup min hold} {
         set worst ""
@@ -93,6 +112,7 @@ if {[info exists ::env(BLOCK_CORNER)]} {
           puts $out [format "figure %s %s %s %.4f" $name $role $clock $worst]
         }
       }
+      unset_input_delay -clock [get_clocks $clock] $port
     }
   }
   foreach name $sample_outputs {
@@ -113,16 +133,16 @@ if {[info exists ::env(BLOCK_CORNER)]} {
 # hand-off views, read once in a fresh session as a chip would read them
 set lef $stem.lef
 need_file $lef
-need_file $views/views_input.sdc
+need_file $input_sdc
 foreach corner {slow fast} {
-  need_file ${stem}_$corner.lib
-  need_file $work/block_$corner.txt
+  need_file ${stem}_$prefix$corner.lib
+  need_file $work/block_$prefix$corner.txt
 }
 define_corners slow fast
 read_lef $::env(TECH_LEF)
 read_lef $lef
 foreach corner {slow fast} {
-  read_liberty -corner $corner ${stem}_$corner.lib
+  read_liberty -corner $corner ${stem}_$prefix$corner.lib
 }
 set report [open $::env(VIEWS_REPORT) w]
 
@@ -159,10 +179,10 @@ foreach {supply use} {VDD POWER VSS GROUND} {
 set cell_name $::env(DESIGN)
 foreach corner {slow fast} {
   set lib_pins($corner) {}
-  foreach pin [get_lib_pins $::env(DESIGN)_$corner/$cell_name/*] {
+  foreach pin [get_lib_pins $::env(DESIGN)_$prefix$corner/$cell_name/*] {
     dict set lib_pins($corner) [get_property $pin name] [get_property $pin direction]
   }
-  with_output_to_variable text {report_lib_cell $::env(DESIGN)_$corner/$cell_name}
+  with_output_to_variable text {report_lib_cell $::env(DESIGN)_$prefix$corner/$cell_name}
   set arcs($corner) {}
   set from ""
   foreach line [split $text \n] {
@@ -205,7 +225,7 @@ foreach name $signals {
 foreach corner {slow fast} {
   set expected($corner) {}
   set figures($corner) {}
-  set in [open $work/block_$corner.txt]
+  set in [open $work/block_$prefix$corner.txt]
   foreach line [split [read $in] \n] {
     switch -- [lindex $line 0] {
       arc {dict lappend expected($corner) [lindex $line 1] "[lindex $line 2] [lindex $line 3]"}
@@ -214,7 +234,7 @@ foreach corner {slow fast} {
   }
   close $in
   if {![dict size $expected($corner)]} {
-    error "check views: $work/block_$corner.txt holds no arc"
+    error "check views: $work/block_$prefix$corner.txt holds no arc"
   }
   foreach name $signals {
     set seen [lsort -unique [expr {[dict exists $arcs($corner) $name] ? [dict get $arcs($corner) $name] : {}}]]
@@ -247,6 +267,7 @@ foreach name [concat $signals VDD VSS] {
   set key [list [base_name $name] $direction $layers [arc_text $arcs(slow) $name] [arc_text $arcs(fast) $name]]
   dict lappend groups $key $name
 }
+puts $report "mode $mode"
 puts $report "LEF $lef: macro $::env(DESIGN), [dict size $lef_pins] pins, [llength $signals] signal and clock pins"
 puts $report "Liberty: [dict size $lib_pins(slow)] pins slow, [dict size $lib_pins(fast)] pins fast"
 puts $report "[dict size $groups] pin groups"
@@ -268,6 +289,9 @@ foreach name $signals {
   }
 }
 set wrapper $work/views_wrapper.v
+if {$mode ne "func"} {
+  set wrapper $work/views_wrapper_$mode.v
+}
 set out [open $wrapper w]
 set ports {}
 set links {}
@@ -290,7 +314,7 @@ set_load 0.020 [all_outputs]
 
 # the model's checks carry the block's derates already, and its delay arcs take those of the chip, here the
 # block's own
-set in [open $views/views_input.sdc]
+set in [open $input_sdc]
 foreach line [split [read $in] \n] {
   if {[string match "set_timing_derate *" $line]} {
     eval $line

@@ -22,6 +22,7 @@ export RC_SETTINGS = $(PLATFORM)/setRC.tcl
 export RCX_RULES = $(PLATFORM)/rcx_patterns.rules
 export FUNC_SDC = constraints/func.sdc
 export SHIFT_SDC = constraints/shift.sdc
+export CAPTURE_SDC = constraints/capture.sdc
 
 # floorplan
 # the routed cells took 6.9% more area than the synthesized ones with their scan twins on the first gated layout
@@ -106,10 +107,15 @@ export PYTHON_EXE ?= python3
 # output registers has room for the SRAM's clock pin
 export CTS_CLUSTER_SIZE = 7
 export CTS_MAX_SKEW = 0.2
+# cells that may stand between a clock port and its root buffer to delay the tree up to clk_dsp's arrival
+export CTS_BALANCE_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 \
+                           sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
 # repair after the tree
 # the SRAM inputs need up to 1.4 ns of hold at the slow corner and the margin covers the routed wires to come
 export HOLD_SLACK_MARGIN = 0.1
+# capture's hold between domains meets no SRAM and wants no such margin; each buffer it adds is area over the L
+export CAPTURE_HOLD_MARGIN = 0.03
 
 # global route
 export ROUTE_ADJUSTMENTS = Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
@@ -118,6 +124,8 @@ export ANTENNA_MARGIN = 30
 # eco
 # setup repair aims this far past zero, because it times the changed nets on estimates until they are extracted
 export ECO_SETUP_MARGIN = 0.05
+# hold repair on extracted wires needs no allowance for wires to come
+export ECO_HOLD_MARGIN = 0.03
 
 # fill
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -133,6 +133,68 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 slack_summary tree
 
+# tree balance
+# capture times the three trees against one another at one scan clock, so clk_fab and clk_ref take cells between
+# their port and the root buffer until their mean arrival meets that of clk_dsp, the latest tree, at both corners.
+# each cell is tried in every master and kept only where it brings both corners closer
+set balance_cells $::env(CTS_BALANCE_CELLS)
+set corners {slow fast}
+set target [dict create]
+foreach corner $corners {
+  dict set target $corner [mean_clock_arrival clk_dsp $corner]
+}
+
+proc balance_gap {clock} {
+  set gap [dict create]
+  foreach corner $::corners {
+    dict set gap $corner [expr {[dict get $::target $corner] - [mean_clock_arrival $clock $corner]}]
+  }
+  return $gap
+}
+
+proc balance_cost {gap} {
+  return [tcl::mathfunc::max {*}[lmap corner $::corners {expr {abs([dict get $gap $corner])}}]]
+}
+
+foreach clock {clk_fab clk_ref} {
+  set port_net [get_nets -of_objects [get_ports $clock]]
+  if {[llength [get_pins -of_objects $port_net -filter "direction == input"]] != 1} {
+    error "cts: the $clock port drives more than its root buffer"
+  }
+  set gap [balance_gap $clock]
+  set added 0
+  while {1} {
+    set cell [insert_buffer -net $port_net -buffer_cell [lindex $balance_cells 0] -buffer_name ${clock}_balance]
+    set best ""
+    foreach master $balance_cells {
+      replace_cell $cell $master
+      estimate_parasitics -placement
+      set trial [balance_gap $clock]
+      if {$best eq "" || [balance_cost $trial] < [balance_cost [lindex $best 1]]} {
+        set best [list $master $trial]
+      }
+    }
+    lassign $best master trial
+    if {[balance_cost $trial] >= [balance_cost $gap]} {
+      remove_buffers $cell
+      estimate_parasitics -placement
+      break
+    }
+    replace_cell $cell $master
+    estimate_parasitics -placement
+    set gap $trial
+    incr added
+    puts [format "cts: %s takes %s at its root, now %.3f ns and %.3f ns short of clk_dsp at slow and fast" \
+            $clock $master [dict get $gap slow] [dict get $gap fast]]
+  }
+  puts "cts: $clock balanced with $added cells"
+}
+foreach corner $corners {
+  puts [format "cts: mean arrival at %s: clk_dsp %.3f, clk_fab %.3f, clk_ref %.3f ns" $corner \
+          {*}[lmap clock {clk_dsp clk_fab clk_ref} {mean_clock_arrival $clock $corner}]]
+}
+slack_summary balanced
+
 # repair at both corners
 repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
@@ -140,5 +202,4 @@ check_placement -verbose
 estimate_parasitics -placement
 slack_summary repaired
 
-write_db $stage/$::env(DESIGN).odb
-write_def $stage/$::env(DESIGN).def
+write_db $stage/tree.odb

@@ -7,8 +7,10 @@ set stage $::env(FLOW_DIR)/placed
 
 # port buffers
 # each switching port meets one buffer and no logic, so its load and drive stay as the constraints give them.
-# clock ports get their trees instead, and test_mode and scan_en, held by case analysis, switch in no mode
+# clock ports get their trees instead, and test_mode, held by case analysis in every mode, switches in none.
+# scan_en switches in capture but is held in func, which this stage reads, so it gets its buffer by name
 buffer_ports
+insert_buffer -net [get_nets scan_en] -buffer_cell sg13g2_buf_1 -buffer_name scan_en_input -net_name scan_en_buffered
 
 # electrical repair
 # reset, scan enable and SRAM address nets reach thousands of pins, so they are buffered before the cells are

@@ -1,8 +1,13 @@
+# one mode judged and repaired on the routed database, in a session that reads that mode's constraints alone
+#   ECO_IN, ECO_OUT   databases
+#   ECO_MODE          func or capture
+#   ECO_REPORT        changes and slacks; ECO_STATUS gets "changed" or "unchanged"
 source flow/read_corners.tcl
 source flow/slack_summary.tcl
-read_db $::env(FLOW_DIR)/route/$::env(DESIGN).odb
+read_db $::env(ECO_IN)
+set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
-source $::env(FUNC_SDC)
+source constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 source $::env(RC_SETTINGS)
 set_extraction_rules_file $::env(RCX_RULES)
@@ -48,6 +53,10 @@ proc failures {found} {
     }
   }
   return $failed
+}
+
+proc failures_of {found check} {
+  return [expr {[dict get $found $check slow] < 0 || [dict get $found $check fast] < 0}]
 }
 
 # cells by master and location, nets by the pins on them
@@ -104,8 +113,8 @@ proc clear_wires {block cells nets} {
   puts "eco: [dict size $touched] nets to route again"
 }
 
-extract $stage/$::env(DESIGN).spef
-slack_summary before
+extract $stage/$mode.spef
+slack_summary "$mode before"
 set before [figures]
 set failed [failures $before]
 set cells_before [cell_table $block]
@@ -118,8 +127,15 @@ if {[llength $failed] > 0} {
 
   # repair
   global_route -start_incremental
+  # each check is repaired only where it fails: a hold repair that runs for nothing pads every narrow end of the
+  # mode, some 800 buffers in capture. capture repairs no setup, which has some 20 ns in hand
   repair_design
-  repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+  if {$mode ne "capture" && [failures_of $before setup]} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  }
+  if {[failures_of $before hold]} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  }
 
   # legalise only new and resized cells
   set locked {}
@@ -157,8 +173,8 @@ if {[llength $failed] > 0} {
     set antennas [check_antennas -report_file $stage/antenna.rpt]
   }
 
-  extract $stage/$::env(DESIGN).spef
-  slack_summary after
+  extract $stage/$mode.spef
+  slack_summary "$mode after"
   set after [figures]
 } else {
   set after $before
@@ -200,8 +216,8 @@ if {[string is integer -strict $router] && $router > 0} {
 if {[string is integer -strict $antennas] && $antennas > 0} {
   lappend left "$antennas antenna violations"
 }
-set out [open $stage/eco_changes.rpt w]
-puts $out "eco on $::env(FLOW_DIR)/route/$::env(DESIGN).odb, extracted, propagated clocks"
+set out [open $::env(ECO_REPORT) w]
+puts $out "eco in $mode on $::env(ECO_IN), extracted, propagated clocks"
 if {[llength $failed] == 0} {
   puts $out "nothing failed at either corner, so nothing was changed: the database is the routed one as read"
 } else {
@@ -241,8 +257,10 @@ close $out
 
 # a layout that still fails is not written, so make stops at this stage
 if {[llength $left] > 0} {
-  error "eco: [join $left {, }] left after repair, see $stage/eco_changes.rpt"
+  error "eco: [join $left {, }] left after repair in $mode, see $::env(ECO_REPORT)"
 }
 
-write_db $stage/$::env(DESIGN).odb
-write_def $stage/$::env(DESIGN).def
+set status [open $::env(ECO_STATUS) w]
+puts $status [expr {[llength $failed] > 0 ? "changed" : "unchanged"}]
+close $status
+write_db $::env(ECO_OUT)

@@ -86,7 +86,18 @@ estimate_parasitics -global_routing
 slack_summary routed
 
 # repair on the routes
-repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN)
+# setup is repaired only where it fails: a setup repair that finds nothing failing still buffers nets that meet,
+# which took 1,596 buffers and half a point of utilization over the L for no slack
+set setup_failing 0
+foreach corner {slow fast} {
+  if {[worst_slack -max -scene $corner] < 0} {
+    set setup_failing 1
+  }
+}
+if {$setup_failing} {
+  repair_timing -setup
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

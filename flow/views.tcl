@@ -1,8 +1,9 @@
-# hand-off views of the routed block at one corner, or the constraints of a further mode
+# hand-off views of the routed block at one corner, or the constraints or timing model of a further mode
 # each corner is written in a session of its own, because with several corners loaded the fast
 # timing view takes the slow corner's clock-to-output and hides hold misses at the chip level
 set corner $::env(CORNER)
 set mode $::env(VIEWS_MODE)
+set write $::env(VIEWS_WRITE)
 set stem $::env(VIEWS_DIR)/$::env(DESIGN)
 
 read_lef $::env(TECH_LEF)
@@ -17,7 +18,7 @@ read_db $::env(FLOW_DIR)/final/$::env(DESIGN).odb
 
 # parasitics, extracted once in the session of each corner
 set spef ${stem}_$corner.spef
-if {$mode eq "func"} {
+if {$mode eq "func" && $write eq "model"} {
   source $::env(RC_SETTINGS)
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -32,13 +33,20 @@ set_propagated_clock [all_clocks]
 # loads set after the parasitics are timed only once these are read again
 read_spef $spef
 
-if {$mode ne "func"} {
+if {$write eq "sdc"} {
   write_sdc -no_timestamp ${stem}_$mode.sdc
   exit
 }
 
-# timing model, from the functional constraints without the driving cell, which the chip's own drivers replace
-write_timing_model -library_name $::env(DESIGN)_$corner ${stem}_$corner.lib
+# timing model, from the mode's constraints without the driving cell, which the chip's own drivers replace
+set library $::env(DESIGN)_$corner
+if {$mode ne "func"} {
+  set library $::env(DESIGN)_${mode}_$corner
+}
+write_timing_model -library_name $library $::env(VIEWS_DIR)/$library.lib
+if {$mode ne "func"} {
+  exit
+}
 
 # corner-free views, once
 if {$corner == "slow"} {

@@ -224,9 +224,11 @@ abstract, the fine gate list and the power table.
 | `sirtaki_duc.gds` | routed layout with the cells and SRAMs merged |
 | `sirtaki_duc.lef` | abstract: signal pins on Metal3 and Metal4 on release 1.0's edges and in its order, supply pins on TopMetal1 |
 | `sirtaki_duc_slow.lib`, `sirtaki_duc_fast.lib` | timing models at the slow and fast corners, each written with one corner loaded |
+| `sirtaki_duc_capture_slow.lib`, `sirtaki_duc_capture_fast.lib` | timing models of the capture mode at the same corners, with `scan_en` timed into all three clocks |
 | `sirtaki_duc_slow.spef`, `sirtaki_duc_fast.spef` | extracted parasitics |
 | `sirtaki_duc.v`, `sirtaki_duc.pg.v` | routed netlist without and with supply connections |
 | `sirtaki_duc_func.sdc`, `sirtaki_duc_shift.sdc` | constraints of both modes as signed off |
+| `sirtaki_duc_capture.sdc` | constraints of the capture mode, written as the shift ones |
 | `sirtaki_duc_spares.csv` | spare cells: instance, master, position and orientation |
 
 The integration notes list what the timing models leave out (the `-to` exceptions of the
@@ -381,6 +383,8 @@ Which tool runs each step, and their versions, is in `tools/README.rst`.
 | `make enable-duty`, `make gating-report` | the enable duty of every clock gate on the workload run (`DUTY_BY=enables`: of every load enable group of the RTL), and the registers behind each gate counted on the routed netlist |
 | `make power-units`, `make gating-estimate`, `make power-sources` | power by part and unit from a sign-off run's instance table; the saving that a duty table predicts against an ungated power run; the feed points of the power check from the routed DEF |
 | `make views`, `make check-views`, `make check-abstract` | the hand-off views of the routed block, their check, and the abstract against release 1.0's edges and order and release 1.3's summary |
+| `make check-scan-enable` | `scan_en` in the capture mode on the routed layout at each corner: its earliest and latest arrival at the sinks of each domain, their number and the worst setup and hold slack into each domain; one of the own checks of `make signoff` |
+| `make check-modes` | each mode's constraints on the placed layout: constraints that match nothing, registers without a clock (spares excepted), ports without delays and endpoints without a check; part of the flow step of `make ci` |
 | `make size-table` | cells, registers and area of each unit |
 | `make far-reset-sdf` | the far-reset and carrier-stop sweeps of `reset_dsp`, `reset_ref` and `stop_carrier` on the routed netlist with the layout's delays at both corners, 40 offsets each, with the timing check reports grouped by register (about 20 minutes on 4 threads; not part of `make signoff`) |
 
