@@ -35,10 +35,10 @@ global_settings = PLACE_DENSITY PLACE_REGIONS PLACE_REGION_DENSITY PLACE_WEST_SH
 stitch_settings = SCAN_CHAINS SCAN_BAND
 spares_settings = SPARE_PREFIX SPARE_PITCH SPARE_GROUP SPARE_TIE SPARE_TIE_LOADS
 placed_settings = SIGNAL_LAYERS RC_SETTINGS
-cts_settings = FAST_LIBS RCX_RULES CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_BALANCE_CELLS HOLD_SLACK_MARGIN CAPTURE_HOLD_MARGIN
+cts_settings = FAST_LIBS RCX_RULES CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_BALANCE_CELLS HOLD_SLACK_MARGIN CAPTURE_HOLD_MARGIN CROSSING_SPREAD
 grt_settings = SIGNAL_LAYERS ROUTE_ADJUSTMENTS HOLD_SLACK_MARGIN ANTENNA_MARGIN DIRECT_PORTS
 route_settings = SIGNAL_LAYERS
-eco_settings = RCX_RULES SIGNAL_LAYERS ECO_HOLD_MARGIN ANTENNA_MARGIN ECO_SETUP_MARGIN
+eco_settings = RCX_RULES SIGNAL_LAYERS ECO_HOLD_MARGIN ANTENNA_MARGIN ECO_SETUP_MARGIN CROSSING_SPREAD
 final_settings = FILL_CELLS
 gds_settings = CELL_GDS MACRO_GDS
 
@@ -104,9 +104,9 @@ $(PLACED)/$(DESIGN).odb: $(SPARES)/$(DESIGN).odb flow/detail_place.tcl flow/read
 
 # the tree with the functional repair, then capture and func repaired in sessions of their own
 $(CTS)/$(DESIGN).odb: $(PLACED)/$(DESIGN).odb flow/cts.tcl flow/read_corners.tcl flow/slack_summary.tcl $(FUNC_SDC) \
-                      $(CAPTURE_SDC) flow/mode_repair.tcl flow/repair_modes.sh $(FLOW_DIR)/cts.settings
+                      $(CAPTURE_SDC) flow/mode_repair.tcl flow/crossing_hold.tcl flow/repair_modes.sh $(FLOW_DIR)/cts.settings
 	mkdir -p $(CTS)
-	rm -f $(CTS)/*_[0-9].odb $(CTS)/*_[0-9].status
+	rm -f $(CTS)/*_[0-9].odb $(CTS)/*_[0-9].status $(CTS)/*_[0-9].added
 	$(LAYOUT) -log $(CTS)/cts.log flow/cts.tcl
 	LAYOUT="$(LAYOUT)" flow/repair_modes.sh $(CTS) $(CTS)/tree.odb $@
 
@@ -119,10 +119,10 @@ $(ROUTE)/$(DESIGN).odb: $(GRT)/$(DESIGN).odb flow/detail_route.tcl flow/read_cor
 	mkdir -p $(ROUTE)
 	$(LAYOUT) -log $(ROUTE)/route.log flow/detail_route.tcl
 
-$(ECO)/$(DESIGN).odb: $(ROUTE)/$(DESIGN).odb flow/eco.tcl flow/eco_modes.sh flow/read_corners.tcl flow/slack_summary.tcl \
-                      $(FUNC_SDC) $(CAPTURE_SDC) $(FLOW_DIR)/eco.settings
+$(ECO)/$(DESIGN).odb: $(ROUTE)/$(DESIGN).odb flow/eco.tcl flow/eco_modes.sh flow/crossing_hold.tcl flow/read_corners.tcl \
+                      flow/slack_summary.tcl $(FUNC_SDC) $(CAPTURE_SDC) $(FLOW_DIR)/eco.settings
 	mkdir -p $(ECO)
-	rm -f $(ECO)/*_[0-9].odb $(ECO)/*_[0-9].status $(ECO)/eco_*_[0-9].rpt
+	rm -f $(ECO)/*_[0-9].odb $(ECO)/*_[0-9].status $(ECO)/*_[0-9].added $(ECO)/eco_*_[0-9].rpt
 	LAYOUT="$(LAYOUT)" flow/eco_modes.sh $(ECO) $(ROUTE)/$(DESIGN).odb $@
 
 $(FINAL)/$(DESIGN).odb: $(ECO)/$(DESIGN).odb flow/finish.tcl flow/read_corners.tcl $(FLOW_DIR)/final.settings
@@ -144,7 +144,13 @@ $(FLOW_DIR)/final.png: PICTURE_WIDTH = 1000
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%/$(DESIGN).odb flow/picture.tcl flow/read_design.tcl
 	PICTURE_STAGE=$* PICTURE_WIDTH=$(PICTURE_WIDTH) $(LAYOUT_VIEWER) -log $(FLOW_DIR)/$*/picture.log flow/picture.tcl
 
-final-report: $(FINAL)/timing_func.rpt $(FINAL)/timing_shift.rpt
+final-report: $(FINAL)/timing_func.rpt $(FINAL)/timing_shift.rpt $(FINAL)/timing_capture.rpt \
+              $(FINAL)/hold_buffers_capture.rpt $(FINAL)/hold_buffers_func.rpt
+
+# the cells that the capture repairs of the tree and ECO steps added, by clock pair, in each mode
+$(FINAL)/hold_buffers_%.rpt: $(FINAL)/$(DESIGN).odb flow/hold_buffers.tcl flow/read_corners.tcl constraints/%.sdc
+	HOLD_LISTS="$$(ls $(CTS)/capture_*.added $(ECO)/capture_*.added)" HOLD_MODE=$* HOLD_DB=$< HOLD_REPORT=$@ \
+	  $(LAYOUT) -log $(FINAL)/hold_buffers_$*.log flow/hold_buffers.tcl
 
 # hand-off views: GDS and netlists from the last stage, with LEF, Liberty and SPEF at each corner and the SDC
 VIEWS = $(FLOW_DIR)/views
@@ -315,12 +321,13 @@ check-final: $(FINAL)/$(DESIGN).odb
 OWN_CHECKS = check-floorplan check-final check-clocks check-resets check-views check-abstract scan-sim reset-sim stop-sdf \
              step-count-sim rate-loop-check step-clamp-sim rate-stream-sims gate-equivalence enable-duty gating-report \
              check-scan-enable
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 # the scan_en check reads the parasitics that the sign-off run extracted
 SIGNOFF_PARASITICS = SCAN_ENABLE_SPEF_slow=build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef \
                      SCAN_ENABLE_SPEF_fast=build/signoff/$(DESIGN)/parasitics/fast_1p32V_m40C.spef
 signoff: $(FINAL)/$(DESIGN).gds views final-report routed-picture
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) NETLIST=$(FINAL)/$(DESIGN).v $(SIGNOFF_PARASITICS) || status=1; \
 	exit $$status
 

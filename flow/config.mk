@@ -116,6 +116,8 @@ export CTS_BALANCE_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 s
 export HOLD_SLACK_MARGIN = 0.1
 # capture's hold between domains meets no SRAM and wants no such margin; each buffer it adds is area over the L
 export CAPTURE_HOLD_MARGIN = 0.03
+# pins ahead of one end that may take its capture hold delay; more, and the end takes it at its own pin
+export CROSSING_SPREAD = 8
 
 # global route
 export ROUTE_ADJUSTMENTS = Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

@@ -4,6 +4,7 @@
 #   ECO_REPORT        changes and slacks; ECO_STATUS gets "changed" or "unchanged"
 source flow/read_corners.tcl
 source flow/slack_summary.tcl
+source flow/crossing_hold.tcl
 read_db $::env(ECO_IN)
 set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
@@ -134,7 +135,11 @@ if {[llength $failed] > 0} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   }
   if {[failures_of $before hold]} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    if {$mode eq "capture"} {
+      repair_crossing_hold $::env(ECO_HOLD_MARGIN) 4 {} $::env(CROSSING_SPREAD)
+    } else {
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    }
   }
 
   # legalise only new and resized cells
@@ -182,6 +187,7 @@ if {[llength $failed] > 0} {
 
 # changes against the routed layout
 set added {}
+set added_names {}
 set resized {}
 set moved {}
 set removed {}
@@ -189,6 +195,7 @@ set cells_after [cell_table $block]
 dict for {name cell} $cells_after {
   lassign $cell master x y
   if {![dict exists $cells_before $name]} {
+    lappend added_names $name
     lappend added [format "  %-40s %-24s %10.2f %10.2f" $name $master [expr {$x / double($dbu)}] \
                      [expr {$y / double($dbu)}]]
     continue
@@ -262,5 +269,8 @@ if {[llength $left] > 0} {
 
 set status [open $::env(ECO_STATUS) w]
 puts $status [expr {[llength $failed] > 0 ? "changed" : "unchanged"}]
+close $status
+set status [open [file rootname $::env(ECO_STATUS)].added w]
+puts -nonewline $status [join [lmap name $added_names {string map {\\ {}} $name}] \n]
 close $status
 write_db $::env(ECO_OUT)

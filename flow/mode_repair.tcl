@@ -1,11 +1,12 @@
 # one mode's repair on a placed database with the trees built, in a session that reads that mode's constraints alone
 #   REPAIR_IN, REPAIR_OUT   databases
 #   REPAIR_MODE             func or capture
-#   REPAIR_STATUS           file that gets "clean" or "repaired" and the slacks
-# capture repairs hold only: its setup has some 20 ns in hand, and its hold within one domain is that of func,
-# whose session repairs it, so only the paths between domains and from scan_en are left to it
+#   REPAIR_STATUS           file that gets "clean" or "repaired" and the slacks; the cells added go beside it (.added)
+# capture repairs hold only, and only between domains and from ports: its setup has some 20 ns in hand, and its
+# hold within one domain is that of func, whose session repairs it
 source flow/read_corners.tcl
 source flow/slack_summary.tcl
+source flow/crossing_hold.tcl
 read_db $::env(REPAIR_IN)
 set mode $::env(REPAIR_MODE)
 set ::clock_tree_built 1
@@ -29,11 +30,14 @@ set before [worst]
 set status clean
 if {[tcl::mathfunc::min {*}$before] < 0} {
   set status repaired
-  set cells [llength [get_cells *]]
+  set cells [dict create]
+  foreach cell [get_cells *] {
+    dict set cells [get_full_name $cell] 1
+  }
   if {$mode eq "capture"} {
     # scan_en's tree is judged for slew and load only where it switches
     repair_design
-    repair_timing -hold -hold_margin $::env(CAPTURE_HOLD_MARGIN)
+    repair_crossing_hold $::env(CAPTURE_HOLD_MARGIN) 8 {estimate_parasitics -placement} $::env(CROSSING_SPREAD)
   } else {
     repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN)
   }
@@ -41,10 +45,21 @@ if {[tcl::mathfunc::min {*}$before] < 0} {
   check_placement -verbose
   estimate_parasitics -placement
   slack_summary "$mode after"
-  puts "repair: $mode added [expr {[llength [get_cells *]] - $cells}] cells"
+  set added {}
+  foreach cell [get_cells *] {
+    if {![dict exists $cells [get_full_name $cell]]} {
+      lappend added [get_full_name $cell]
+    }
+  }
+  puts "repair: $mode added [llength $added] cells"
 }
 
 set out [open $::env(REPAIR_STATUS) w]
 puts $out "$status [join [lmap slack [worst] {format %.3f $slack}]]"
+close $out
+set out [open [file rootname $::env(REPAIR_STATUS)].added w]
+if {$status eq "repaired"} {
+  puts $out [join $added \n]
+}
 close $out
 write_db $::env(REPAIR_OUT)
