@@ -35,7 +35,7 @@ global_settings = PLACE_DENSITY PLACE_REGIONS PLACE_REGION_DENSITY PLACE_WEST_SH
 stitch_settings = SCAN_CHAINS SCAN_BAND
 spares_settings = SPARE_PREFIX SPARE_PITCH SPARE_GROUP SPARE_TIE SPARE_TIE_LOADS
 placed_settings = SIGNAL_LAYERS RC_SETTINGS
-cts_settings = FAST_LIBS RCX_RULES CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_BALANCE_CELLS HOLD_SLACK_MARGIN CAPTURE_HOLD_MARGIN CROSSING_SPREAD
+cts_settings = FAST_LIBS RCX_RULES CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_BALANCE_CLOCKS CTS_BALANCE_CELLS HOLD_SLACK_MARGIN CAPTURE_HOLD_MARGIN CROSSING_SPREAD
 grt_settings = SIGNAL_LAYERS ROUTE_ADJUSTMENTS HOLD_SLACK_MARGIN ANTENNA_MARGIN DIRECT_PORTS
 route_settings = SIGNAL_LAYERS
 eco_settings = RCX_RULES SIGNAL_LAYERS ECO_HOLD_MARGIN ANTENNA_MARGIN ECO_SETUP_MARGIN CROSSING_SPREAD
@@ -104,7 +104,8 @@ $(PLACED)/$(DESIGN).odb: $(SPARES)/$(DESIGN).odb flow/detail_place.tcl flow/read
 
 # the tree with the functional repair, then capture and func repaired in sessions of their own
 $(CTS)/$(DESIGN).odb: $(PLACED)/$(DESIGN).odb flow/cts.tcl flow/read_corners.tcl flow/slack_summary.tcl $(FUNC_SDC) \
-                      $(CAPTURE_SDC) flow/mode_repair.tcl flow/crossing_hold.tcl flow/repair_modes.sh $(FLOW_DIR)/cts.settings
+                      $(CAPTURE_SDC) flow/sources.sdc flow/mode_repair.tcl flow/crossing_hold.tcl flow/repair_modes.sh \
+                      $(FLOW_DIR)/cts.settings
 	mkdir -p $(CTS)
 	rm -f $(CTS)/*_[0-9].odb $(CTS)/*_[0-9].status $(CTS)/*_[0-9].added
 	$(LAYOUT) -log $(CTS)/cts.log flow/cts.tcl
@@ -120,7 +121,7 @@ $(ROUTE)/$(DESIGN).odb: $(GRT)/$(DESIGN).odb flow/detail_route.tcl flow/read_cor
 	$(LAYOUT) -log $(ROUTE)/route.log flow/detail_route.tcl
 
 $(ECO)/$(DESIGN).odb: $(ROUTE)/$(DESIGN).odb flow/eco.tcl flow/eco_modes.sh flow/crossing_hold.tcl flow/read_corners.tcl \
-                      flow/slack_summary.tcl $(FUNC_SDC) $(CAPTURE_SDC) $(FLOW_DIR)/eco.settings
+                      flow/slack_summary.tcl $(FUNC_SDC) $(CAPTURE_SDC) flow/sources.sdc $(FLOW_DIR)/eco.settings
 	mkdir -p $(ECO)
 	rm -f $(ECO)/*_[0-9].odb $(ECO)/*_[0-9].status $(ECO)/*_[0-9].added $(ECO)/eco_*_[0-9].rpt
 	LAYOUT="$(LAYOUT)" flow/eco_modes.sh $(ECO) $(ROUTE)/$(DESIGN).odb $@
@@ -149,7 +150,8 @@ final-report: $(FINAL)/timing_func.rpt $(FINAL)/timing_shift.rpt $(FINAL)/timing
 
 # the cells that the capture repairs of the tree and ECO steps added, by clock pair, in each mode
 $(FINAL)/hold_buffers_%.rpt: $(FINAL)/$(DESIGN).odb flow/hold_buffers.tcl flow/read_corners.tcl constraints/%.sdc
-	HOLD_LISTS="$$(ls $(CTS)/capture_*.added $(ECO)/capture_*.added)" HOLD_MODE=$* HOLD_DB=$< HOLD_REPORT=$@ \
+	HOLD_LISTS="$$(ls $(CTS)/capture_*.added $(CTS)/sources_*.added $(ECO)/capture_*.added $(ECO)/sources_*.added)" \
+	  HOLD_MODE=$* HOLD_DB=$< HOLD_REPORT=$@ \
 	  $(LAYOUT) -log $(FINAL)/hold_buffers_$*.log flow/hold_buffers.tcl
 
 # hand-off views: GDS and netlists from the last stage, with LEF, Liberty and SPEF at each corner and the SDC

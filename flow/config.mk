@@ -107,7 +107,9 @@ export PYTHON_EXE ?= python3
 # output registers has room for the SRAM's clock pin
 export CTS_CLUSTER_SIZE = 7
 export CTS_MAX_SKEW = 0.2
-# cells that may stand between a clock port and its root buffer to delay the tree up to clk_dsp's arrival
+# trees delayed up to clk_dsp's mean arrival, and the cells that may stand between a clock port and its root buffer
+# for it
+export CTS_BALANCE_CLOCKS = clk_ref
 export CTS_BALANCE_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 \
                            sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 

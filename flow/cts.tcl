@@ -156,7 +156,7 @@ proc balance_cost {gap} {
   return [tcl::mathfunc::max {*}[lmap corner $::corners {expr {abs([dict get $gap $corner])}}]]
 }
 
-foreach clock {clk_fab clk_ref} {
+foreach clock $::env(CTS_BALANCE_CLOCKS) {
   set port_net [get_nets -of_objects [get_ports $clock]]
   if {[llength [get_pins -of_objects $port_net -filter "direction == input"]] != 1} {
     error "cts: the $clock port drives more than its root buffer"

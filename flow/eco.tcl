@@ -1,6 +1,6 @@
 # one mode judged and repaired on the routed database, in a session that reads that mode's constraints alone
 #   ECO_IN, ECO_OUT   databases
-#   ECO_MODE          func or capture
+#   ECO_MODE          func, capture, or sources (flow/sources.sdc)
 #   ECO_REPORT        changes and slacks; ECO_STATUS gets "changed" or "unchanged"
 source flow/read_corners.tcl
 source flow/slack_summary.tcl
@@ -8,7 +8,7 @@ source flow/crossing_hold.tcl
 read_db $::env(ECO_IN)
 set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
-source constraints/$mode.sdc
+source [expr {$mode eq "sources" ? "flow/sources.sdc" : "constraints/$mode.sdc"}]
 set_propagated_clock [all_clocks]
 source $::env(RC_SETTINGS)
 set_extraction_rules_file $::env(RCX_RULES)
@@ -38,12 +38,12 @@ proc figures {} {
   return $found
 }
 
-proc failures {found} {
+proc failures {found {hold_floor 0.0}} {
   set failed {}
   foreach check {setup hold} {
     foreach corner {slow fast} {
       set slack [dict get $found $check $corner]
-      if {$slack < 0} {
+      if {$slack < ($check eq "hold" ? $hold_floor : 0.0)} {
         lappend failed [format "%s %.3f ns at %s" $check $slack $corner]
       }
     }
@@ -56,8 +56,8 @@ proc failures {found} {
   return $failed
 }
 
-proc failures_of {found check} {
-  return [expr {[dict get $found $check slow] < 0 || [dict get $found $check fast] < 0}]
+proc failures_of {found check {floor 0.0}} {
+  return [expr {[dict get $found $check slow] < $floor || [dict get $found $check fast] < $floor}]
 }
 
 # cells by master and location, nets by the pins on them
@@ -117,7 +117,10 @@ proc clear_wires {block cells nets} {
 extract $stage/$mode.spef
 slack_summary "$mode before"
 set before [figures]
-set failed [failures $before]
+# capture and sources leave their placement repair with a few tens of ps of hold, which routing can take, and
+# sign-off's parasitics differ from these by a few ps, so they are repaired below the margin and not only below 0
+set hold_floor [expr {$mode eq "func" ? 0.0 : $::env(ECO_HOLD_MARGIN)}]
+set failed [failures $before $hold_floor]
 set cells_before [cell_table $block]
 set nets_before [net_table $block]
 set router "not run"
@@ -129,13 +132,13 @@ if {[llength $failed] > 0} {
   # repair
   global_route -start_incremental
   # each check is repaired only where it fails: a hold repair that runs for nothing pads every narrow end of the
-  # mode, some 800 buffers in capture. capture repairs no setup, which has some 20 ns in hand
+  # mode, some 800 buffers in capture. capture and sources repair no setup
   repair_design
-  if {$mode ne "capture" && [failures_of $before setup]} {
+  if {$mode eq "func" && [failures_of $before setup]} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   }
-  if {[failures_of $before hold]} {
-    if {$mode eq "capture"} {
+  if {[failures_of $before hold $hold_floor]} {
+    if {$mode ne "func"} {
       repair_crossing_hold $::env(ECO_HOLD_MARGIN) 4 {} $::env(CROSSING_SPREAD)
     } else {
       repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

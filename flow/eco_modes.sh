@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# capture and func judged and repaired on the routed database in turn, each in a session of its own, until a round
-# in which neither changes anything
+# capture, the testbench's sources and func judged and repaired on the routed database in turn, each in a session
+# of its own, until a round in which none changes anything
 #   eco_modes.sh STAGE_DIR ROUTED_DB OUT_DB [ROUNDS]; STAGE_DIR/eco_changes.rpt gathers the sessions' reports
 set -euo pipefail
 stage=$1
@@ -12,7 +12,7 @@ rounds=${4:-3}
 
 for round in $(seq 1 "$rounds"); do
   changed=0
-  for mode in capture func; do
+  for mode in capture sources func; do
     next=$stage/${mode}_$round.odb
     ECO_IN=$db ECO_OUT=$next ECO_MODE=$mode ECO_REPORT=$stage/eco_${mode}_$round.rpt \
       ECO_STATUS=$stage/${mode}_$round.status $LAYOUT -log "$stage/eco_${mode}_$round.log" flow/eco.tcl
@@ -28,7 +28,7 @@ for round in $(seq 1 "$rounds"); do
   done
   if [ $changed -eq 0 ]; then
     cp "$db" "$out"
-    echo "eco: nothing left to repair in either mode after round $round"
+    echo "eco: nothing left to repair in any mode after round $round"
     exit 0
   fi
 done

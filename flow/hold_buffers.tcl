@@ -50,7 +50,7 @@ proc clocks_of {pins} {
 set pairs [dict create]
 set inside {}
 set kept 0
-set worst_bound ""
+set worst [dict create]
 foreach name $added {
   set cell [get_cells -quiet $name]
   if {$cell eq ""} {
@@ -73,8 +73,8 @@ foreach name $added {
     set path [find_timing_paths -through $output -path_delay max -scene $corner]
     if {[llength $path]} {
       set slack [get_property [lindex $path 0] slack]
-      if {$worst_bound eq "" || $slack < [lindex $worst_bound 0]} {
-        set worst_bound [list $slack $name $corner]
+      if {![dict exists $worst $kind] || $slack < [lindex [dict get $worst $kind] 0]} {
+        dict set worst $kind [list $slack $name $corner]
       }
     }
   }
@@ -92,13 +92,19 @@ puts $out "cells with registers of one clock on both sides: [llength $inside]"
 foreach item $inside {
   puts $out "  $item"
 }
-if {$worst_bound eq ""} {
-  puts $out "no path through them"
-} else {
-  lassign $worst_bound slack name corner
-  puts $out [format "worst setup slack through them: %.3f ns at %s, through %s" $slack $corner $name]
+set failed 0
+foreach kind {delay repair} {
+  if {![dict exists $worst $kind]} {
+    puts $out "$kind: no path through them"
+    continue
+  }
+  lassign [dict get $worst $kind] slack name corner
+  puts $out [format "%s: worst setup slack through them %.3f ns at %s, through %s" $kind $slack $corner $name]
+  if {$slack < 0} {
+    set failed 1
+  }
 }
 close $out
-if {$worst_bound ne "" && [lindex $worst_bound 0] < 0} {
+if {$failed} {
   error "hold buffers: a path through an added cell misses setup in $mode"
 }

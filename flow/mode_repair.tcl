@@ -1,16 +1,16 @@
 # one mode's repair on a placed database with the trees built, in a session that reads that mode's constraints alone
 #   REPAIR_IN, REPAIR_OUT   databases
-#   REPAIR_MODE             func or capture
+#   REPAIR_MODE             func, capture, or sources (flow/sources.sdc, the testbench's sources at the pins)
 #   REPAIR_STATUS           file that gets "clean" or "repaired" and the slacks; the cells added go beside it (.added)
-# capture repairs hold only, and only between domains and from ports: its setup has some 20 ns in hand, and its
-# hold within one domain is that of func, whose session repairs it
+# capture and sources repair hold only, and only between domains and from ports: capture's setup has some 20 ns in
+# hand, and the hold of both within one domain is that of func, whose session repairs it
 source flow/read_corners.tcl
 source flow/slack_summary.tcl
 source flow/crossing_hold.tcl
 read_db $::env(REPAIR_IN)
 set mode $::env(REPAIR_MODE)
 set ::clock_tree_built 1
-source constraints/$mode.sdc
+source [expr {$mode eq "sources" ? "flow/sources.sdc" : "constraints/$mode.sdc"}]
 set_propagated_clock [all_clocks]
 source $::env(RC_SETTINGS)
 set_extraction_rules_file $::env(RCX_RULES)
@@ -37,6 +37,8 @@ if {[tcl::mathfunc::min {*}$before] < 0} {
   if {$mode eq "capture"} {
     # scan_en's tree is judged for slew and load only where it switches
     repair_design
+    repair_crossing_hold $::env(CAPTURE_HOLD_MARGIN) 8 {estimate_parasitics -placement} $::env(CROSSING_SPREAD)
+  } elseif {$mode eq "sources"} {
     repair_crossing_hold $::env(CAPTURE_HOLD_MARGIN) 8 {estimate_parasitics -placement} $::env(CROSSING_SPREAD)
   } else {
     repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN)
