@@ -55,51 +55,10 @@ files=$work/files.f
 } > "$files"
 
 # what each SDF may leave unapplied
-# Wires into the block's output ports end at the port, where poppy keeps no delay. The reset arcs have no rising
-# delay. Each SRAM keeps the model's default on its BIST clock path, whose clock is tied off.
-srams=$(grep -cE '^ RM_IHPSG13_1P_' "$netlist")
-declare -A port_wires empty_rows negative_delays
+source "$root/tools/sdf_annotation.sh"
 for corner in $corners; do
-  sdf=$sdf_dir/${design}_$corner.sdf
-  port_wires[$corner]=$(awk '$1 == "(INTERCONNECT" && $3 !~ /[.]/' "$sdf" | wc -l)
-  empty_rows[$corner]=$(grep -cE '\(IOPATH [^ ]+ [^ ]+ \(\) ' "$sdf")
-  # a cell's table can give a small negative delay for a slow input edge; poppy takes it as 0, and only those
-  # may be clamped
-  negative_delays[$corner]=$(grep -E '\((IOPATH|INTERCONNECT|PORT) ' "$sdf" | grep -oE '\(-[0-9.]+:|:-[0-9.]+\)' | wc -l)
-  if (( negative_delays[$corner] > 0 )); then
-    echo "stop-sdf: the $corner SDF holds ${negative_delays[$corner]} negative delays, taken as 0:" \
-      "$(awk '$1 == "(INSTANCE" {instance = $2} /\((IOPATH|INTERCONNECT|PORT) / && /\(-[0-9.]+:|:-[0-9.]+\)/ {print instance, $0}' \
-          "$sdf" | tr -s ' ' | tr -d ')' | head -5 | paste -sd ';')"
-  fi
+  sdf_allowances stop-sdf "$netlist" "$sdf_dir/${design}_$corner.sdf" "$corner"
 done
-
-annotation_faults() {
-  local line=$1 corner=$2
-  [ -n "$line" ] || { echo "no annotation summary"; return; }
-  local -a facts=(
-    'cells ([0-9]+)/([0-9]+) matched' '\1 == \2'
-    '\(([0-9]+) not found, ([0-9]+) CELLTYPE mismatch\)' '\1 + \2 == 0'
-    'IOPATH ([0-9]+) \(([0-9]+) applied\)' '\1 == \2'
-    'INTERCONNECT/PORT ([0-9]+) \(([0-9]+) applied, ([0-9]+) unresolved\)' "\\1 - \\2 == ${port_wires[$corner]} \\&\\& \\3 == 0"
-    'TIMINGCHECK ([0-9]+) \(([0-9]+) applied\)' '\1 == \2'
-    'empty selected delval components ([0-9]+)' "\\1 == ${empty_rows[$corner]}"
-    'negative delays clamped ([0-9]+)' "\\1 == ${negative_delays[$corner]}"
-    'skipped constructs ([0-9]+)' '\1 == 0'
-    'parse errors ([0-9]+)' '\1 == 0'
-    '([0-9]+) infeasible' "\\1 <= $srams"
-    '\(([0-9]+) partial, ([0-9]+) not, ([0-9]+) path rows at default\)' "\\1 <= $srams \\&\\& \\2 == 0 \\&\\& \\3 <= $srams"
-  )
-  local index pattern rule
-  for ((index = 0; index < ${#facts[@]}; index += 2)); do
-    pattern=${facts[index]}
-    rule=$(sed -nE "s#.*${pattern}.*#${facts[index + 1]}#p" <<< "$line")
-    if [ -z "$rule" ]; then
-      echo "summary without '$pattern'"
-    elif (( ! ($rule) )); then
-      echo "'$(grep -oE "$pattern" <<< "$line")' breaks $rule"
-    fi
-  done
-}
 
 # timing checks
 # Poppy reports violations and leaves the flops' values alone, so the bench alone judges the run. The report is

@@ -8,6 +8,7 @@ LAYOUT_VIEWER_WINDOW = QT_QPA_PLATFORM=offscreen openroad -gui -threads $(THREAD
 EQUIVALENCE = tools/equivalence.sh
 GATE_EQUIVALENCE = tools/gate_equivalence.sh
 SIMULATE_STOPS = tools/stop_sdf.sh
+SIMULATE_CAPTURE = tools/capture_sim.sh
 GROUP_CHECKS = python3 tools/check_groups.py
 SIMULATE = poppy sim --threads 2 --build-threads 2
 
