@@ -322,12 +322,14 @@ check-final: $(FINAL)/$(DESIGN).odb
 # sign-off: every stage to GDS, then the sign-off command and the own checks, which run even where it fails
 OWN_CHECKS = check-floorplan check-final check-clocks check-resets check-views check-abstract scan-sim reset-sim stop-sdf \
              step-count-sim rate-loop-check step-clamp-sim rate-stream-sims gate-equivalence enable-duty gating-report \
-             check-scan-enable
+             check-scan-enable capture-sim
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 # the scan_en check reads the parasitics that the sign-off run extracted
 SIGNOFF_PARASITICS = SCAN_ENABLE_SPEF_slow=build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef \
                      SCAN_ENABLE_SPEF_fast=build/signoff/$(DESIGN)/parasitics/fast_1p32V_m40C.spef
-signoff: $(FINAL)/$(DESIGN).gds views final-report routed-picture
+# the views' read-back references are built before the sign-off run, whose faults copy them
+VIEW_REFERENCES = $(foreach corner,slow fast,$(VIEWS)/check/block_$(corner).txt $(VIEWS)/check/block_capture_$(corner).txt)
+signoff: $(FINAL)/$(DESIGN).gds views final-report routed-picture $(VIEW_REFERENCES)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) NETLIST=$(FINAL)/$(DESIGN).v $(SIGNOFF_PARASITICS) || status=1; \
@@ -531,6 +533,39 @@ far-reset-sdf: $(STOP_WORK)/$(DESIGN)_slow.sdf $(STOP_WORK)/$(DESIGN)_fast.sdf
 	$(GROUP_CHECKS) --work $(FAR_WORK) --tests "$(FAR_TESTS)" --corners "$(STOP_CORNERS)" | tee $(FAR_WORK)/groups.txt \
 	  || status=1; \
 	exit $$status
+
+# scan capture on the routed netlist with the routed layout's delays at each corner, written from the capture
+# constraints. The netlist is the routed one unless NETLIST is given on the command line, because NETLIST defaults
+# to the placed netlist for the shift run. CAPTURE_FAILING_PATHS names, for a corner, failing endpoints of the
+# capture timing where a mismatch is reported apart, as slow=FILE fast=FILE. CAPTURE_OPTIONS takes --repeat N for N
+# captures at each setting of the clock pins and --no-preload to leave the memories unknown.
+CAPTURE_WORK ?= build/capture_sim
+CAPTURE_DB ?= $(FINAL)/$(DESIGN).odb
+CAPTURE_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(FINAL)/$(DESIGN).v)
+CAPTURE_CORNERS ?= slow fast
+CAPTURE_SKEW ?= 0.3
+CAPTURE_SEED ?= 2718
+CAPTURE_FAILING_PATHS ?=
+CAPTURE_OPTIONS ?=
+CAPTURE_TIMEOUT ?= 3600
+CAPTURE_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SRAM_MODELS)
+
+.PHONY: capture-sim
+
+$(CAPTURE_WORK)/$(DESIGN)_slow.sdf: CORNER_LIBS = $(SLOW_LIBS)
+$(CAPTURE_WORK)/$(DESIGN)_fast.sdf: CORNER_LIBS = $(FAST_LIBS)
+$(CAPTURE_WORK)/$(DESIGN)_%.sdf: $(CAPTURE_DB) flow/write_sdf.tcl constraints/capture.sdc
+	mkdir -p $(@D)
+	CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" SDF_DB=$(CAPTURE_DB) SDF_SDC=constraints/capture.sdc SDF_FILE=$@ \
+	  $(LAYOUT) -log $(CAPTURE_WORK)/sdf_$*.log flow/write_sdf.tcl
+
+capture-sim: $(foreach corner,$(CAPTURE_CORNERS),$(CAPTURE_WORK)/$(DESIGN)_$(corner).sdf)
+	python3 -B tests/capture/capture_sim.py --netlist $(CAPTURE_NETLIST) --liberty $(SLOW_LIBS) \
+	  --models $(CAPTURE_MODELS) --sdf-dir $(CAPTURE_WORK) --design $(DESIGN) --work $(CAPTURE_WORK) \
+	  --simulator "$(SIMULATE_CAPTURE)" --corners $(CAPTURE_CORNERS) --skew $(CAPTURE_SKEW) --seed $(CAPTURE_SEED) \
+	  --timeout $(CAPTURE_TIMEOUT) $(foreach paths,$(CAPTURE_FAILING_PATHS),--failing-paths $(paths)) $(CAPTURE_OPTIONS) \
+	  | tee $(CAPTURE_WORK)/capture.log
+	grep -qE '^capture-sim: ([0-9]+) of \1 captures passed$$' $(CAPTURE_WORK)/capture.log
 
 # bench runs in the simulator beyond the sign-off bench, with the case files in tests/cases
 RATE_SIM_WORK ?= build/rate_sim

@@ -1,7 +1,10 @@
 # delays of the routed block at one corner, for gate-level simulation
-# one corner a session, as for the views, so the SDF holds that corner's cells alone
+# one corner a session, as for the views, so the SDF holds that corner's cells alone; SDF_SDC and SDF_DB name
+# other constraints and another routed database than the functional ones of this build
 set corner $::env(CORNER)
 set sdf $::env(SDF_FILE)
+set constraints [expr {[info exists ::env(SDF_SDC)] ? $::env(SDF_SDC) : "constraints/func.sdc"}]
+set db [expr {[info exists ::env(SDF_DB)] ? $::env(SDF_DB) : "$::env(FLOW_DIR)/final/$::env(DESIGN).odb"}]
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -11,10 +14,10 @@ foreach lef $::env(MACRO_LEFS) {
 foreach lib $::env(CORNER_LIBS) {
   read_liberty $lib
 }
-read_db $::env(FLOW_DIR)/final/$::env(DESIGN).odb
+read_db $db
 
 set ::clock_tree_built 1
-source constraints/func.sdc
+source $constraints
 set_propagated_clock [all_clocks]
 
 # parasitics
@@ -27,4 +30,4 @@ read_spef $spef
 # the flops' reset arcs are timed, so the SDF carries their delays rather than zero
 set sta_preset_clear_arcs_enabled 1
 write_sdf -divider . -digits 4 $sdf
-puts "sdf: $corner corner written to $sdf"
+puts "sdf: $corner corner from $constraints written to $sdf"

@@ -89,6 +89,7 @@ def trace(design):
     for port in inputs:
         index = int(port[8:-1])
         members = []
+        parities = []
         inverted = False
         net = port
         end = None
@@ -109,6 +110,7 @@ def trace(design):
                     raise Fault(f"chain {index} reaches {target} a second time")
                 chained.add(target)
                 members.append(target)
+                parities.append(inverted)
                 cell_name, pins = design.instances[target]
                 cell = design.cells[cell_name]
                 if cell.scan_out not in pins:
@@ -152,7 +154,7 @@ def trace(design):
         if SYNCHRONIZER_FIRST_STAGE.search(members[-1]):
             faults.append(f"chain {index} ends on the synchronizer's first stage {members[-1]}")
         chains.append({"index": index, "length": len(members), "clock": clock, "falling": clock_inverted,
-                       "inverted": inverted, "members": members, "last": members[-1]})
+                       "inverted": inverted, "members": members, "parities": parities, "last": members[-1]})
     unchained = flops - chained
     if unchained:
         faults.append(f"{len(unchained)} scan flops are on no chain, among them {sorted(unchained)[0]}")

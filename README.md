@@ -376,7 +376,7 @@ Which tool runs each step, and their versions, is in `tools/README.rst`.
 | `make ci` | the test command: model self-tests (the block and the rate loop), bench on the RTL with coverage and mutants (`signoff run --only lock,design,bench,coverage,mutants`, which ends partial with every item it runs passing), flow through placement with the floorplan check and equivalence, `signoff run --early` on the placed design, scan shift and reset simulations, and the `step_count` run |
 | `make place` | synthesis to detailed placement |
 | `make gds` | every stage to GDS, the ECO stage included |
-| `make signoff` | every stage to GDS and the hand-off views, then the whole `signoff run` and every own check: floorplan, clock tree with every gate's branch, reset timing, views, abstract, scan shift, reset simulation, clock stops with SDF, `step_count`, the rate loop model against the RTL, the step clamp and closed-loop stream runs, the gated RTL against release 1.2's, and the gating report with the gates' enable duty |
+| `make signoff` | every stage to GDS and the hand-off views, then the whole `signoff run` and every own check: floorplan, clock tree with every gate's branch, reset timing, views, abstract, scan shift, reset simulation, clock stops with SDF, scan capture with SDF, `step_count`, the rate loop model against the RTL, the step clamp and closed-loop stream runs, the gated RTL against release 1.2's, and the gating report with the gates' enable duty |
 | `make rate-loop-check` | the rate loop model against `rate_loop.sv` on random updates, and against the bench's `rate_loop` run |
 | `make step-clamp-sim`, `make rate-stream-sims` | the bench's `rate_loop` run with the step clamp cases, and the closed-loop `slow_stream` and `slew_stream` runs at 1,000 ppm slow |
 | `make gate-equivalence` | the gated RTL proved equal to the release 1.2 RTL (commit `2ec4a1d`), register by register |
@@ -386,6 +386,7 @@ Which tool runs each step, and their versions, is in `tools/README.rst`.
 | `make check-scan-enable` | `scan_en` in the capture mode on the routed layout at each corner: its earliest and latest arrival at the sinks of each domain, their number and the worst setup and hold slack into each domain; one of the own checks of `make signoff` |
 | `make check-modes` | each mode's constraints on the placed layout: constraints that match nothing, registers without a clock (spares excepted), ports without delays and endpoints without a check; part of the flow step of `make ci` |
 | `make size-table` | cells, registers and area of each unit |
+| `make capture-sim` | scan capture on the routed netlist with the layout's delays at both corners: the chains loaded with drawn data, one capture pulse with the clock pins aligned and with each clock 0.3 ns early and late, each flop's unloaded value against its data input or its load, by whether its own clock pin rose; `CAPTURE_FAILING_PATHS` sorts mismatches onto a timing run's failing endpoints (about 30 minutes on 4 threads) |
 | `make far-reset-sdf` | the far-reset and carrier-stop sweeps of `reset_dsp`, `reset_ref` and `stop_carrier` on the routed netlist with the layout's delays at both corners, 40 offsets each, with the timing check reports grouped by register (about 20 minutes on 4 threads; not part of `make signoff`) |
 
 `build/` is the build folder; every result is rebuilt from committed files.
