@@ -180,6 +180,24 @@ synthesized cell and macro area. A record of each run that decided something fol
      - 0
      - 0
      - 2.051
+   * - R21
+     - 1d612df
+     - capture mode timed on the R18 layout
+     - +20.470 (capture)
+     - 0.000
+     - −0.325 (capture)
+     - not run
+     - not run
+     - 2.051
+   * - R22
+     - 62eebdc
+     - whole sign-off, release 1.4 layout
+     - +0.676
+     - 0.000
+     - +0.016 (capture)
+     - 0
+     - 0
+     - 2.051
 R1 is timed with ideal clocks and estimated wires, before the clock tree and hold repair. R3 is
 timed by the flow's own report (``make final-report``), the other runs by the sign-off command,
 whose hold figure is the fast corner's. Overflow is the global router's count in its final
@@ -190,7 +208,9 @@ either. R15 rebuilt the R12 layout and made the release 1.2 change on it; its ov
 DRC columns are the base's, and the patch route of its 22 nets also ended with no violation.
 Its area is the release 1.1 synthesis that the layout holds. R16 is timed by the flow's own
 report; it laid out the folded release 1.2 RTL for its power run only. R17's global-route log
-was overwritten by R18's build. R19 and R20 rebuilt the R18 layout byte for byte.
+was overwritten by R18's build. R19 and R20 rebuilt the R18 layout byte for byte. R21 times the
+capture mode on the R18 layout with no flow change; its columns are that mode's. From R22 the
+hold column is the worst of the three modes, which is capture's.
 
 Records
 -------
@@ -235,6 +255,11 @@ Records
 - ``r20_release_1_3.rst``: release 1.3 with the renewed testbench: the mutant draw at its bar,
   ``make signoff`` from a fresh clone with the layout of R18 byte for byte, and the release run
   (run R20).
+- ``r21_capture_on_1_3.rst``: the capture mode on the release 1.3 layout, its failing hold
+  endpoints by clock pair and kind, and what they decide (run R21).
+- ``r22_capture_layout.rst``: the flow for the capture mode, three attempts at the hold repair
+  between domains, the fabric inputs against the testbench's sources, and closure by class
+  against release 1.3 with the whole run recorded (run R22).
 
 Excerpts: ``signoff_whole.txt`` (the R11 run), ``signoff_release.txt`` (the R12 release run;
 the R7 release run's excerpt is in the history of this file), ``clock_reset.txt`` (the clock
@@ -243,10 +268,10 @@ check reports of ``make far-reset-sdf`` on the R11 layout), ``far_reset_sdf_1_2.
 the release 1.2 layout, R15; ``far_reset_sdf_1_3.txt`` on the release 1.3 layout, R18, with
 the reports at fine gates traced), ``signoff_release_1_2.txt`` (the R15 release run), ``signoff_release_1_3.txt`` (the R20 release run), ``views_check.txt`` (the views
 check of the R11 layout), ``signoff_drc.txt`` (the kit's extra DRC rules, newest run first),
-``signoff.csv`` (figures recorded by the R18 run for ``sirtaki_duc``, which the R20 release run's record check matched, and by the R14 runs for
-``sirtaki_duc_eco``, the release 1.2 change's configuration, which builds from commit ``b088b73``), ``signoff_whole_1_3.txt`` (the R18 run), ``signoff_change.txt`` (the R14 run of the change's configuration). Pictures: ``placed_units.png`` (global
+``signoff.csv`` (figures recorded by the R22 run for ``sirtaki_duc``, and by the R14 runs for
+``sirtaki_duc_eco``, the release 1.2 change's configuration, which builds from commit ``b088b73``), ``signoff_whole_1_3.txt`` (the R18 run), ``signoff_whole_1_4.txt`` (the R22 run), ``signoff_change.txt`` (the R14 run of the change's configuration). Pictures: ``placed_units.png`` (global
 placement of R11, one colour per unit, drawn by ``flow/unit_picture.py``),
 ``placed_units_regions.png`` (the R6 placement with all four unit regions, not applied) and
-``sirtaki_duc_routed.png`` (R18 routed, downscaled from ``make routed-picture``),
+``sirtaki_duc_routed.png`` (R22 routed, from ``make routed-picture``),
 ``release_1_2_patch.png`` (the R14 patch nets over the cells, from ``flow/change_picture.tcl``)
 and ``release_1_2_routed.png`` (the R14 layout, from ``make routed-picture`` on it).
