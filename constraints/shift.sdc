@@ -58,8 +58,9 @@ set_output_delay {*}$ref -max $budget [get_ports {scan_out[7]}]
 set_output_delay {*}$ref -min 0.0 [get_ports {scan_out[7]}]
 
 # clock crossings
-# chains never mix domains, but the logic between domains still sees three scan clocks that the tester may
-# skew, so those paths are bounded like functional crossings and have no hold check
+# chains never mix domains, so no shift path crosses one. The chip holds the three scan clock pins within 0.3 ns
+# of each other, and the capture mode times the paths between domains with setup and hold on those aligned
+# edges; shift, where they carry no chain, keeps the functional bound on them and no hold check
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_dsp]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_fab]
