@@ -15,7 +15,8 @@ The fourth round (R4-1 to R4-9) comes from a reading of the release 1.0 RTL agai
 the Sirtaki-DUC specification, the Sirtaki-DUC interface specification and the
 integration notes on resets and clocks. Where the RTL's behaviour was acceptable, the
 documents describe it. Release 1.1 fixes every hazard of the round except R4-8, which
-needs constraints rather than RTL and keeps its workaround. The failing cases below
+needed constraints rather than RTL, kept its workaround until release 1.3 and is closed
+by the capture mode of release 1.4. The failing cases below
 describe release 1.0. Bench cases for the rows were run on the 1.0 RTL before the fix
 (run R8), and most of the hazards were reproduced there. R4-1, R4-5 in traffic and the
 torn copy of R4-9 need delays that the bench does not have, so planted faults show
@@ -340,13 +341,17 @@ instead that their cases can fail.
        mode, so a capture pulse applied to two domains at once can fail hold between
        them, and a pattern can then fail on a good part.
      - medium
-     - Open. Release 1.1 does not change it. Workaround for the tester: ``scan_en``
-       changes only while the scan clocks are stopped, each capture pulse is applied
-       to one domain at a time, or the flops that capture from another domain are
-       masked, and ``test_mode`` is lowered only while all three reset pins are
-       asserted. A constraint set for capture and a timed ``scan_en`` would close
-       the item without an RTL change.
-     - None. Found by reading the constraints and the RTL.
+     - Closed in release 1.4 without an RTL change. A third mode, ``capture``, times
+       the three scan clocks together with 0.3 ns of skew between the pins and
+       ``scan_en`` as an input, the tree step brings the trees' mean arrivals
+       together, and delay cells repair hold between the domains. Releases 1.1 to 1.3
+       kept the workaround of one domain per capture pulse and ``scan_en`` changed only
+       with the clocks stopped.
+     - Run R21 on the release 1.3 layout: 184 capture hold misses at the slow corner and
+       700 at the fast one, all between domains or from ``scan_en``. Runs R22 and R23:
+       the whole sign-off run in three modes passes, with capture hold met at every
+       corner (+0.016 ns at the fast one), and the capture simulation (14 of 14) and the
+       ``scan_en`` check pass on the layout.
    * - R4-9
      - ``rst_fab_n`` cleared the clk_dsp side of the time snapshots but not the
        reference side. If it cleared the held value at the clk_ref edge at which the
@@ -700,6 +705,75 @@ release 1.3 (Sirtaki-DUC specification, Power and Outline).
      - The gating report of run R17, on the routed netlist: 6,746 registers behind the
        133 fine gates, and 2,495 registers behind each carrier's root gate, 1,496 of
        them clocked by it directly.
+
+The ninth round (H-1 to H-5) is the review of the release 1.4 plan, which times scan
+capture. Each fix is part of release 1.4 (Sirtaki-DUC specification, Clocks and modes and
+Clock tree, and the integration notes on resets and clocks, Test mode).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - H-1
+     - The capture hold repair was to read the capture constraints in the tree step's
+       session after the functional ones. The functional case analysis on ``scan_en`` and
+       the exceptions between the clocks would stay, because a clock of the same name is
+       redefined in place, so the repair would see no hold check between domains and add
+       nothing, and sign-off, which reads each mode alone, would report every miss.
+     - high
+     - After the tree and the functional repair, capture and func are repaired in turn,
+       each in a session that reads its own constraints alone, until capture meets hold
+       and func finds nothing to repair (``flow/repair_modes.sh``). The ECO stage judges
+       and repairs each mode in a session of its own in the same way
+       (``flow/eco_modes.sh``).
+     - Run R22: one round at the tree step (capture repaired, func clean), two rounds at
+       the ECO stage, and the whole sign-off run in three modes passes. The added cells
+       are listed by clock pair in the record of run R22.
+   * - H-2
+     - The capture simulation expected every flop to take its D input, but a flop behind
+       a closed carrier root gate or fine gate gets no capture edge, so a good layout
+       would show about a thousand mismatches. The plan's failing case at the slow corner
+       with the pins aligned was also wrong, because the launching flop's clock-to-output
+       covers the 0.385 ns lead of clk_ref.
+     - medium
+     - A flop is expected to take its D input only where its own clock pin rose, and to
+       keep its loaded value otherwise. On release 1.3 a mismatch counts only on a flop
+       that ends a path that R21 lists. The failing case is stated with the 0.3 ns pin
+       skew and at the fast corner.
+     - The capture simulation at both corners with the pins aligned and each clock 0.3 ns
+       early and late: on the release 1.3 layout 129 mismatches at the fast corner, all on
+       R21's endpoints (record R21); on the release 1.4 layout 14 of 14 captures pass (run
+       R23).
+   * - H-3
+     - The locked limits named only ``func`` and ``shift`` in each clock and port row, so
+       the capture mode would have found no period row and failed every port budget.
+     - medium
+     - The limits give ``capture`` the rows of ``shift``.
+     - ``signoff run --early`` in CI and the sdc check of the whole run in ``capture``
+       (run R22).
+   * - H-4
+     - A chip that shifts with the scan clocks skewed and aligns only the capture pulse
+       lowers ``scan_en`` after the last shift edge of one domain but before that of
+       another, whose chains then lose their last shift.
+     - low
+     - The 0.3 ns alignment of the three clock pins holds for the whole test session,
+       shift included, and the integration notes state it.
+     - The integration notes' test mode table, and the capture simulation, which lowers
+       ``scan_en`` with the clocks running.
+   * - H-5
+     - ``scan_en`` had no port buffer, because the placement stage skips ports under case
+       analysis, so in ``capture``, where it switches, passing the rule of a buffer at
+       each switching port rested on the loads that repair left on the port net.
+     - low
+     - The placement stage inserts the port buffer of ``scan_en`` by name.
+     - The electrical check of the whole run in ``capture`` (run R22), and the
+       ``scan_en`` check, whose nine fast-corner hold misses of R21 sat on the
+       unbuffered port net.
 
 The budgets that the first review recomputed and found closing (the L and its
 utilization, the SRAM reads, the port budgets, the crossings, the one-cycle loops,

@@ -439,19 +439,51 @@ synchronizer and reset handoff inactive and gates the raw reset inputs of those 
 so a reset pin held low by the tester cannot stop a chain. ``scan_en`` drives the test
 enable of every clock gate, the carrier root gates included, so every branch is
 clocked in shift, and holds every SRAM enable off, so shifted values never reach a
-memory. In shift the tester drives ``test_mode`` and ``scan_en`` at 1 and all three
-clock pins at 25 MHz. The eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) each
-stay within one domain, chains 0 to 3 in clk_dsp, 4 to 6 in clk_fab and 7 in clk_ref.
-In functional use both pins are tied to 0.
+memory. The eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) each stay within one
+domain, chains 0 to 3 in clk_dsp, 4 to 6 in clk_fab and 7 in clk_ref. In functional use
+both pins are tied to 0.
 
-No mode of the block constrains capture (``test_mode`` 1, ``scan_en`` 0). Paths
-within a domain are covered there by the functional constraints, but paths between
-domains have no hold check in any mode, so a capture pulse is applied to one domain
-at a time, or the flops that capture from another domain are masked. ``scan_en`` is
-not timed as a signal in either mode and fans out to about 12,000 flops, so the
-tester changes it only while the scan clocks are stopped. ``test_mode`` is lowered
-only while all three reset pins are asserted, which are then released as at
-power-up. After scan test the registers and the tables are undefined, so software
+The block is signed off in three modes at the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 12 12 42
+
+   * - mode
+     - clocks
+     - ``test_mode``
+     - ``scan_en``
+     - timed between the clocks
+   * - ``func``
+     - clk_dsp 8.333 ns, clk_fab 10 ns, clk_ref 100 ns, asynchronous
+     - 0
+     - 0
+     - crossings bounded to 8.0 ns, no hold check
+   * - ``shift``
+     - one 25 MHz scan clock (40 ns) on all three pins
+     - 1
+     - 1
+     - bounded to 8.0 ns, no hold check; no chain crosses a domain
+   * - ``capture``
+     - one 25 MHz scan clock (40 ns) on all three pins
+     - 1
+     - switching
+     - every path, setup and hold, with 0.3 ns of skew between the pins
+
+For scan test the chip holds the following for the whole test session, shift included.
+
+- One scan clock drives the three clock pins, whose edges reach the block's pins within
+  0.3 ns of each other at either corner. ``scan_en`` falls after the last shift edge and
+  rises before the first shift edge after the capture, so its timing holds only if every
+  domain shifts on the same edges.
+- ``scan_en``, ``scan_in[7:0]`` and every other input change within 10 ns (25% of the
+  period) of the clock edge, and outputs are sampled with the same budget. ``scan_en``
+  may change with the clocks running, one full period before a capture edge and after it.
+- ``test_mode`` is static during the session and is changed only while all three reset
+  pins are asserted, which are then released as at power-up.
+
+With these, a capture pulse may be applied to all three clock pins at once, and no flop
+needs masking. After scan test the registers and the tables are undefined, so software
 configures the block and writes the tables again.
 
 Fine clock gates
@@ -1199,8 +1231,11 @@ Hand-off views
      - timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners
    * - ``sirtaki_duc_slow.spef``, ``sirtaki_duc_fast.spef``
      - extracted parasitics
-   * - ``sirtaki_duc_func.sdc``, ``sirtaki_duc_shift.sdc``
-     - constraints of the functional and scan shift modes with the clock tree
+   * - ``sirtaki_duc_capture_slow.lib``, ``sirtaki_duc_capture_fast.lib``
+     - timing models of the capture mode at the same corners, with ``scan_en`` timed
+       against all three clocks
+   * - ``sirtaki_duc_func.sdc``, ``sirtaki_duc_shift.sdc``, ``sirtaki_duc_capture.sdc``
+     - constraints of the functional, scan shift and scan capture modes with the clock tree
        propagated, as the block was signed off
    * - ``sirtaki_duc_spares.csv``
      - every spare cell with its master, position, orientation and use (free, used
@@ -1213,6 +1248,10 @@ both models, and setup, hold and clock-to-output figures at eight ports within 1
 the block's timing at the same corner (0.7 ps on the release 1.1 views of run R11).
 ``test_mode``, ``scan_en`` and the unread ``ahb_hburst``, ``ahb_hprot`` and
 ``ahb_htrans[0]`` have no arc.
+
+The capture models are written and read back the same way, each corner in a session of its
+own, against the block's timing in ``capture``. On the views of run R22 both read-backs pass,
+and the capture models carry setup and hold arcs of ``scan_en`` against all three clocks.
 
 ``s_axis_tready`` is driven from the parser's stall register through one buffer. In the
 timing models of run R18 its clock-to-output from the clk_fab pin is 2.503 ns late and
@@ -1329,6 +1368,19 @@ A chip that takes release 1.3 in place of 1.2 changes the following.
 Ports, registers, resets, clocks, the eight scan chains with their domains and the
 constraints that the chip applies stay those of release 1.2.
 
+Release 1.4 views
+-----------------
+
+Release 1.4 adds the capture mode on the release 1.3 floorplan with no RTL change. The outline,
+pins, obstructions and supply straps are release 1.3's, and ``make check-abstract`` compares
+the abstract shape by shape with release 1.3's summary and passes, so a chip floorplanned on
+1.3 takes 1.4 without change. The views are built by ``make views`` into ``build/flow/views``
+(release run R23, whose layout is that of run R22 byte for byte). The netlist, parasitics and
+timing models are new: the tree step delays clk_ref to clk_dsp's mean arrival, and about 1,500
+cells hold capture timing between the domains and repair the ``scan_en`` tree. The capture
+constraints and the capture timing models join the views. The chip's scan test changes as the
+section Test mode gives, and its functional constraints stay those of release 1.3.
+
 What the timing models leave out
 --------------------------------
 
@@ -1341,9 +1393,10 @@ and a ``set_false_path -hold`` for each ordered pair of the three clocks, and th
 is no ``-through`` exception. The reset pins carry a ``set_max_delay`` of 8.0 ns and
 a ``set_false_path -hold`` from the pins. In the models each reset pin has a setup
 check against each of the three clocks, because it reaches reset synchronizers in all
-three domains, and no hold check, and the 8.0 ns bound is not in them. ``test_mode``
-and ``scan_en`` have no arc, because the models are written with both at 0, and the
-shift mode has no model.
+three domains, and no hold check, and the 8.0 ns bound is not in them. In the functional models
+``test_mode`` and ``scan_en`` have no arc, because they are written with both at 0. The capture
+models time ``scan_en`` against the three clocks, which they take as one scan clock with no
+exception between them, and the shift mode has no model.
 
 The crossing bound keeps the skew between the bits of a Gray pointer or a held value
 under one clk_dsp period, and a hold check between unrelated edges has no meaning.
@@ -1358,11 +1411,12 @@ the timing models the chip's constraints hold the following.
 
    * - item
      - functional mode
-     - scan shift
+     - scan shift and capture
    * - ``clk_dsp``, ``clk_fab``, ``clk_ref``
      - 8.333 ns, 10 ns and 100 ns, three asynchronous clock groups, with the
        chip's logic on each port clocked by the same clock
-     - all three 40 ns from the tester, still asynchronous to each other
+     - one 40 ns scan clock from the tester on all three pins, whose edges reach the pins
+       within 0.3 ns of each other for the whole session
    * - ``rst_fab_n``, ``rst_dsp_n``, ``rst_ref_n``
      - asynchronous, asserted and released at any time. The model's checks on each
        pin are cut (``set_false_path`` to the pin), except that the check against
@@ -1372,10 +1426,12 @@ the timing models the chip's constraints hold the following.
      - held off by ``test_mode``, not timed
    * - ``test_mode``
      - 0, static
-     - 1, static
+     - 1, static, changed only with all three resets asserted
    * - ``scan_en``
      - 0, static
-     - 1, changed only with the scan clocks stopped
+     - 1 in shift; in capture it falls after the last shift edge and rises after the
+       capture edge with the clocks running, within 10 ns of external delay against the
+       scan clock (the capture models give its arcs)
    * - ``scan_in``, ``scan_out``
      - not used
      - 10 ns of external delay on each side (25% of the period) against the chain's
@@ -1386,18 +1442,22 @@ the timing models the chip's constraints hold the following.
      - 10 ns of external delay, as for the scan ports
 
 The block's shift timing is signed off with the same crossing bounds and no hold check
-between the scan clocks (run R18, worst setup slack +1.430 ns and hold slack +0.097 ns,
-against +1.407 ns and +0.106 ns for release 1.1 in run R11), so the chip times its scan
-ports against the budget above and relies on that sign-off for the block's inside.
+between the scan clocks, and its capture timing with every path between the aligned scan
+clocks timed for setup and hold (run R22: shift setup +0.842 ns and hold +0.074 ns, capture
+setup +20.856 ns and hold +0.016 ns, each the worst corner). The chip times its scan ports
+against the budget above and relies on that sign-off for the block's inside.
 
 Measured figures
 ================
 
-The figures are those of release 1.3. They come from the gated layout of commit
+The figures below are those of release 1.3. They come from the gated layout of commit
 ``eccfb38``, from the project's clock and reset checks on that layout (``make
 check-clocks`` and ``make check-resets``) and from the whole sign-off run on it, together
 run R18. The release run R20 (commit ``ba153f6``) rebuilt the same layout byte for byte and
-gave the same figures. The limits are those of the Sirtaki-DUC specification, Clock
+gave the same figures. Release 1.4's clock tree, which delays clk_ref to clk_dsp's mean
+arrival, is given in the Sirtaki-DUC specification, Clock tree (run R22): clk_dsp 1.889 ns of
+insertion and 0.148 ns of skew at the slow corner, clk_fab 1.572 and 0.153 ns, clk_ref 1.818
+and 0.021 ns, and worst recovery and removal +1.652 and +0.217 ns. Its port skew is 0.108 ns. The limits are those of the Sirtaki-DUC specification, Clock
 tree and Clock and reset scheme.
 
 Insertion delay is the latest arrival of the rising clock edge at a register or SRAM

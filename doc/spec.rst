@@ -67,15 +67,46 @@ clock gate, so no clock is defined on a gate output. There are no virtual clocks
 Port delays are given against the real clocks, referred to the clock's mean arrival
 at the block's registers.
 
-There are two modes, ``func`` and ``shift``. In ``shift`` the tester drives all
-three clock ports at 25 MHz (40 ns), ``test_mode`` and ``scan_en`` are 1, and each
-of the eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) shifts within one domain.
-Chains never mix clk_dsp, clk_fab and clk_ref, so no lockup latch is needed. The
-carrier branches share clk_dsp and may share a chain. The chains are divided among
-the domains by flop count. The setup uncertainty is 3% of the period (0.25 ns on
-clk_dsp, 0.30 ns on clk_fab, 3.0 ns on clk_ref and 1.2 ns on the scan clock), and the
-hold uncertainty is 50 ps. Setup is signed off at the slow corner (1.08 V, 125 C)
-with 5% OCV, and hold at the slow and fast corners.
+There are three modes, ``func``, ``shift`` and ``capture``. In the two test modes the
+tester drives all three clock ports from one 25 MHz scan clock (40 ns) and ``test_mode`` is
+1, which holds every asynchronous reset off. In ``shift`` ``scan_en`` is 1 and each of the
+eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) shifts within one domain. Chains never
+mix clk_dsp, clk_fab and clk_ref, so no lockup latch is needed. The carrier branches share
+clk_dsp and may share a chain. The chains are divided among the domains by flop count. In
+``capture`` ``scan_en`` is an input that falls after the last shift edge and rises after the
+capture edge, with the clocks running, and the three clocks are timed together with no
+exception between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ``test_mode``, ``scan_en``
+     - between the clocks
+     - setup and hold uncertainty
+   * - ``func``
+     - 8.333, 10 and 100 ns, asynchronous
+     - 0, 0
+     - ``set_max_delay`` 8.0 ns, no hold check
+     - 3% of the period (0.25, 0.30 and 3.0 ns), 50 ps
+   * - ``shift``
+     - 40 ns on all three ports
+     - 1, 1
+     - ``set_max_delay`` 8.0 ns, no hold check
+     - 1.2 ns, 50 ps
+   * - ``capture``
+     - 40 ns on all three ports, one waveform
+     - 1, switching
+     - every path, setup and hold
+     - within one clock 1.2 ns and 50 ps; between two clocks 1.5 ns and 0.35 ns, which
+       add the chip's 0.3 ns of skew between the three clock pins
+
+The shift mode bounds the paths between the scan clocks like functional crossings because
+chains never cross a domain. The chip keeps the three scan clock pins within 0.3 ns of
+each other for the whole test session, shift included, so the same paths are also timed
+with setup and hold in ``capture``. Every mode is signed off at the slow (1.08 V, 125 C),
+typical and fast (1.32 V, -40 C) corners with 5% OCV.
 
 Units and data flow
 ===================
@@ -1645,6 +1676,67 @@ domain over all its sinks and over its free sinks alone.
 Every domain and branch stays within 2.7 ns of insertion and 0.6 ns of skew. Within any
 one fine gate's branch the sinks lie within 0.054 ns of each other at the slow corner.
 
+Release 1.4 times the three trees against one another in ``capture``. On the release 1.3
+layout clk_ref's mean arrival at its registers was 0.385 ns ahead of clk_dsp's at the slow
+corner, and every hold miss between them at that corner came from it (run R21). The tree step
+therefore delays clk_ref to clk_dsp's mean arrival at both corners, with cells between the
+``clk_ref`` port and its root buffer (``CTS_BALANCE_CLOCKS``), each tried in every master and
+kept only where it brings both corners closer. clk_fab is left as the tree builder makes it. Its
+tree bounds the hold of the fabric inputs against a source that changes 1 ns after the clock pin
+edge, as the testbench's AXI4-Stream source and AHB-Lite master do, and a clk_fab delayed by
+0.13 ns failed a timing-annotated clock stop on such an input (run R22). The misses that remain
+between domains, most of them at the fast corner, where the 0.35 ns of uncertainty between clocks
+exceeds a flop's clock-to-output, are repaired with delay cells (Crossings).
+
+.. list-table:: Clock tree, run R22
+   :header-rows: 1
+
+   * - domain
+     - sinks
+     - insertion, slow (ns)
+     - skew, slow (ns)
+     - insertion, fast (ns)
+     - skew, fast (ns)
+   * - clk_dsp, all sinks
+     - 6,613
+     - 1.889
+     - 0.148
+     - 0.815
+     - 0.066
+   * - clk_dsp, free sinks
+     - 760
+     - 1.829
+     - 0.085
+     - 0.796
+     - 0.052
+   * - clk_fab, all sinks
+     - 5,473
+     - 1.572
+     - 0.153
+     - 0.709
+     - 0.104
+   * - clk_fab, free sinks
+     - 1,742
+     - 1.572
+     - 0.152
+     - 0.678
+     - 0.075
+   * - clk_ref, all sinks
+     - 250
+     - 1.818
+     - 0.021
+     - 0.828
+     - 0.020
+   * - clk_ref, free sinks
+     - 92
+     - 1.808
+     - 0.004
+     - 0.815
+     - 0.006
+
+The sign-off command's mean arrivals in run R22 are 1.808, 1.463 and 1.755 ns (clk_dsp,
+clk_fab, clk_ref) at the slow corner and 0.742, 0.621 and 0.774 ns at the fast corner.
+
 SRAM read paths
 ---------------
 
@@ -1709,6 +1801,16 @@ Crossings from each playout buffer to its carrier run east along the band. Their
 Gray pointers and handshake data are bounded by ``set_max_delay`` of 8 ns, against
 about 1.3 ns for the estimated 1,000 um of buffered wire.
 
+In ``capture`` the same paths have setup and hold checks between the aligned scan clocks. Hold
+between domains is repaired in a session that reads the capture constraints alone, after the
+tree and the functional repair and again at the ECO stage. A delay cell goes on the first pin
+ahead of a failing end that no path inside one domain passes, so the capturing domain's own
+paths keep their timing. An end that would need more than 8 such pins, a FIFO word read through
+a multiplexer tree whose selects are clk_dsp registers, takes the delay at its own pin. In run
+R22 the repair adds 1,240 delay cells, 679 of them from clk_fab into clk_dsp, and 64 of them sit
+where own-domain paths also pass. The worst func setup slack through any of them is +2.105 ns,
+so every crossing keeps its 8.0 ns bound.
+
 Port budgets
 ------------
 
@@ -1735,10 +1837,43 @@ Port budgets
      - clk_ref
      - 40 ns
      - 100 − 40 − 3.0 = 57 ns
-   * - scan ports (both modes), every port in shift
-     - clock of the chain, 40 ns in shift
-     - 25% of the period (10 ns in shift)
-     - 40 − 10 − 1.2 = 28.8 ns in shift
+   * - scan ports (every mode), every port in shift and capture
+     - clock of the chain, 40 ns in shift and capture; ``scan_en`` and ``test_mode`` against
+       clk_fab
+     - 25% of the period (10 ns in shift and capture), at least 0
+     - 40 − 10 − 1.2 = 28.8 ns in one domain, 40 − 10 − 1.5 = 28.5 ns into another
+
+In ``capture`` ``scan_en`` is timed from the clk_fab edge into every flop's scan enable, the
+test enable of every clock gate and the SRAM enable logic of the three domains. ``make
+check-scan-enable`` gives its arrival at the sinks of each domain against the mode's windows.
+
+.. list-table:: ``scan_en`` in capture, run R22 (arrivals from the clk_fab edge with the external delay)
+   :header-rows: 1
+
+   * - domain
+     - sinks
+     - slow: earliest / latest
+     - slow: setup / hold slack
+     - fast: earliest / latest
+     - fast: setup / hold slack
+   * - clk_dsp
+     - 6,609 flops, 84 gates, 4 SRAMs
+     - 2.686 / 19.193 ns
+     - +20.541 / +0.687 ns
+     - 1.054 / 13.766 ns
+     - +25.254 / +0.015 ns
+   * - clk_fab
+     - 5,471 flops, 47 gates, 2 SRAMs
+     - 1.620 / 17.515 ns
+     - +22.303 / +0.346 ns
+     - 0.660 / 13.060 ns
+     - +26.240 / +0.079 ns
+   * - clk_ref
+     - 250 flops, 4 gates
+     - 2.964 / 17.703 ns
+     - +22.058 / +1.019 ns
+     - 1.160 / 13.074 ns
+     - +26.020 / +0.091 ns
 
 The ``if_data`` budget is measured from the clock pin, so it includes the clock
 insertion to the output register (about 2.6 ns), the register's clock-to-output

@@ -18,6 +18,73 @@ The run records are in `runs/`, and the tools that run each step in `tools/READM
 
 ## Status
 
+**Release 1.4 candidate**, on commit `f4358e1` (run R23): `make signoff` from a fresh clone with an
+empty build folder exited 0 in 4,764 s with **SIGNOFF PASS** (31 checks, lock compared, record 19 of
+19, faults 12 of 12), and every own check passed, the scan capture simulation (14 of 14 captures)
+and the `scan_en` check among them (`runs/r23_release_1_4.rst`). The `--release` run on that build
+has not been run yet, so release 1.4 is not declared. The layout is run R22's byte for byte (DEF
+digest `f9b5aa0f...`). Release 1.4 signs off scan capture: a third mode, `capture`, times the three
+scan clocks together with 0.3 ns of skew between the pins and `scan_en` as an input, with no
+exception between the domains, at the slow, typical and fast corners beside `func` and `shift`.
+The RTL, the function, the floorplan, the outline, the pins and the `func` and `shift` constraints
+are release 1.3's. On the workload the block draws **55.1 mW** (target at most 75 mW).
+
+What changed from release 1.3, and why:
+
+| Change | Reason |
+|---|---|
+| `constraints/capture.sdc`: the three clocks at 40 ns with one waveform, 1.5 / 0.35 ns of setup / hold uncertainty between clocks and 1.2 / 0.05 ns within one, `test_mode` 1, `scan_en` free with 0 to 10 ns of external delay; the mode joins the sign-off configuration | design review R4-8: no mode timed a capture cycle, `scan_en` was never timed, and paths between domains had no hold check in any mode (run R21: 184 hold misses at slow, 700 at fast) |
+| The tree step delays clk_ref to clk_dsp's mean arrival with cells between its port and root buffer; clk_fab is left as built | clk_ref was 0.385 ns ahead of clk_dsp at the slow corner (R21); a delayed clk_fab failed a timing-annotated clock stop against the testbench's AXI source (R22) |
+| Capture, the testbench's sources (`flow/sources.sdc`) and func are repaired in sessions of their own after the tree and again at the ECO stage; capture hold between domains is repaired with delay cells ahead of the failing ends where only crossing paths pass | design review H-1; the capture repair must see capture alone, and the capturing domain's own paths keep their timing |
+| `scan_en` has a port buffer, inserted by name in placement | design review H-5 |
+| The ECO and global-route repairs run only for the checks that fail | a setup repair with nothing failing added 1,596 buffers and half a point of utilization |
+| Capture views (`sirtaki_duc_capture.sdc`, capture timing models at both corners, read back), own checks `make capture-sim` and `make check-scan-enable`, and `make check-modes` in CI | the hand-off and checks of the new mode; design review H-2, H-3 |
+
+Ports, pins, clocks, the functional and shift constraints, margins, the latency (31 cycles), every
+register and the reset and clock-stop behaviour are those of release 1.3. The chip's scan test
+changes: one scan clock to the three clock pins within 0.3 ns for the whole session, shift
+included, `scan_en` and the data ports within 10 ns of external delay, `test_mode` static
+(integration notes, Test mode). A capture pulse may now go to all three domains at once.
+
+| Release | Commit | Build | Sign-off configuration |
+|---|---|---|---|
+| 1.4 candidate | `f4358e1` (layout of `62eebdc`) | `make signoff` | `signoff/sirtaki_duc.toml` |
+| 1.3 | `ba153f6` (RTL, constraints and flow of `eccfb38`) | `git checkout ba153f6`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
+| 1.2 | `b088b73` | `git checkout b088b73`, `make signoff` (builds 1.1, then the change with `make change-signoff`) | `signoff/sirtaki_duc_eco.toml` of that commit |
+| 1.1 | `d604fda` | `git checkout d604fda`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
+| 1.0 | `7bb98bf` | `git checkout 7bb98bf`, `make signoff` | as recorded in `runs/r7_release.rst` |
+
+Figures of release 1.4 come from run R22 (`runs/r22_capture_layout.rst`), whose layout the release
+run R23 rebuilt byte for byte, and the capture simulation from R23; release 1.3's from R20 and R18.
+
+| Target | Limit | Release 1.4 (R22, R23) | Release 1.3 (R20) | State |
+|---|---|---|---|---|
+| Power on the workload | at most 75 mW | 55.1 mW (clock 11.5, registers 27.5, logic 7.9, SRAMs 8.4) | 55.1 mW | met |
+| Die area, bounding box of the L | 5,460,000 um2 | 5,362,227 um2 | 5,362,227 um2 | met |
+| Utilization over the L (own) | 52% +/- 0.5 point | 52.49% | 52.05% | met, 0.01 point inside |
+| Setup, func, slow / typical / fast corner | 8.333 / 10 / 100 ns | +0.676 / +2.154 / +2.863 ns | +0.686 / +2.159 / +2.872 ns | met |
+| Hold, func, slow / typical / fast corner | 0.05 ns uncertainty | +0.292 / +0.164 / +0.073 ns | +0.287 / +0.193 / +0.097 ns | met |
+| Scan shift (25 MHz), setup / hold, worst corner | 40 ns | +0.842 / +0.074 ns | +1.430 / +0.097 ns | met |
+| Scan capture (25 MHz), setup / hold, slow / typical / fast | 40 ns; 1.5 / 0.35 ns between clocks | +20.856 / +23.760 / +25.459 ns; +0.292 / +0.164 / +0.016 ns | not timed (R21: hold -0.325 ns) | met |
+| `scan_en` into each domain, capture, worst hold slack (own) | 0 ns | +0.015 ns (fast, clk_dsp); setup +20.541 ns | not timed | met |
+| Capture simulation, pins aligned and each clock 0.3 ns early and late, both corners (own) | no mismatch | 14 of 14 captures, no mismatch (R23) | fails at fast: 129 mismatches, all on R21's endpoints | met |
+| Clock insertion and skew, each domain, gated branches included (own) | 2.7 / 0.6 ns | 1.889 / 0.148 ns worst (clk_dsp) | 1.867 / 0.147 ns | met |
+| Recovery and removal, every reset pin (own) | 0 ns | +1.652 / +0.217 ns | +1.551 / +0.207 ns | met |
+| Latency, compare to IF output | 34 cycles | 31 cycles | 31 cycles | met |
+| Carrier throughput | 15 MS/s | 15.0006 MS/s | 15.0006 MS/s | met |
+| Rate loop range, 15 MS/s stream at 1,000 ppm slow | held | passes (`make rate-stream-sims`) | the same | met |
+| DRC (main rules), LVS, routing, antenna, electrical in every mode | clean | clean | clean | met |
+| Clock stops with the layout's delays (own) | pass | 6 of 6 | 6 of 6 | met |
+| Equivalence with the RTL (sign-off) | proved | pass | pass | met as the sign-off command judges it |
+| Gated RTL against release 1.2 RTL (own) | proved | proved, 12,330 registers paired | the same | met |
+| Coverage, lines and branches | 90% | 98.5% / 97.9% | 98.5% / 97.9% | met |
+| Mutants, general and control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | the same | met |
+| Static IR drop | 3% per rail | 0.060% | 0.050% | met |
+| No capture hold cell on a path inside one domain | none | 64 cells at ends that read a FIFO word or a held word through their own domain's multiplexer (`tb/pending`) | not timed | open |
+| Fresh-clone release run | SIGNOFF PASS, release true | `make signoff` SIGNOFF PASS and every own check passing (R23); `--release` not run | SIGNOFF PASS, release true | open |
+
+### Release 1.3
+
 **Release 1.3**, on commit `ba153f6` (run R20): `make signoff` from a fresh clone with an empty
 build folder and `signoff run signoff/sirtaki_duc.toml --release` on the same build both ended in
 **SIGNOFF PASS** (31 checks, lock compared, record 19 of 19, faults 12 of 12), and every own check
@@ -44,13 +111,6 @@ register address and field, and the reset and clock-stop behaviour are those of 
 pins keep their edges, order and layers, and their coordinates follow the new outline (integration
 notes, Release 1.3 views). `make gate-equivalence` proves the gated RTL equal to the release 1.2 RTL
 register by register, each fine gate taken as its registers' enable.
-
-| Release | Commit | Build | Sign-off configuration |
-|---|---|---|---|
-| 1.3 | `ba153f6` (RTL, constraints and flow of `eccfb38`) | `make signoff` | `signoff/sirtaki_duc.toml` |
-| 1.2 | `b088b73` | `git checkout b088b73`, `make signoff` (builds 1.1, then the change with `make change-signoff`) | `signoff/sirtaki_duc_eco.toml` of that commit |
-| 1.1 | `d604fda` | `git checkout d604fda`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
-| 1.0 | `7bb98bf` | `git checkout 7bb98bf`, `make signoff` | as recorded in `runs/r7_release.rst` |
 
 Figures of release 1.3 come from the release run R20 (`runs/r20_release_1_3.rst`) and the own
 checks of its `make signoff`, beside release 1.2's from the release run R15 and its power from
@@ -227,7 +287,7 @@ abstract, the fine gate list and the power table.
 | `sirtaki_duc_capture_slow.lib`, `sirtaki_duc_capture_fast.lib` | timing models of the capture mode at the same corners, with `scan_en` timed into all three clocks |
 | `sirtaki_duc_slow.spef`, `sirtaki_duc_fast.spef` | extracted parasitics |
 | `sirtaki_duc.v`, `sirtaki_duc.pg.v` | routed netlist without and with supply connections |
-| `sirtaki_duc_func.sdc`, `sirtaki_duc_shift.sdc` | constraints of both modes as signed off |
+| `sirtaki_duc_func.sdc`, `sirtaki_duc_shift.sdc` | constraints of the functional and shift modes as signed off |
 | `sirtaki_duc_capture.sdc` | constraints of the capture mode, written as the shift ones |
 | `sirtaki_duc_spares.csv` | spare cells: instance, master, position and orientation |
 
@@ -284,8 +344,28 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   3,505 s): 3 of 17 items pass, and only density rules have markers, as on the R11 and
   release 1.2 layouts (below).
 
-- R4-8 of the design review stays open: no mode constrains scan capture and `scan_en` is
-  not timed as a signal. Its workaround for the tester is in the design review.
+- Release 1.4, scan capture. R4-8 of the design review is closed by the capture mode. What
+  stands:
+  - 64 capture hold cells sit at the pin of an end whose failing paths meet paths of its own
+    domain, the FIFO word reads into `sample_staged` and the resampler history and held words
+    behind a load multiplexer, so those own-domain paths are slowed too (worst func setup slack
+    through any delay cell +2.105 ns, run R22). Delay ahead of every end took 52.60% over the L
+    against the bound of 52.5%, so the item stays open in `tb/pending`.
+  - Utilization over the L is 52.49%, 0.01 point inside its bound. Capture hold at the fast
+    corner is +0.016 ns at sign-off (+0.030 ns by the flow's own extraction), and `scan_en` hold
+    into clk_dsp +0.015 ns.
+  - The capture simulation draws one pattern for each clock pin setting. On the release 1.3
+    layout it exposed 122 of the 698 flops that R21 lists at the fast corner and none at the
+    slow corner, so the timing sign-off, not the simulation, covers every path. It changes
+    `scan_en` 5 ns after the shift edge, 35 ns before the capture edge, so `scan_en`'s own hold
+    window is covered by the timing check alone, and it holds the data inputs and leaves the
+    outputs unstrobed. Its capture SDF leaves the arcs that `test_mode` holds constant at zero.
+  - `flow/sources.sdc` repairs the fabric and reference inputs' hold against a source that
+    changes 1 ns after the clock pin edge, as the testbench's sources do. Sign-off reads only
+    the functional constraints, which count port delays from the mean clock arrival, so it
+    does not judge this margin (+0.213 ns in run R22, −0.041 ns on the release 1.3 layout).
+  - The clock gating checks pass within the slack check of every mode; runs R22 and R23 give
+    no separate gating figure.
 - Bench limits of release 1.1: the partly written table word (R4-1), a corrupted sample at
   `rst_fab_n` (R4-5) and a torn copy of the DSP time (R4-9) need delays that the bench does
   not have. Their cases pass on 1.0 as well, and planted faults show that they can fail;
