@@ -28,7 +28,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 result=$work/result
-rm -f "$result" "$work"/{run.log,tchk.txt,checks.tsv}
+rm -f "$result" "$work"/{run.log,tchk.txt,checks.tsv,allowances.txt}
 
 fail() {
   printf 'fault %s\n' "$1" >> "$result"
@@ -43,10 +43,12 @@ done
 sdf=$(realpath "$sdf")
 files=$(realpath "$files")
 
+# the counts are kept in this shell for the annotation check below, so they are not taken in a subshell
 source "$root/tools/sdf_annotation.sh"
+sdf_allowances capture-sim "$netlist" "$sdf" "$corner" > "$work/allowances.txt" || fail "the SDF could not be counted"
 while read -r line; do
   [ -n "$line" ] && printf 'note %s\n' "${line#capture-sim: }" >> "$result"
-done < <(sdf_allowances capture-sim "$netlist" "$sdf" "$corner")
+done < "$work/allowances.txt"
 
 # maximum delays at the slow corner and minimum at the fast one, as for the clock stop runs
 mtm=max
@@ -59,9 +61,10 @@ printf 'seconds %d\n' $((SECONDS - start)) >> "$result"
 
 summary=$(grep -m1 '^\[sdf\]' "$work/run.log")
 printf 'summary %s\n' "${summary:-none}" >> "$result"
+faults=$(annotation_faults "$summary" "$corner") || printf 'fault the annotation check did not run\n' >> "$result"
 while read -r fault; do
   [ -n "$fault" ] && printf 'fault annotation: %s\n' "$fault" >> "$result"
-done < <(annotation_faults "$summary" "$corner")
+done <<< "$faults"
 if [ "$status" = 124 ] || [ "$status" = 137 ]; then
   printf 'fault ran past %s s\n' "$timeout" >> "$result"
 elif [ "$status" != 0 ]; then

@@ -97,9 +97,11 @@ run() {
   local -a faults=()
   local summary fault
   summary=$(grep -m1 '^\[sdf\]' "$dir/run.log")
+  local found
+  found=$(annotation_faults "$summary" "$corner") || faults+=("the annotation check did not run")
   while read -r fault; do
     [ -n "$fault" ] && faults+=("annotation: $fault")
-  done < <(annotation_faults "$summary" "$corner")
+  done <<< "$found"
   if [ "$status" = 124 ] || [ "$status" = 137 ]; then
     faults+=("ran past $timeout s")
   elif [ "$status" != 0 ] || ! grep -qx 'BENCH PASS' "$dir/run.log"; then
