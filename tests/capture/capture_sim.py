@@ -202,9 +202,10 @@ def read_records(path, flop_count, chains, pattern_count):
     return records, faults
 
 
-def judge(record, chains, flops, failing, checks):
+def judge(record, chains, flops, failing, checks, ends):
     shifts = max(chain["length"] for chain in chains)
-    counts = {"compared": 0, "took": 0, "kept": 0, "x": 0}
+    counts = {"compared": 0, "took": 0, "kept": 0, "x": 0, "changed": 0, "moved": 0, "ends changed": 0,
+              "ends moved": 0}
     mismatches = []
     faults = []
     load_faults = []
@@ -237,7 +238,17 @@ def judge(record, chains, flops, failing, checks):
                 faults.append(f"{name}: clock pin at {record['clock'][index]} before the capture edge")
             rises = int(record["rises"][index])
             data = record["data"][index]
+            after = record["after"][index]
             index += 1
+
+            # depth: a flop whose value changed, and one whose D moved at the edge and so could show a hold race
+            end = ends is not None and name in ends
+            if observed != loaded:
+                counts["changed"] += 1
+                counts["ends changed"] += end
+            if rises == 1 and data in "01" and after in "01" and after != data:
+                counts["moved"] += 1
+                counts["ends moved"] += end
 
             if rises == 0:
                 expected = loaded
@@ -253,7 +264,6 @@ def judge(record, chains, flops, failing, checks):
                 continue
             counts["compared"] += 1
             if observed != expected:
-                after = record["after"][index - 1]
                 cause = "took the data launched by the capture edge" if rises and observed == after != data \
                     else "kept its load" if observed == loaded else "other"
                 mismatches.append({"name": name, "domain": flop["domain"], "took": rises == 1,
@@ -295,6 +305,9 @@ def main():
     parser.add_argument("--failing-paths", action="append", default=[], metavar="CORNER=FILE")
     parser.add_argument("--repeat", type=int, default=1, help="captures at each setting of the clock pins")
     parser.add_argument("--no-preload", action="store_true")
+    parser.add_argument("--ends", action="append", default=[], metavar="CORNER=FILE",
+                        help="endpoints whose changed flops are counted apart, as --failing-paths, judging nothing")
+    parser.add_argument("--reuse", action="store_true", help="judge the records of an earlier run in the work folder")
     options = parser.parse_args()
     work = os.path.abspath(options.work)
     os.makedirs(work, exist_ok=True)
@@ -322,6 +335,17 @@ def main():
         except Fault as fault:
             give_up(str(fault))
         print(f"capture-sim: {len(failing[corner])} failing endpoints at the {corner} corner from {path}")
+    ends = {}
+    for item in options.ends:
+        corner, _, path = item.partition("=")
+        if corner not in options.corners or not path:
+            give_up(f"--ends '{item}' names no corner of this run")
+        if not os.path.isfile(path):
+            give_up(f"missing file {path}")
+        try:
+            ends[corner] = failing_endpoints(path)
+        except Fault as fault:
+            give_up(str(fault))
     sdfs = [os.path.join(options.sdf_dir, f"{options.design}_{corner}.sdf") for corner in options.corners]
     for path in [options.netlist] + options.liberty + options.models + sdfs:
         if not os.path.isfile(path):
@@ -345,6 +369,12 @@ def main():
         give_up(str(fault))
     print(f"capture-sim: {len(flops)} flops on {len(chains)} chains of {options.netlist} traced in "
           f"{time.time() - start:.0f} s")
+    names = {flop["name"] for flop in flops}
+    for corner, path in (item.partition("=")[::2] for item in options.ends):
+        chained = ends[corner] & names
+        print(f"capture-sim: {len(ends[corner])} endpoints counted apart at the {corner} corner from {path}, "
+              f"{len(chained)} of them on the chains")
+        ends[corner] = chained
 
     # bench
     write_plan(os.path.join(work, "capture_plan.sv"), flops, chains, plan, options.seed)
@@ -359,7 +389,7 @@ def main():
 
     # runs, both corners at once
     runs = {}
-    for corner in options.corners:
+    for corner in options.corners if not options.reuse else []:
         folder = os.path.join(work, corner)
         os.makedirs(folder, exist_ok=True)
         for stale in ("result", "capture_results.txt", "checks.tsv", "run.log"):
@@ -367,8 +397,10 @@ def main():
                 os.remove(os.path.join(folder, stale))
         print(f"capture-sim: {corner} corner started")
         runs[corner] = start_run(options, corner, files, folder)
-    elapsed = {}
+    elapsed = {corner: 0.0 for corner in options.corners}
     driver_faults = {corner: [] for corner in options.corners}
+    if options.reuse:
+        print("capture-sim: the records of an earlier run are judged again, nothing is simulated")
     for corner, (process, started) in runs.items():
         try:
             process.wait(timeout=max(60, options.timeout + 120 - (time.time() - started)))
@@ -417,14 +449,16 @@ def main():
         for pattern, (label, _) in enumerate(plan):
             record = records.get(pattern)
             if run_faults or record is None:
-                rows.append([corner, label, "-", "-", "-", "-", "-", "-", "-", "-", "-", "FAIL"])
+                rows.append([corner, label] + ["-"] * 12 + ["FAIL"])
                 continue
-            counts, mismatches, faults = judge(record, chains, flops, failing.get(corner), checks)
+            counts, mismatches, faults = judge(record, chains, flops, failing.get(corner), checks, ends.get(corner))
             listed = sum(1 for item in mismatches if item["listed"])
             elsewhere = len(mismatches) - listed
             good = not faults and elsewhere == 0
             passed += good
             rows.append([corner, label, counts["compared"], counts["took"], counts["kept"], counts["x"],
+                         counts["changed"], counts["moved"],
+                         f"{counts['ends changed']}/{counts['ends moved']}/{len(ends[corner])}" if corner in ends else "-",
                          len(mismatches), listed if corner in failing else "-", elsewhere,
                          f"{record['first_rise'] / 1000:.2f}-{record['last_rise'] / 1000:.2f}", counts["checks"],
                          "pass" if good else "FAIL"])
@@ -436,8 +470,8 @@ def main():
             shown += mismatches[:SHOWN_MISMATCHES]
 
     # report
-    heads = ["corner", "clock pins", "compared", "took D", "kept", "X on D", "mismatches", "listed", "elsewhere",
-             "rise ns", "checks", "result"]
+    heads = ["corner", "clock pins", "compared", "took D", "kept", "X on D", "changed", "D moved", "ends",
+             "mismatches", "listed", "elsewhere", "rise ns", "checks", "result"]
     widths = [max(len(str(row[column])) for row in rows + [heads]) for column in range(len(heads))]
     lines = ["  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip()
              for row in [heads] + rows]
@@ -462,6 +496,9 @@ def main():
         sorted_out = f", {listed} on listed failing paths, {len(all_mismatches) - listed} elsewhere" if failing else ""
         print(f"capture-sim: {len(all_mismatches)} mismatches on {len({item['name'] for item in all_mismatches})} "
               f"flops{sorted_out}, all in {report}")
+    print("capture-sim: 'changed' counts flops that unloaded other than their load, 'D moved' flops whose clock "
+          "rose and whose D changed after the edge, so that a hold race would show there, and 'ends' gives both "
+          "for the endpoints counted apart, against how many of them are on the chains")
     print("capture-sim: 'rise ns' spans the clock pins' rises after the first clock port; 'checks' counts the "
           "simulator's timing check reports in the capture cycle")
     print(f"capture-sim: {passed} of {total} captures passed")
