@@ -335,6 +335,14 @@ signoff: $(FINAL)/$(DESIGN).gds views final-report routed-picture $(VIEW_REFEREN
 	$(MAKE) -k $(OWN_CHECKS) NETLIST=$(FINAL)/$(DESIGN).v $(SIGNOFF_PARASITICS) || status=1; \
 	exit $$status
 
+# worst setup path at the slow corner and hold path at the fast one in each mode, from the last sign-off run's
+# timing reports, for the run record named by WORST_RUN
+WORST_RUN ?= R24
+WORST_PATHS ?= runs/worst_paths_1_4.txt
+.PHONY: worst-paths
+worst-paths:
+	python3 -B flow/worst_paths.py --timing build/signoff/$(DESIGN)/timing --run $(WORST_RUN) --output $(WORST_PATHS)
+
 CHECK_DEF = $(PLACED)/$(DESIGN).def
 check-floorplan: $(PLACED)/$(DESIGN).odb
 	python3 flow/check_floorplan.py $(CHECK_DEF)
