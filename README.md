@@ -80,7 +80,7 @@ run R23 rebuilt byte for byte, and the capture simulation from R23; release 1.3'
 | Coverage, lines and branches | 90% | 98.5% / 97.9% | 98.5% / 97.9% | met |
 | Mutants, general and control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | the same | met |
 | Static IR drop | 3% per rail | 0.060% | 0.050% | met |
-| No capture hold cell on a path inside one domain | none | 64 cells at ends that read a FIFO word or a held word through their own domain's multiplexer (`tb/pending`) | not timed | open |
+| No capture hold cell on a path inside one domain | none, one accepted exception | 64 cells at the data pins of each carrier's `sample_staged` and resampler `history`, func setup through them +2.105 ns or more (specification, Crossings) | not timed | met with the exception |
 | Fresh-clone release run | SIGNOFF PASS, release true | `make signoff` SIGNOFF PASS and every own check passing (R23); `--release` not run | SIGNOFF PASS, release true | open |
 
 ### Release 1.3
@@ -346,11 +346,12 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
 
 - Release 1.4, scan capture. R4-8 of the design review is closed by the capture mode. What
   stands:
-  - 64 capture hold cells sit at the pin of an end whose failing paths meet paths of its own
-    domain, the FIFO word reads into `sample_staged` and the resampler history and held words
-    behind a load multiplexer, so those own-domain paths are slowed too (worst func setup slack
-    through any delay cell +2.105 ns, run R22). Delay ahead of every end took 52.60% over the L
-    against the bound of 52.5%, so the item stays open in `tb/pending`.
+  - One exception to the rule that no capture hold cell goes on a path inside one domain is
+    accepted (Sirtaki-DUC specification, Crossings). Each carrier's `sample_staged` and resampler
+    `history` read one of 16 FIFO words through a multiplexer tree with clk_dsp selects, and 64
+    delay cells at those registers' data pins slow the clk_dsp paths through the tree too. Setup
+    through them keeps at least +2.105 ns in `func` at the slow corner (run R22). Delay ahead of
+    the tree for every such end took utilization over the L to 52.60%, over its bound of 52.5%.
   - Utilization over the L is 52.49%, 0.01 point inside its bound. Capture hold at the fast
     corner is +0.016 ns at sign-off (+0.030 ns by the flow's own extraction), and `scan_en` hold
     into clk_dsp +0.015 ns.
