@@ -89,7 +89,8 @@ def describe(mode, check, corner, item):
              f"  from {head['Startpoint']} ({head['Startpoint clock']}, starting at {item['launch']:.3f} ns)",
              f"  to   {head['Endpoint']} ({head['Endpoint clock']}"
              + (f", clock pin at {item['capture']:.3f} ns)" if item["capture"] is not None else ")"),
-             f"  data path {data:.3f} ns in {len(item['stages'])} stages, arriving at {item['arrival']:.3f} ns"]
+             f"  data path {data:.3f} ns in {len(item['stages'])} stage{'s' if len(item['stages']) != 1 else ''}, "
+             f"arriving at {item['arrival']:.3f} ns"]
     largest = sorted(item["stages"], key=lambda stage: -stage[0])[:STAGES]
     if largest:
         lines.append("  largest stages: " + ", ".join(f"{pin} ({cell}) {delay:.3f}" for delay, pin, cell in largest))
