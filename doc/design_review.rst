@@ -348,10 +348,10 @@ instead that their cases can fail.
        kept the workaround of one domain per capture pulse and ``scan_en`` changed only
        with the clocks stopped.
      - Run R21 on the release 1.3 layout: 184 capture hold misses at the slow corner and
-       700 at the fast one, all between domains or from ``scan_en``. Runs R22 and R23:
-       the whole sign-off run in three modes passes, with capture hold met at every
-       corner (+0.016 ns at the fast one), and the capture simulation (14 of 14) and the
-       ``scan_en`` check pass on the layout.
+       700 at the fast one, all between domains or from ``scan_en``. Runs R22 and R24
+       (the release run of release 1.4): the whole sign-off run in three modes passes,
+       with capture hold met at every corner (+0.016 ns at the fast one), and the
+       capture simulation (14 of 14) and the ``scan_en`` check pass on the layout.
    * - R4-9
      - ``rst_fab_n`` cleared the clk_dsp side of the time snapshots but not the
        reference side. If it cleared the held value at the clk_ref edge at which the
@@ -747,8 +747,8 @@ Clock tree, and the integration notes on resets and clocks, Test mode).
        skew and at the fast corner.
      - The capture simulation at both corners with the pins aligned and each clock 0.3 ns
        early and late: on the release 1.3 layout 129 mismatches at the fast corner, all on
-       R21's endpoints (record R21); on the release 1.4 layout 14 of 14 captures pass (run
-       R23).
+       R21's endpoints (record R21); on the release 1.4 layout 14 of 14 captures pass (runs
+       R23 and R24).
    * - H-3
      - The locked limits named only ``func`` and ``shift`` in each clock and port row, so
        the capture mode would have found no period row and failed every port budget.

@@ -1375,7 +1375,7 @@ Release 1.4 adds the capture mode on the release 1.3 floorplan with no RTL chang
 pins, obstructions and supply straps are release 1.3's, and ``make check-abstract`` compares
 the abstract shape by shape with release 1.3's summary and passes, so a chip floorplanned on
 1.3 takes 1.4 without change. The views are built by ``make views`` into ``build/flow/views``
-(release run R23, whose layout is that of run R22 byte for byte). The netlist, parasitics and
+from commit ``caaee54`` (release run R24, whose layout is that of run R22 byte for byte). The netlist, parasitics and
 timing models are new: the tree step delays clk_ref to clk_dsp's mean arrival, and about 1,500
 cells hold capture timing between the domains and repair the ``scan_en`` tree. The capture
 constraints and the capture timing models join the views. The chip's scan test changes as the

@@ -198,6 +198,25 @@ synthesized cell and macro area. A record of each run that decided something fol
      - 0
      - 0
      - 2.051
+   * - R23
+     - f4358e1
+     - release 1.4 candidate, fresh clone
+     - +0.676
+     - 0.000
+     - +0.016 (capture)
+     - 0
+     - 0
+     - 2.051
+   * - R24
+     - caaee54
+     - release 1.4, fresh clone and release run
+     - +0.676
+     - 0.000
+     - +0.016 (capture)
+     - 0
+     - 0
+     - 2.051
+
 R1 is timed with ideal clocks and estimated wires, before the clock tree and hold repair. R3 is
 timed by the flow's own report (``make final-report``), the other runs by the sign-off command,
 whose hold figure is the fast corner's. Overflow is the global router's count in its final
@@ -208,7 +227,7 @@ either. R15 rebuilt the R12 layout and made the release 1.2 change on it; its ov
 DRC columns are the base's, and the patch route of its 22 nets also ended with no violation.
 Its area is the release 1.1 synthesis that the layout holds. R16 is timed by the flow's own
 report; it laid out the folded release 1.2 RTL for its power run only. R17's global-route log
-was overwritten by R18's build. R19 and R20 rebuilt the R18 layout byte for byte. R21 times the
+was overwritten by R18's build. R19 and R20 rebuilt the R18 layout byte for byte, and R23 and R24 the R22 layout. R21 times the
 capture mode on the R18 layout with no flow change; its columns are that mode's. From R22 the
 hold column is the worst of the three modes, which is capture's.
 
@@ -260,13 +279,17 @@ Records
 - ``r22_capture_layout.rst``: the flow for the capture mode, three attempts at the hold repair
   between domains, the fabric inputs against the testbench's sources, and closure by class
   against release 1.3 with the whole run recorded (run R22).
+- ``r23_release_1_4.rst``: the release 1.4 candidate, ``make signoff`` from a fresh clone with
+  the layout of R22 byte for byte (run R23).
+- ``r24_release_1_4.rst``: release 1.4, ``make signoff`` from a fresh clone and the release
+  run, the worst path of each mode, and the capture simulation's depth (run R24).
 
 Excerpts: ``signoff_whole.txt`` (the R11 run), ``signoff_release.txt`` (the R12 release run;
 the R7 release run's excerpt is in the history of this file), ``clock_reset.txt`` (the clock
 tree and reset timing reports of the R11 layout), ``far_reset_sdf.txt`` (the grouped timing
 check reports of ``make far-reset-sdf`` on the R11 layout), ``far_reset_sdf_1_2.txt`` (the same on
 the release 1.2 layout, R15; ``far_reset_sdf_1_3.txt`` on the release 1.3 layout, R18, with
-the reports at fine gates traced), ``signoff_release_1_2.txt`` (the R15 release run), ``signoff_release_1_3.txt`` (the R20 release run), ``views_check.txt`` (the views
+the reports at fine gates traced), ``signoff_release_1_2.txt`` (the R15 release run), ``signoff_release_1_3.txt`` (the R20 release run), ``signoff_release_1_4.txt`` (the R24 release run), ``worst_paths_1_4.txt`` (the worst setup and hold path of each mode in the R24 release run, from ``make worst-paths``), ``views_check.txt`` (the views
 check of the R11 layout), ``signoff_drc.txt`` (the kit's extra DRC rules, newest run first),
 ``signoff.csv`` (figures recorded by the R22 run for ``sirtaki_duc``, and by the R14 runs for
 ``sirtaki_duc_eco``, the release 1.2 change's configuration, which builds from commit ``b088b73``), ``signoff_whole_1_3.txt`` (the R18 run), ``signoff_whole_1_4.txt`` (the R22 run), ``signoff_change.txt`` (the R14 run of the change's configuration). Pictures: ``placed_units.png`` (global

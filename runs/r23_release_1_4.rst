@@ -12,7 +12,8 @@ routed netlist equal run R22's byte for byte.
   clock stops 6 of 6, ``step_count``, rate loop, step clamp and closed-loop streams,
   gate-equivalence, enable duty and gating report, ``scan_en`` at both corners, and the capture
   simulation, 14 of 14 captures (pins aligned and each clock 0.3 ns early and late, slow and
-  fast) with no mismatch.
+  fast) with no mismatch. The capture simulation's annotation check did not run, which its
+  report did not show (found and fixed before run R24, whose record gives the cause).
 
 Not run: ``signoff run signoff/sirtaki_duc.toml --release`` on this build, so release 1.4 is not
 declared. Commits after ``f4358e1`` change only comments of the shift constraints, records and

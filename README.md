@@ -18,16 +18,17 @@ The run records are in `runs/`, and the tools that run each step in `tools/READM
 
 ## Status
 
-**Release 1.4 candidate**, on commit `f4358e1` (run R23): `make signoff` from a fresh clone with an
-empty build folder exited 0 in 4,764 s with **SIGNOFF PASS** (31 checks, lock compared, record 19 of
-19, faults 12 of 12), and every own check passed, the scan capture simulation (14 of 14 captures)
-and the `scan_en` check among them (`runs/r23_release_1_4.rst`). The `--release` run on that build
-has not been run yet, so release 1.4 is not declared. The layout is run R22's byte for byte (DEF
-digest `f9b5aa0f...`). Release 1.4 signs off scan capture: a third mode, `capture`, times the three
-scan clocks together with 0.3 ns of skew between the pins and `scan_en` as an input, with no
-exception between the domains, at the slow, typical and fast corners beside `func` and `shift`.
-The RTL, the function, the floorplan, the outline, the pins and the `func` and `shift` constraints
-are release 1.3's. On the workload the block draws **55.1 mW** (target at most 75 mW).
+**Release 1.4**, on commit `caaee54` (run R24): `make signoff` from a fresh clone with an empty
+build folder and `signoff run signoff/sirtaki_duc.toml --release` on the same build both ended in
+**SIGNOFF PASS** (31 checks, lock compared, record 19 of 19, faults 12 of 12, release true,
+nothing not run), and every own check passed, the scan capture simulation (14 of 14 captures)
+and the `scan_en` check among them (`runs/r24_release_1_4.rst`). The layout is run R22's byte for
+byte (DEF digest `f9b5aa0f...`, netlist `9e28964c...`). Release 1.4 signs off scan capture: a
+third mode, `capture`, times the three scan clocks together with 0.3 ns of skew between the pins
+and `scan_en` as an input, with no exception between the domains, at the slow, typical and fast
+corners beside `func` and `shift`. The RTL, the function, the floorplan, the outline, the pins
+and the `func` and `shift` constraints are release 1.3's. On the workload the block draws
+**55.1 mW** (target at most 75 mW). Clean-clone CI on `caaee54`: 7 passed, 0 failed, 499 s.
 
 What changed from release 1.3, and why:
 
@@ -39,6 +40,7 @@ What changed from release 1.3, and why:
 | `scan_en` has a port buffer, inserted by name in placement | design review H-5 |
 | The ECO and global-route repairs run only for the checks that fail | a setup repair with nothing failing added 1,596 buffers and half a point of utilization |
 | Capture views (`sirtaki_duc_capture.sdc`, capture timing models at both corners, read back), own checks `make capture-sim` and `make check-scan-enable`, and `make check-modes` in CI | the hand-off and checks of the new mode; design review H-2, H-3 |
+| 64 capture delay cells at each carrier's `sample_staged` and resampler `history` data pins are an accepted exception (Sirtaki-DUC specification, Crossings); the capture simulation counts its depth; `make worst-paths` reports the worst path of each mode | delay ahead of the FIFO word multiplexer took utilization over the L to 52.60% (run R22); records of the release |
 
 Ports, pins, clocks, the functional and shift constraints, margins, the latency (31 cycles), every
 register and the reset and clock-stop behaviour are those of release 1.3. The chip's scan test
@@ -48,16 +50,17 @@ included, `scan_en` and the data ports within 10 ns of external delay, `test_mod
 
 | Release | Commit | Build | Sign-off configuration |
 |---|---|---|---|
-| 1.4 candidate | `f4358e1` (layout of `62eebdc`) | `make signoff` | `signoff/sirtaki_duc.toml` |
+| 1.4 | `caaee54` (layout of `62eebdc`) | `make signoff` | `signoff/sirtaki_duc.toml` |
 | 1.3 | `ba153f6` (RTL, constraints and flow of `eccfb38`) | `git checkout ba153f6`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
 | 1.2 | `b088b73` | `git checkout b088b73`, `make signoff` (builds 1.1, then the change with `make change-signoff`) | `signoff/sirtaki_duc_eco.toml` of that commit |
 | 1.1 | `d604fda` | `git checkout d604fda`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
 | 1.0 | `7bb98bf` | `git checkout 7bb98bf`, `make signoff` | as recorded in `runs/r7_release.rst` |
 
-Figures of release 1.4 come from run R22 (`runs/r22_capture_layout.rst`), whose layout the release
-run R23 rebuilt byte for byte, and the capture simulation from R23; release 1.3's from R20 and R18.
+Figures of release 1.4 come from the release run R24 (`runs/r24_release_1_4.rst`) and the own
+checks of its `make signoff`. They equal those of run R22 (`runs/r22_capture_layout.rst`), whose
+layout R24 rebuilt byte for byte. Release 1.3's come from R20 and R18.
 
-| Target | Limit | Release 1.4 (R22, R23) | Release 1.3 (R20) | State |
+| Target | Limit | Release 1.4 (R24) | Release 1.3 (R20) | State |
 |---|---|---|---|---|
 | Power on the workload | at most 75 mW | 55.1 mW (clock 11.5, registers 27.5, logic 7.9, SRAMs 8.4) | 55.1 mW | met |
 | Die area, bounding box of the L | 5,460,000 um2 | 5,362,227 um2 | 5,362,227 um2 | met |
@@ -67,7 +70,7 @@ run R23 rebuilt byte for byte, and the capture simulation from R23; release 1.3'
 | Scan shift (25 MHz), setup / hold, worst corner | 40 ns | +0.842 / +0.074 ns | +1.430 / +0.097 ns | met |
 | Scan capture (25 MHz), setup / hold, slow / typical / fast | 40 ns; 1.5 / 0.35 ns between clocks | +20.856 / +23.760 / +25.459 ns; +0.292 / +0.164 / +0.016 ns | not timed (R21: hold -0.325 ns) | met |
 | `scan_en` into each domain, capture, worst hold slack (own) | 0 ns | +0.015 ns (fast, clk_dsp); setup +20.541 ns | not timed | met |
-| Capture simulation, pins aligned and each clock 0.3 ns early and late, both corners (own) | no mismatch | 14 of 14 captures, no mismatch (R23) | fails at fast: 129 mismatches, all on R21's endpoints | met |
+| Capture simulation, pins aligned and each clock 0.3 ns early and late, both corners (own) | no mismatch | 14 of 14 captures, no mismatch | fails at fast: 129 mismatches, all on R21's endpoints | met |
 | Clock insertion and skew, each domain, gated branches included (own) | 2.7 / 0.6 ns | 1.889 / 0.148 ns worst (clk_dsp) | 1.867 / 0.147 ns | met |
 | Recovery and removal, every reset pin (own) | 0 ns | +1.652 / +0.217 ns | +1.551 / +0.207 ns | met |
 | Latency, compare to IF output | 34 cycles | 31 cycles | 31 cycles | met |
@@ -81,7 +84,7 @@ run R23 rebuilt byte for byte, and the capture simulation from R23; release 1.3'
 | Mutants, general and control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | the same | met |
 | Static IR drop | 3% per rail | 0.060% | 0.050% | met |
 | No capture hold cell on a path inside one domain | none, one accepted exception | 64 cells at the data pins of each carrier's `sample_staged` and resampler `history`, func setup through them +2.105 ns or more (specification, Crossings) | not timed | met with the exception |
-| Fresh-clone release run | SIGNOFF PASS, release true | `make signoff` SIGNOFF PASS and every own check passing (R23); `--release` not run | SIGNOFF PASS, release true | open |
+| Fresh-clone release run | SIGNOFF PASS, release true | SIGNOFF PASS, release true, every own check passing | SIGNOFF PASS, release true | met |
 
 ### Release 1.3
 
@@ -355,9 +358,12 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   - Utilization over the L is 52.49%, 0.01 point inside its bound. Capture hold at the fast
     corner is +0.016 ns at sign-off (+0.030 ns by the flow's own extraction), and `scan_en` hold
     into clk_dsp +0.015 ns.
-  - The capture simulation draws one pattern for each clock pin setting. On the release 1.3
-    layout it exposed 122 of the 698 flops that R21 lists at the fast corner and none at the
-    slow corner, so the timing sign-off, not the simulation, covers every path. It changes
+  - The capture simulation draws one pattern for each clock pin setting. In run R24 a capture
+    changes 1,215 to 3,217 of the 12,330 chain flops, and D changes after the edge at 718 to
+    2,494 of them, where a hold race would show; of the 698 fast-corner ends that R21 lists, 32
+    to 195 change and D moves at 12 to 117 in a capture. On the release 1.3 layout it exposed
+    122 of those 698 flops at the fast corner and none at the slow corner, so the timing
+    sign-off, not the simulation, covers every path. It changes
     `scan_en` 5 ns after the shift edge, 35 ns before the capture edge, so `scan_en`'s own hold
     window is covered by the timing check alone, and it holds the data inputs and leaves the
     outputs unstrobed. Its capture SDF leaves the arcs that `test_mode` holds constant at zero.
@@ -365,8 +371,10 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
     changes 1 ns after the clock pin edge, as the testbench's sources do. Sign-off reads only
     the functional constraints, which count port delays from the mean clock arrival, so it
     does not judge this margin (+0.213 ns in run R22, −0.041 ns on the release 1.3 layout).
-  - The clock gating checks pass within the slack check of every mode; runs R22 and R23 give
+  - The clock gating checks pass within the slack check of every mode; runs R22 and R24 give
     no separate gating figure.
+  - The capture simulation's annotation check did not run in the R23 candidate run, without
+    showing it; it has run since run R24 and finds no fault on either corner's SDF.
 - Bench limits of release 1.1: the partly written table word (R4-1), a corrupted sample at
   `rst_fab_n` (R4-5) and a torn copy of the DSP time (R4-9) need delays that the bench does
   not have. Their cases pass on 1.0 as well, and planted faults show that they can fail;
