@@ -1,0 +1,24 @@
+  // repairs after release 1.4, one case a run, chosen with +repair=NAME
+  `include "repair_fabric_cases.svh"
+  `include "repair_time_cases.svh"
+
+  task automatic run_repair();
+    string name;
+    if (!$value$plusargs("repair=%s", name)) begin
+      fail("run repair: no case given with +repair=NAME");
+      return;
+    end
+    note($sformatf("repair case %s", name));
+    case (name)
+      "ahb_reset":       repair_ahb_reset();
+      "ref_bridge":      repair_ref_bridge();
+      "dsp_bridge":      repair_dsp_bridge();
+      "dsp_stop_report": repair_dsp_stop_report();
+      "ref_stop_report": repair_ref_stop_report();
+      "late_skip":       repair_late_skip();
+      "stop_restart":    repair_stop_restart();
+      "lost_tick":       repair_lost_tick();
+      "period_write":    repair_period_write();
+      default:           fail($sformatf("run repair: unknown case %s", name));
+    endcase
+  endtask
