@@ -183,7 +183,9 @@ No port accepts a transfer while the logic behind it is in reset.
    * - AXI4-Stream
      - ``s_axis_tready`` is 0 while ``rst_fab_n`` is asserted and until its
        synchronizer releases
-     - the first cycle in which ``s_axis_tready`` is 1
+     - the first cycle in which ``s_axis_tready`` is 1. The first beat taken is
+       word 0 of a packet, so the rest of a packet cut by the reset is parsed as a
+       packet of its own and is normally dropped as header.
    * - AHB-Lite, fabric registers
      - ``ahb_hreadyout`` is 0 and ``ahb_hresp`` is 0 while ``rst_fab_n`` is asserted
        and until its synchronizer releases
@@ -388,6 +390,9 @@ exactly one counter. A dropped packet is still taken beat by beat up to its
      - ``DROP_QUEUE``
      - a gap packet finds the descriptor queue full
 
+A packet of fewer than eight words is never accepted. It counts in one drop counter,
+but which one is not defined, since the words that the checks read are missing.
+
 The packet count is checked per carrier. The first packet after the carrier opens
 passes with any count. Every packet that reaches the sequence check (one not dropped
 as header, stream, stopped or class) sets the expected count to its own count plus 1
@@ -483,7 +488,7 @@ Global registers lie at 0x000 to 0x0FF. Carrier c has its registers at 0x100 +
      - ``LATE_GUARD``
      - RW
      - 1,000,000
-     - [31:0] guard of the late check, ps
+     - [31:0] guard of the late check, unsigned ps (up to about 4.29 ms)
    * - 0x010
      - ``DROP_STREAM``
      - RC
@@ -567,7 +572,11 @@ reports a clock stopped after 16 (clk_dsp) or 32 (clk_ref) clk_fab cycles withou
 beacon change. The in-reset bits are the domain's reset seen through a synchronizer
 in clk_fab. ``CARRIER_STATUS`` follows the carrier control through synchronizers, a
 few clk_fab cycles late. ``open`` is 1 while the branch is out of reset and unmasked
-and ``CARRIER_CTRL`` is not 0.
+and ``CARRIER_CTRL`` is not 0. The state and ``open`` pass through separate
+synchronizers, so while a start or stop sequence runs a read can show one of them
+changed and not the other, for example 0x4 (stopped and open) during a start. The
+state field is taken only when two samples agree, so it never shows a value between
+two states.
 
 DSP registers
 -------------
@@ -576,10 +585,10 @@ These registers are in clk_dsp. They return to their reset values with
 ``rst_fab_n``, all at one clk_dsp edge, once the reset has reached clk_dsp (see ERROR
 cases), and keep their values through ``rst_dsp_n`` alone. ``DSP_STATUS``, ``DSP_SEC``,
 ``FREQ_CORR``, ``FREQ_LOAD`` and ``STEP_COUNT`` show the DSP time base, and
-``RATE_STATUS``, ``UNDERFLOW`` and ``LATE_SKIP`` the carrier branch, so these follow
-the resets of those units. Global registers lie at 0x200 to 0x2FF and the time base
-loads at 0x800 to 0x8FF. Carrier c has its registers at 0x400 + 0x100·c, shown below
-for carrier 0.
+``RATE_STATUS``, ``UNDERFLOW`` and ``LATE_SKIP`` the carrier branch, which is held in
+reset while its carrier is stopped, so these follow the resets of those units. Global
+registers lie at 0x200 to 0x2FF and the time base loads at 0x800 to 0x8FF. Carrier c
+has its registers at 0x400 + 0x100·c, shown below for carrier 0.
 
 .. list-table::
    :header-rows: 1
@@ -635,7 +644,7 @@ for carrier 0.
      - ``OFFSET``
      - RW
      - 374,985
-     - [31:0] compare offset, ps
+     - [31:0] compare offset, unsigned ps (up to about 4.29 ms)
    * - 0x404
      - ``STEP``
      - RW
@@ -671,7 +680,7 @@ for carrier 0.
    * - 0x41C
      - ``RATE_STATUS``
      - RO
-     - 0
+     - 0x0001_0000
      - [16:0] step in use (0 to 0x10080), [31] active
    * - 0x420
      - ``UNDERFLOW``
@@ -912,12 +921,16 @@ Requests that meet
      - the reset is applied in the stopped domain when its clock returns, and the
        bridge into that domain answers ERROR until then
    * - ``REF_TICK_LOAD`` write and a PPS edge in the same clk_ref cycle
-     - the tick count is 0 or the loaded value (order free)
+     - the PPS wins. The tick count is 0, the written count is lost, and whether
+       the seconds advance is decided on the count as it stood before the write.
    * - ``REF_SEC_LOAD`` write and a PPS edge in the same clk_ref cycle
      - the load applies at this PPS or stays pending for the next one (order free)
    * - ``REF_SEC_LOAD`` write and a clk_ref stop
      - a load written before the stop report is taken in clk_ref is cancelled, and
-       ``REF_STATUS`` shows it cancelled
+       ``REF_STATUS`` shows it cancelled. A write that the report ends with ERROR
+       after wait states can still be taken in clk_ref at the edge that takes the
+       report or later, and its load then stays pending with the written value.
+       Software that writes the load again after the ERROR is not affected.
    * - pending seconds load at a PPS while the reference is already valid
      - the seconds are loaded and the pending flag clears
    * - ``DSP_SEC`` read while the DSP time advances

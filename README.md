@@ -402,10 +402,12 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   output reaches 0.
 - A `rst_ref_n` pulse shorter than about 0.25 us stops the reference's beacon long enough
   for the clock monitor to report clk_ref stopped about 0.3 us after the pulse, so accesses
-  into clk_ref end with ERROR again for a while. The interface specification's Ports during
-  reset now states this. A `REF_SEC_LOAD` written in that time was expected to be cancelled by
-  the report, but a scratch run outside the bench saw the write end with ERROR and stay
-  pending (`REF_STATUS` 0x2); no bench case covers it, and it is open.
+  into clk_ref end with ERROR again for a while (interface specification, Ports during
+  reset). A `REF_SEC_LOAD` write that the report ends with ERROR after wait states can still
+  be taken in clk_ref at the edge that takes the report or later, and its load then stays
+  pending with the written value (`REF_STATUS` 0x2). Software that writes the load again
+  after the ERROR is not affected (interface specification, Requests that meet). No bench
+  case covers it.
 - Rate loop range: releases 1.0 and 1.1 clamp the step at 1 + 2^-10 (977 ppm), which holds a
   15 MS/s source with clk_dsp up to 975 ppm slow only; release 1.2 clamps at 1 + 2^-9 and
   holds the whole 1,000 ppm with the stated gains (run R13 shows both). The range holds only
