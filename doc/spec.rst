@@ -750,7 +750,10 @@ Reference time
 
 ``pps`` is synchronous to clk_ref. It is registered once and its rising edge is
 detected. At a PPS edge the tick count is zeroed, and the seconds advance by one if
-the tick count was 5,000,000 or more. Without PPS the tick count runs from 0 to
+the tick count was 5,000,000 or more. The count reads 0 from the clk_ref edge that
+follows the first rising edge at which ``pps`` is sampled high, because one edge
+registers ``pps`` and the next zeroes the count. This fixes the block's time scale
+against the PPS to one clk_ref cycle. Without PPS the tick count runs from 0 to
 9,999,999 and wraps with the seconds incremented. Both registers of the edge detector
 are set to 1 by ``rst_ref_n`` and by the clk_ref stop report, so a ``pps`` that is high
 when the clock returns or the reset is released is not an edge.
@@ -1127,13 +1130,17 @@ p_next >> 16`` samples (0, 1 or 2) are shifted in, and ``p = p_next & 0xFFFF``.
 When a sample is needed and the FIFO is empty, ``underflow_count`` is incremented,
 the carrier goes to IDLE, and its mixer output is 0 until the next start.
 
-While the carrier runs, its next descriptor is checked when the descriptor's first
-sample reaches the FIFO head, before that sample is shifted into the history. The
-presentation error ``pterr = (dsp_time + OFFSET_PS) − desc.time`` is measured as a
-signed 32-bit number of ps (saturated). If ``|pterr|`` is 1,000,000 ps or less, the
-measurement goes to the rate loop. Otherwise the carrier stops its stream, leaves the
-sample in the FIFO and returns to WAIT with this descriptor. The compare there skips
-it and increments ``late_skip_count`` if it is late, and waits for it if it is early.
+While the carrier runs, its next descriptor is checked in the clk_dsp cycle in which
+the descriptor's first sample is popped from the FIFO, before that sample is shifted
+into the history. This is frame phase 4 when the sample is the first of two shifted in
+that frame, and phase 5 otherwise. If the sample was popped before the fifth cycle
+after the one in which the branch took the descriptor, the check is made in that fifth
+cycle. The presentation error ``pterr = (dsp_time + OFFSET_PS) − desc.time`` is
+measured as a signed 32-bit number of ps (saturated), with the DSP time of two cycles
+before the check. If ``|pterr|`` is 1,000,000 ps or less, the measurement goes to the
+rate loop. Otherwise the carrier stops its stream, leaves the sample in the FIFO and
+returns to WAIT with this descriptor. The compare there skips it and increments
+``late_skip_count`` if it is late, and waits for it if it is early.
 
 Resampler
 ---------
@@ -1206,10 +1213,16 @@ descriptor, at the ``pterr`` measurement, and takes no measurement from a stream
 the check stops:
 
 | ``e = (fill − FILL_TARGET) + (pterr >>> 16)``, signed, saturated to 16 bits
-| ``integ <= integ + ((KI * e) >>> 8)``, unless the output is clamped in the
+| ``integ <= integ + ((KI * e) >>> 8)``, unless the step in force is clamped in the
   direction of e
 | ``corr = ((KP * e) >>> 8) + integ``, clamped to [−256, +256] (units of 2^-16)
 | ``step_now = STEP + corr``, clamped to at least 0 and at most 0x10080
+
+The step in force is formed from the previous update's ``corr`` with the current
+``STEP``. The integrator holds when e > 0 and that step is clamped high (the sum for
+``corr`` above +256, or ``STEP + corr`` above 0x10080), or when e < 0 and it is
+clamped low (the sum for ``corr`` below −256, or ``STEP + corr`` below 0). The hold
+follows the sign of e whatever the signs of the gains.
 
 The new ``step_now`` is in force from the ninth clk_dsp cycle after the check, so it
 first moves the position two frames after the frame of the check. Each unit of e is one
