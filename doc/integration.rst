@@ -328,7 +328,9 @@ Status registers
      - bridged registers
    * - ``rst_fab_n`` released
      - ``dsp_running`` and ``ref_running`` 0 until the monitor sees each beacon
-       (up to about 0.06 us and 0.13 us), valid bits after two clk_fab cycles
+       change, up to about 0.1 us and 0.17 us after the pin rises (two clk_fab
+       edges in the reset synchronizer and three in which the monitor ignores the
+       beacons, then a beacon change), valid bits after two clk_fab cycles
      - 0, ``FILL`` 0, every counter 0
      - DSP registers at reset values once the reset handoff is complete.
        ``DSP_STATUS``, ``FREQ_LOAD``, ``STEP_COUNT`` and the reference registers
