@@ -921,8 +921,8 @@ Requests that meet
      - the reset is applied in the stopped domain when its clock returns, and the
        bridge into that domain answers ERROR until then
    * - ``REF_TICK_LOAD`` write and a PPS edge in the same clk_ref cycle
-     - the PPS wins. The tick count is 0, the written count is lost, and whether
-       the seconds advance is decided on the count as it stood before the write.
+     - the tick count is 0 or the loaded value (order free). Where it is 0, the
+       seconds advance on the count as it stood before the load.
    * - ``REF_SEC_LOAD`` write and a PPS edge in the same clk_ref cycle
      - the load applies at this PPS or stays pending for the next one (order free)
    * - ``REF_SEC_LOAD`` write and a clk_ref stop
