@@ -95,6 +95,17 @@
       "+test=stop_dsp",
       "+test=stop_ref",
       "+test=holdover +dsp_ppm=-700"
+    ],
+    "repair_plusargs": [
+      "+test=repair +repair=ahb_reset",
+      "+test=repair +repair=ref_bridge",
+      "+test=repair +repair=dsp_bridge",
+      "+test=repair +repair=dsp_stop_report",
+      "+test=repair +repair=ref_stop_report",
+      "+test=repair +repair=late_skip",
+      "+test=repair +repair=stop_restart",
+      "+test=repair +repair=lost_tick",
+      "+test=repair +repair=period_write"
     ]
   },
   "spec": "doc/spec.rst",
