@@ -179,7 +179,8 @@ cycle, and each is held by its domain's reset. The monitor reports a clock stopp
 is 0.15 to 0.19 us after clk_dsp stops and 0.24 to 0.35 us after clk_ref stops.
 Shorter stops, under about 0.13 us of clk_dsp and 0.22 us of clk_ref (two clk_ref
 cycles), are not reported. A reset pin held longer than the window shows as a stopped
-clock as well. A reported stop is handed to the stopped domain by a four-phase
+clock as well. A stop that began before ``rst_fab_n`` or just after its release is
+reported 16 (clk_dsp) or 24 (clk_ref) clk_fab cycles after the release. A reported stop is handed to the stopped domain by a four-phase
 handshake, so it arrives there when the clock returns, however short the stop was.
 While a clock is reported stopped, every access to its registers ends with ERROR at
 once, and an access in flight ends with ERROR when the stop is reported.

@@ -695,8 +695,9 @@ Step rule
 
 The DSP time is stepped, not slewed, after a reset, a reported clk_dsp stop and a move
 of the reference time by software (``REF_SEC_LOAD``, ``REF_TICK_LOAD``). A clk_dsp stop
-too short for the clock monitor to report is seen only as a tick error, and in holdover
-that error is slewed like any holdover return. The first valid tick
+too short for the clock monitor to report is seen only as a tick error. In holdover
+that error is slewed like any holdover return, unless the stop lost a tick (Reference
+pauses). The first valid tick
 after reset and any valid tick with ``|e|`` above 33,333 ps (four cycles) clear
 ``dsp_time_valid`` and arm a step, except a tick that ends a holdover or realigns the
 reference after a pause within the limits of a slew. The next valid tick then loads
@@ -729,8 +730,9 @@ Reference pauses
 A clk_ref pause shorter than the clock monitor's window leaves the reference valid,
 but late by the pause. ``dsp_timebase`` counts the clk_dsp cycles between captured
 ticks, 11 to 13 with the synchronizer's one-cycle jitter at any clock offset within
-1,000 ppm. An interval of 14 to 62 cycles between two valid ticks is taken as a pause
-of the interval less 12 cycles, and adds 8,333 ps a cycle to ``pause_offset``. The tick
+1,000 ppm. An interval of 14 to 62 cycles between two valid ticks whose count advanced
+by one (or reached 0) is taken as a pause of the interval less 12 cycles, and adds
+8,333 ps a cycle to ``pause_offset``. The tick
 error includes this offset, so the DSP time goes on tracking the reference as it was
 before the pause, with no step. A pause of more than four cycles also starts a
 holdover, which the next tick ends within the tracking limit.
@@ -743,7 +745,10 @@ of the count's own wrap does the same, and the DSP time moves to the late refere
 The offset is also cleared by an invalid tick, a step, a load and a clk_dsp stop
 report. Intervals of 63 cycles or more are not measured, since the monitor reports
 such a pause. A clk_dsp pause shortens the intervals or loses a tick, and a move by
-software does not change the interval, so both still step.
+software does not change the interval, so both still step. A long interval across which
+the count advanced by more than one has lost ticks to a clk_dsp stop. It adds nothing
+to ``pause_offset``, and the holdover that it started ends at that tick without a slew,
+so its error steps the time (Step rule). ``holdover_entered`` still records it.
 
 Reference time
 --------------
@@ -831,7 +836,8 @@ it set.
    * - ``holdover_entered``
      - holdover rises
    * - ``ref_pause``
-     - an interval of 14 or more cycles between two valid ticks
+     - an interval of 14 or more cycles between two valid ticks whose count advanced
+       by one (or reached 0)
 
 ``STEP_COUNT`` counts the loads and stops at 0xFFFF. The bits and the count are reset
 by ``rst_dsp_n`` only, so the first step after it sets ``stepped`` and counts 1.
@@ -848,6 +854,12 @@ clk_ref within the last 32. On a change from running to stopped it raises
 acknowledge is seen high, then lowers it, and the far side lowers its acknowledge
 when it sees the request low (a four-phase handshake). A stop therefore reaches the
 far domain when its clock returns, even if the stop was short.
+
+A clock seen running since its own domain's reset stays marked through ``rst_fab_n``.
+If it shows no beacon change within 16 clk_fab cycles (clk_dsp) or 24 (clk_ref) after
+the release, it is reported stopped as above. A stop that began before ``rst_fab_n``, or
+just after its release, is therefore reported once. A stop that begins and ends within
+one ``rst_fab_n`` is not reported, and shows only as a tick error.
 
 Carrier states
 ==============
