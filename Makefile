@@ -504,28 +504,33 @@ step-count-sim:
 	! grep -q 'BENCH FAIL' $(STEP_COUNT_WORK)/step_count.log
 
 # The sign-off bench takes twelve runs at most and the specification's twelve fill it, so the runs of the repairs
-# after release 1.4 are listed apart in design.json (bench.repair_plusargs) and run here in the event simulator
+# after release 1.4 are listed apart in design.json (bench.repair_plusargs) and run here in the event simulator.
+# A run named in tests/repair/misses.txt is a listed miss: it must still fail, and a pass there fails the target.
 REPAIR_WORK = build/repair
-REPAIR_RUNS := $(shell python3 -c 'import json; print(" ".join(p.split("=")[-1] for p in json.load(open("design.json"))["bench"]["repair_plusargs"]))')
+REPAIR_MISSES = tests/repair/misses.txt
+REPAIR_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", "").replace("+test=repair", "").lstrip("+") for p in json.load(open("design.json"))["bench"]["repair_plusargs"]))')
 
 .PHONY: repair-sims
 
 repair-sims:
 	@test -n "$(REPAIR_RUNS)" || { echo "repair-sims: no runs in design.json bench.repair_plusargs"; exit 1; }
+	@test -f $(REPAIR_MISSES) || { echo "repair-sims: $(REPAIR_MISSES) missing"; exit 1; }
 	mkdir -p $(REPAIR_WORK)
 	printf '%s\n' -DFUNCTIONAL $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v $(BENCH_RTL) $(BENCH_DIR)/axis_source.sv \
 	  $(BENCH_DIR)/ahb_master.sv $(BENCH_DIR)/sirtaki_duc_tb.sv > $(REPAIR_WORK)/bench.f
-	failed=0; \
+	@failed=0; missed=0; \
 	for run in $(REPAIR_RUNS); do \
+	  log=$(REPAIR_WORK)/$$(echo $$run | tr '+=' '_-').log; \
 	  timeout $(SIM_TIMEOUT) $(SIMULATE) --top sirtaki_duc_tb -f $(REPAIR_WORK)/bench.f +incdir+$(BENCH_DIR) \
-	    +test=repair +repair=$$run +cases=tests/cases +period_ns=8.333 > $(REPAIR_WORK)/$$run.log 2>&1; \
-	  if tail -n 1 $(REPAIR_WORK)/$$run.log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(REPAIR_WORK)/$$run.log; then \
-	    echo "repair $$run: pass"; \
-	  else \
-	    echo "repair $$run: FAIL"; grep -m 3 'ERROR' $(REPAIR_WORK)/$$run.log; failed=$$((failed + 1)); \
-	  fi; \
+	    +test=repair $$(echo +$$run | sed 's/+/ +/g') +cases=tests/cases +period_ns=8.333 > $$log 2>&1; \
+	  if tail -n 1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then passed=1; else passed=0; fi; \
+	  if grep -qx "$$run .*" $(REPAIR_MISSES); then \
+	    if [ $$passed = 1 ]; then echo "repair $$run: passes but is a listed miss"; failed=$$((failed + 1)); \
+	    else echo "repair $$run: listed miss"; grep -m 1 'ERROR' $$log; missed=$$((missed + 1)); fi; \
+	  elif [ $$passed = 1 ]; then echo "repair $$run: pass"; \
+	  else echo "repair $$run: FAIL"; grep -m 3 'ERROR' $$log; failed=$$((failed + 1)); fi; \
 	done; \
-	echo "repair-sims: $(words $(REPAIR_RUNS)) runs, $$failed failed"; \
+	echo "repair-sims: $(words $(REPAIR_RUNS)) runs, $$failed failed, $$missed listed misses"; \
 	test $$failed -eq 0
 
 # clock stop runs on the routed netlist with delays of the routed layout, at each corner

@@ -98,6 +98,7 @@
     ],
     "repair_plusargs": [
       "+test=repair +repair=ahb_reset",
+      "+test=repair +repair=ahb_reset +ahb_first_edge=0",
       "+test=repair +repair=ref_bridge",
       "+test=repair +repair=dsp_bridge",
       "+test=repair +repair=dsp_stop_report",

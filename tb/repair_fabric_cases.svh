@@ -82,12 +82,17 @@
     real         release_ns;
     string       what;
     string       pattern;
+    int          first_at;
+
+    // +ahb_first_edge=N starts the sweep at edge N
+    first_at = 2 - RF_LOW_EDGES;
+    void'($value$plusargs("ahb_first_edge=%d", first_at));
 
     bring_up_clocks_only();
     check_reg(LATE_GUARD, 32'hFFFF_FFFF, RF_LATE_GUARD_RESET, "LATE_GUARD after reset");
     for (int write = 0; write < 2; write++) begin
       pattern = "";
-      for (int at = 2 - RF_LOW_EDGES; at <= 5; at++) begin
+      for (int at = first_at; at <= 5; at++) begin
         for (int phase = 0; phase < 2; phase++) begin
           release_ns = phase == 0 ? 3.0 : 7.0;
           rf_reset_transfer(write[0], at, release_ns, error, rdata, waits, resp_seen);
