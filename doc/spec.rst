@@ -499,6 +499,16 @@ The committed write index W is sent to the branch through a second toggle handsh
 at least every ten clk_fab cycles, and the branch holds the last value received
 (``commit_index``), from which the rate loop computes the fill.
 
+When the branch has to discard up to a descriptor whose index lies 32 or more samples
+beyond the FIFO head, it sends that index through a third toggle handshake. The buffer
+stops prefetching until the FIFO is empty, sets R to the index if it lies between R
+and W, so that the fill falls by the samples passed over, and answers. Meanwhile the
+branch goes on discarding from the FIFO, and on the answer it continues from the
+descriptor's index. The margin of 32 samples exceeds the FIFO, the two staged samples
+and the prefetch during the handshake, so R has never passed the index when it jumps.
+The jump takes about 0.1 us, so a descriptor that is still ahead after a late skip or
+a clk_dsp stop starts at its time.
+
 A carrier needs one buffer read in 13.3 clk_fab cycles at 15 MS/s (two samples a
 word, 100 MHz over 7.5 MS/s words). A read claims the SRAM against the parser only
 when the FIFO is below its low-water mark, which happens at most once in twelve
@@ -1123,7 +1133,9 @@ At frame phase 0 in WAIT the scheduler forms ``now = dsp_time + OFFSET_PS``. If 
 descriptor's time is later than ``now`` it waits. Otherwise ``r = now − desc.time``
 in ps. If r is 66,667 ps (one frame) or more, the descriptor is late. It is skipped,
 ``late_skip_count`` is incremented, and FIFO samples are discarded up to the next
-descriptor's index (or, with no next descriptor yet, while waiting for one).
+descriptor's index (or, with no next descriptor yet, while waiting for one), by a jump
+of the read index where it lies 32 or more samples ahead (Playout buffer and sample
+crossing).
 Otherwise the carrier starts. Samples ahead of the descriptor's index in the FIFO are
 discarded before a start. A descriptor whose first sample has already left the FIFO is
 skipped and counted in the same way as a late one.
