@@ -41,11 +41,21 @@ route_settings = SIGNAL_LAYERS
 eco_settings = RCX_RULES SIGNAL_LAYERS ECO_HOLD_MARGIN ANTENNA_MARGIN ECO_SETUP_MARGIN CROSSING_SPREAD
 final_settings = FILL_CELLS
 gds_settings = CELL_GDS MACRO_GDS
+rc_settings = RCX_RULES RC_SCALE_SLOW RC_SCALE_FAST
 
 $(FLOW_DIR)/%.settings: FORCE
 	@mkdir -p $(@D)
 	@echo '$(foreach name,$($*_settings),$(name)=$($(name)))' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# extraction rules of each corner, and what a session that extracts reads
+$(RCX_RULES_SLOW): RC_SCALE = $(RC_SCALE_SLOW)
+$(RCX_RULES_FAST): RC_SCALE = $(RC_SCALE_FAST)
+$(FLOW_DIR)/rc/rcx_%.rules: flow/rc_rules.py $(FLOW_DIR)/rc.settings
+	@mkdir -p $(@D)
+	python3 flow/rc_rules.py $(RCX_RULES) $(RC_SCALE) $@
+
+CORNER_RC = flow/corner_rc.tcl $(RCX_RULES_SLOW) $(RCX_RULES_FAST)
 
 synth: $(SYNTH)/$(DESIGN).v
 floorplan: $(FLOORPLAN)/$(DESIGN).odb
@@ -121,7 +131,8 @@ $(ROUTE)/$(DESIGN).odb: $(GRT)/$(DESIGN).odb flow/detail_route.tcl flow/read_cor
 	$(LAYOUT) -log $(ROUTE)/route.log flow/detail_route.tcl
 
 $(ECO)/$(DESIGN).odb: $(ROUTE)/$(DESIGN).odb flow/eco.tcl flow/eco_modes.sh flow/crossing_hold.tcl flow/read_corners.tcl \
-                      flow/slack_summary.tcl $(FUNC_SDC) $(CAPTURE_SDC) flow/sources.sdc $(FLOW_DIR)/eco.settings
+                      flow/slack_summary.tcl $(FUNC_SDC) $(CAPTURE_SDC) flow/sources.sdc $(CORNER_RC) \
+                      $(FLOW_DIR)/eco.settings
 	mkdir -p $(ECO)
 	rm -f $(ECO)/*_[0-9].odb $(ECO)/*_[0-9].status $(ECO)/*_[0-9].added $(ECO)/eco_*_[0-9].rpt
 	LAYOUT="$(LAYOUT)" flow/eco_modes.sh $(ECO) $(ROUTE)/$(DESIGN).odb $@
@@ -134,7 +145,7 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds.py $(FLOW_DIR)/gds.setti
 	$(PYTHON_EXE) flow/gds.py $(FINAL)/$(DESIGN).def $@ 2>&1 | grep -v "No mapping for layer .*purpose 'BLK'" | tee $(FINAL)/gds.log
 
 $(FINAL)/timing_%.rpt: $(FINAL)/$(DESIGN).odb flow/final_timing.tcl flow/read_corners.tcl flow/slack_summary.tcl \
-                       constraints/%.sdc
+                       constraints/%.sdc $(CORNER_RC)
 	MODE=$* $(LAYOUT) -log $(FINAL)/timing_$*.log flow/final_timing.tcl
 
 $(PLACED)/timing_%.rpt: $(PLACED)/$(DESIGN).odb flow/report_timing.tcl flow/read_design.tcl constraints/%.sdc
@@ -149,7 +160,8 @@ final-report: $(FINAL)/timing_func.rpt $(FINAL)/timing_shift.rpt $(FINAL)/timing
               $(FINAL)/hold_buffers_capture.rpt $(FINAL)/hold_buffers_func.rpt
 
 # the cells that the capture repairs of the tree and ECO steps added, by clock pair, in each mode
-$(FINAL)/hold_buffers_%.rpt: $(FINAL)/$(DESIGN).odb flow/hold_buffers.tcl flow/read_corners.tcl constraints/%.sdc
+$(FINAL)/hold_buffers_%.rpt: $(FINAL)/$(DESIGN).odb flow/hold_buffers.tcl flow/read_corners.tcl constraints/%.sdc \
+                             $(CORNER_RC)
 	HOLD_LISTS="$$(ls $(CTS)/capture_*.added $(CTS)/sources_*.added $(ECO)/capture_*.added $(ECO)/sources_*.added)" \
 	  HOLD_MODE=$* HOLD_DB=$< HOLD_REPORT=$@ \
 	  $(LAYOUT) -log $(FINAL)/hold_buffers_$*.log flow/hold_buffers.tcl
@@ -167,7 +179,7 @@ $(VIEWS)/views_input.sdc: constraints/func.sdc
 
 $(VIEWS)/$(DESIGN)_slow.lib: CORNER_LIBS = $(SLOW_LIBS)
 $(VIEWS)/$(DESIGN)_fast.lib: CORNER_LIBS = $(FAST_LIBS)
-$(VIEWS)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl $(VIEWS)/views_input.sdc
+$(VIEWS)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl $(VIEWS)/views_input.sdc $(CORNER_RC)
 	CORNER=$* VIEWS_MODE=func VIEWS_WRITE=model CORNER_LIBS="$(CORNER_LIBS)" VIEWS_DIR=$(VIEWS) \
 	  VIEWS_SDC=$(VIEWS)/views_input.sdc $(LAYOUT) -log $(VIEWS)/views_$*.log flow/views.tcl
 
@@ -256,7 +268,7 @@ mode-paths: $(PATHS_OUT)/$(PATHS_MODE)_slow.tsv $(PATHS_OUT)/$(PATHS_MODE)_fast.
 
 $(PATHS_OUT)/$(PATHS_MODE)_slow.tsv: CORNER_LIBS = $(SLOW_LIBS)
 $(PATHS_OUT)/$(PATHS_MODE)_fast.tsv: CORNER_LIBS = $(FAST_LIBS)
-$(PATHS_OUT)/$(PATHS_MODE)_%.tsv: $(PATHS_DB) flow/mode_paths.tcl constraints/$(PATHS_MODE).sdc
+$(PATHS_OUT)/$(PATHS_MODE)_%.tsv: $(PATHS_DB) flow/mode_paths.tcl constraints/$(PATHS_MODE).sdc $(CORNER_RC)
 	@mkdir -p $(@D)
 	PATHS_DB=$(PATHS_DB) PATHS_SPEF="$(PATHS_SPEF_$*)" PATHS_MODE=$(PATHS_MODE) CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" \
 	  PATHS_OUT=$(PATHS_OUT) $(LAYOUT) -log $(PATHS_OUT)/$(PATHS_MODE)_$*.log flow/mode_paths.tcl
@@ -285,7 +297,7 @@ check-scan-enable: $(SCAN_ENABLE_REPORTS)
 
 $(SCAN_ENABLE_OUT)/scan_enable_slow.rpt: CORNER_LIBS = $(SLOW_LIBS)
 $(SCAN_ENABLE_OUT)/scan_enable_fast.rpt: CORNER_LIBS = $(FAST_LIBS)
-$(SCAN_ENABLE_OUT)/scan_enable_%.rpt: $(SCAN_ENABLE_DB) flow/scan_enable.tcl $(SCAN_ENABLE_SDC) FORCE
+$(SCAN_ENABLE_OUT)/scan_enable_%.rpt: $(SCAN_ENABLE_DB) flow/scan_enable.tcl $(SCAN_ENABLE_SDC) $(CORNER_RC) FORCE
 	@mkdir -p $(@D)
 	rm -f $@
 	CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" SCAN_ENABLE_DB=$(SCAN_ENABLE_DB) SCAN_ENABLE_SDC=$(SCAN_ENABLE_SDC) \
@@ -308,11 +320,11 @@ scan-enable-fault:
 	@echo "scan enable fault: caught"
 
 # own checks on the routed layout
-check-clocks: $(FINAL)/$(DESIGN).odb
+check-clocks: $(FINAL)/$(DESIGN).odb $(CORNER_RC)
 	CLOCK_DB=$(FINAL)/$(DESIGN).odb CLOCK_REPORT=$(FINAL)/clock_tree.rpt $(LAYOUT) -log $(FINAL)/clock_tree.log \
 	  flow/clock_report.tcl
 
-check-resets: $(FINAL)/$(DESIGN).odb
+check-resets: $(FINAL)/$(DESIGN).odb $(CORNER_RC)
 	RESET_DB=$(FINAL)/$(DESIGN).odb RESET_REPORT=$(FINAL)/reset_timing.rpt $(LAYOUT) -log $(FINAL)/reset_timing.log \
 	  flow/reset_timing.tcl
 
@@ -543,7 +555,7 @@ STOP_TIMEOUT ?= 3600
 
 $(STOP_WORK)/$(DESIGN)_slow.sdf: CORNER_LIBS = $(SLOW_LIBS)
 $(STOP_WORK)/$(DESIGN)_fast.sdf: CORNER_LIBS = $(FAST_LIBS)
-$(STOP_WORK)/$(DESIGN)_%.sdf: $(FINAL)/$(DESIGN).odb flow/write_sdf.tcl $(FUNC_SDC)
+$(STOP_WORK)/$(DESIGN)_%.sdf: $(FINAL)/$(DESIGN).odb flow/write_sdf.tcl $(FUNC_SDC) $(CORNER_RC)
 	mkdir -p $(@D)
 	CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" SDF_FILE=$@ $(LAYOUT) -log $(STOP_WORK)/sdf_$*.log flow/write_sdf.tcl
 
@@ -595,7 +607,7 @@ CAPTURE_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcel
 
 $(CAPTURE_WORK)/$(DESIGN)_slow.sdf: CORNER_LIBS = $(SLOW_LIBS)
 $(CAPTURE_WORK)/$(DESIGN)_fast.sdf: CORNER_LIBS = $(FAST_LIBS)
-$(CAPTURE_WORK)/$(DESIGN)_%.sdf: $(CAPTURE_DB) flow/write_sdf.tcl constraints/capture.sdc
+$(CAPTURE_WORK)/$(DESIGN)_%.sdf: $(CAPTURE_DB) flow/write_sdf.tcl constraints/capture.sdc $(CORNER_RC)
 	mkdir -p $(@D)
 	CORNER=$* CORNER_LIBS="$(CORNER_LIBS)" SDF_DB=$(CAPTURE_DB) SDF_SDC=constraints/capture.sdc SDF_FILE=$@ \
 	  $(LAYOUT) -log $(CAPTURE_WORK)/sdf_$*.log flow/write_sdf.tcl

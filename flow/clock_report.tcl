@@ -1,14 +1,11 @@
 source flow/read_corners.tcl
+source flow/corner_rc.tcl
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(RC_SETTINGS)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(CLOCK_REPORT).spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_corner_parasitics $::env(CLOCK_REPORT)
 set report $::env(CLOCK_REPORT)
 set insertion_max $::env(CLOCK_INSERTION_MAX)
 set skew_max $::env(CLOCK_SKEW_MAX)

@@ -20,6 +20,13 @@ export MACRO_GDS = $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
                    $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 export RC_SETTINGS = $(PLATFORM)/setRC.tcl
 export RCX_RULES = $(PLATFORM)/rcx_patterns.rules
+# sign-off times the slow corner with every capacitance of the nominal extraction, coupling included, 1.12 times as
+# large and the fast corner with 0.88 times, and keeps resistance nominal, so each corner is extracted with rules
+# scaled alike
+export RC_SCALE_SLOW = 1.12
+export RC_SCALE_FAST = 0.88
+export RCX_RULES_SLOW = $(FLOW_DIR)/rc/rcx_slow.rules
+export RCX_RULES_FAST = $(FLOW_DIR)/rc/rcx_fast.rules
 export FUNC_SDC = constraints/func.sdc
 export SHIFT_SDC = constraints/shift.sdc
 export CAPTURE_SDC = constraints/capture.sdc

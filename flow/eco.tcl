@@ -5,6 +5,7 @@
 source flow/read_corners.tcl
 source flow/slack_summary.tcl
 source flow/crossing_hold.tcl
+source flow/corner_rc.tcl
 read_db $::env(ECO_IN)
 set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
@@ -16,14 +17,6 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 set stage $::env(FLOW_DIR)/eco
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# extraction at both corners
-proc extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
 
 # worst slack at each corner and the limit violations
 proc figures {} {
@@ -114,7 +107,7 @@ proc clear_wires {block cells nets} {
   puts "eco: [dict size $touched] nets to route again"
 }
 
-extract $stage/$mode.spef
+read_corner_parasitics $stage/$mode
 slack_summary "$mode before"
 set before [figures]
 # capture and sources leave their placement repair with a few tens of ps of hold, which routing can take, and
@@ -181,7 +174,7 @@ if {[llength $failed] > 0} {
     set antennas [check_antennas -report_file $stage/antenna.rpt]
   }
 
-  extract $stage/$mode.spef
+  read_corner_parasitics $stage/$mode
   slack_summary "$mode after"
   set after [figures]
 } else {

@@ -1,16 +1,13 @@
 source flow/read_corners.tcl
 source flow/slack_summary.tcl
+source flow/corner_rc.tcl
 read_db $::env(FLOW_DIR)/final/$::env(DESIGN).odb
 set mode $::env(MODE)
 set ::clock_tree_built 1
 source constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 source $::env(RC_SETTINGS)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(FLOW_DIR)/final/timing_$mode.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_corner_parasitics $::env(FLOW_DIR)/final/timing_$mode
 set report $::env(FLOW_DIR)/final/timing_$mode.rpt
 
 with_output_to_variable summary {slack_summary $mode}

@@ -4,6 +4,7 @@
 #   HOLD_LISTS    the capture sessions' lists of added cells
 #   HOLD_MODE     capture or func; HOLD_DB routed database; HOLD_REPORT the report
 source flow/read_corners.tcl
+source flow/corner_rc.tcl
 
 set added {}
 foreach list $::env(HOLD_LISTS) {
@@ -25,11 +26,7 @@ set ::clock_tree_built 1
 source constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 source $::env(RC_SETTINGS)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file rootname $::env(HOLD_REPORT)].spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_corner_parasitics [file rootname $::env(HOLD_REPORT)]
 
 proc clocks_of {pins} {
   set found {}

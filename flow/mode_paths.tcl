@@ -25,10 +25,10 @@ set_propagated_clock [all_clocks]
 if {$::env(PATHS_SPEF) ne ""} {
   read_spef $::env(PATHS_SPEF)
 } else {
+  source flow/corner_rc.tcl
   source $::env(RC_SETTINGS)
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $out_dir/${mode}_$corner.spef
-  write_spef $spef
+  extract_corner $corner $spef
   read_spef $spef
 }
 

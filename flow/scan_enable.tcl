@@ -33,10 +33,10 @@ set_propagated_clock [all_clocks]
 
 # parasitics, read where given, else extracted in this session
 if {$spef eq ""} {
+  source flow/corner_rc.tcl
   source $::env(RC_SETTINGS)
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file rootname $report].spef
-  write_spef $spef
+  extract_corner $corner $spef
   set source extracted
 } else {
   set source "read from $spef"

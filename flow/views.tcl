@@ -16,12 +16,12 @@ foreach lib $::env(CORNER_LIBS) {
 }
 read_db $::env(FLOW_DIR)/final/$::env(DESIGN).odb
 
-# parasitics, extracted once in the session of each corner
+# parasitics of this corner, extracted once in its functional session
 set spef ${stem}_$corner.spef
 if {$mode eq "func" && $write eq "model"} {
+  source flow/corner_rc.tcl
   source $::env(RC_SETTINGS)
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  extract_corner $corner $spef
 }
 read_spef $spef
 

@@ -20,11 +20,11 @@ set ::clock_tree_built 1
 source $constraints
 set_propagated_clock [all_clocks]
 
-# parasitics
+# parasitics of this corner
+source flow/corner_rc.tcl
 source $::env(RC_SETTINGS)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef [file rootname $sdf].spef
-write_spef $spef
+extract_corner $corner $spef
 read_spef $spef
 
 # the flops' reset arcs are timed, so the SDF carries their delays rather than zero
