@@ -333,7 +333,7 @@ check-final: $(FINAL)/$(DESIGN).odb
 
 # sign-off: every stage to GDS, then the sign-off command and the own checks, which run even where it fails
 OWN_CHECKS = check-floorplan check-final check-clocks check-resets check-views check-abstract scan-sim reset-sim stop-sdf \
-             step-count-sim rate-loop-check step-clamp-sim rate-stream-sims gate-equivalence enable-duty gating-report \
+             step-count-sim rate-loop-check step-clamp-sim rate-stream-sims enable-duty gating-report \
              check-scan-enable capture-sim
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 # the scan_en check reads the parasitics that the sign-off run extracted
@@ -363,6 +363,8 @@ equivalence: $(PLACED)/$(DESIGN).odb
 	$(EQUIVALENCE) $(PLACED)/$(DESIGN).v
 
 # the gated RTL against the release 1.2 RTL, register by register, each fine gate taken as its registers' enable
+# It holds for the RTL of releases 1.3 and 1.4 (commit caaee54) and is not among the own checks, since the repairs
+# after release 1.4 change the function on purpose.
 GATE_REFERENCE ?= 2ec4a1d
 
 .PHONY: gate-equivalence
@@ -411,7 +413,7 @@ gating-estimate:
 
 # continuous integration
 SIGNOFF_CONFIG = signoff/sirtaki_duc.toml
-CI_CHECKS = ci-model ci-bench ci-flow ci-early ci-scan ci-reset step-count-sim
+CI_CHECKS = ci-model ci-bench repair-sims ci-flow ci-early ci-scan ci-reset step-count-sim
 
 .PHONY: ci $(CI_CHECKS)
 
