@@ -11,9 +11,20 @@ sdf_allowances() {
   port_wires[$corner]=$(awk '$1 == "(INTERCONNECT" && $3 !~ /[.]/' "$sdf" | wc -l)
   empty_rows[$corner]=$(grep -cE '\(IOPATH [^ ]+ [^ ]+ \(\) ' "$sdf")
   # a cell's table can give a small negative delay for a slow input edge; poppy takes it as 0, and only those
-  # may be clamped. It counts the rows that hold one, a conditional row of an arc as a row of its own, where the
-  # first whole run of release 1.4 counted values (3 against 2)
-  negative_delays[$corner]=$(grep -E '\((IOPATH|INTERCONNECT|PORT) ' "$sdf" | grep -cE '\(-[0-9.]+:|:-[0-9.]+\)' || true)
+  # may be clamped. It counts each rise or fall value whose selected part is negative, the maximum at the slow
+  # corner and the minimum at the fast one, as the runs select them
+  local part=3
+  [ "$corner" = fast ] && part=1
+  negative_delays[$corner]=$(awk -v part=$part '
+    /\((IOPATH|INTERCONNECT|PORT) / {
+      line = $0
+      while (match(line, /\([^()]*:[^()]*\)/)) {
+        split(substr(line, RSTART + 1, RLENGTH - 2), value, ":")
+        if (value[part] != "" && value[part] + 0 < 0) count++
+        line = substr(line, RSTART + RLENGTH)
+      }
+    }
+    END { print count + 0 }' "$sdf")
   if (( negative_delays[$corner] > 0 )); then
     echo "$name: the $corner SDF holds ${negative_delays[$corner]} negative delays, taken as 0:" \
       "$(awk '$1 == "(INSTANCE" {instance = $2} /\((IOPATH|INTERCONNECT|PORT) / && /\(-[0-9.]+:|:-[0-9.]+\)/ {print instance, $0}' \
