@@ -355,6 +355,22 @@ WORST_PATHS ?= runs/worst_paths_1_4.txt
 worst-paths:
 	python3 -B flow/worst_paths.py --timing build/signoff/$(DESIGN)/timing --run $(WORST_RUN) --output $(WORST_PATHS)
 
+# the kit's extra and density rules, which the sign-off configuration leaves out, on a copy of the routed layout
+# taken at the start, so that a rebuild during the long run does not change what it reads
+EXTRA_DRC_WORK ?= build/extra_drc
+EXTRA_DRC_CONFIG = $(EXTRA_DRC_WORK)/$(DESIGN)_extra.toml
+
+.PHONY: extra-drc
+
+extra-drc: $(FINAL)/$(DESIGN).gds
+	mkdir -p $(EXTRA_DRC_WORK)/layout
+	cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).def $(EXTRA_DRC_WORK)/layout/
+	sed -e 's|^extra_rules = false$$|extra_rules = true\ndensity = true|' \
+	  -e 's,^\(def\|gds\) = "$(FINAL)/,\1 = "$(EXTRA_DRC_WORK)/layout/,' $(SIGNOFF_CONFIG) > $(EXTRA_DRC_CONFIG)
+	grep -qx 'extra_rules = true' $(EXTRA_DRC_CONFIG)
+	grep -qx 'gds = "$(EXTRA_DRC_WORK)/layout/$(DESIGN).gds"' $(EXTRA_DRC_CONFIG)
+	signoff run $(EXTRA_DRC_CONFIG) --only drc -j $(THREADS) --out $(EXTRA_DRC_WORK)/report
+
 CHECK_DEF = $(PLACED)/$(DESIGN).def
 check-floorplan: $(PLACED)/$(DESIGN).odb
 	python3 flow/check_floorplan.py $(CHECK_DEF)
