@@ -409,9 +409,11 @@ Before using a port
    * - AXI4-Stream
      - ``s_axis_tready`` high. A beat may be presented at any time.
    * - AHB-Lite, fabric registers
-     - nothing. A transfer started during ``rst_fab_n`` or just after it is held
-       with wait states (``ahb_hreadyout`` 0) until the reset synchronizer releases,
-       and then completes.
+     - ``rst_fab_n`` released. A transfer taken at the last clk_fab edge while it is
+       low, or at the two edges after it rises, is held with wait states
+       (``ahb_hreadyout`` 0) until the reset synchronizer releases, and then
+       completes. One taken at an earlier edge of the reset ends OKAY without its
+       effect.
    * - AHB-Lite, DSP registers
      - ``STATUS.dsp_in_reset`` 0 and ``STATUS.dsp_running`` 1, and a retry of an
        access refused within about 0.1 us of a reset
@@ -492,24 +494,24 @@ configures the block and writes the tables again.
 Fine clock gates
 ================
 
-Release 1.3 clocks 6,746 of its 12,330 registers through 133 fine clock gates, 82 in
-clk_dsp (54 of them behind the carrier root gates), 47 in clk_fab and 4 in clk_ref
-(Sirtaki-DUC specification, Power). A gate opens for the edges on which its group's
-release 1.2 load condition is true, so each register takes the same value in every cycle
-as in release 1.2, and nothing changes at the ports. ``scan_en`` opens every gate, so
-every register is clocked in shift as before. The gates are cells of the block's clock
-tree, and the block's own sign-off times their enables and the insertion and skew of
-their branches (Sirtaki-DUC specification, Clock tree), so the chip adds no constraint
-for them.
+The block clocks 6,775 of its 12,216 registers through 134 fine clock gates, 82 in
+clk_dsp (54 of them behind the carrier root gates), 48 in clk_fab and 4 in clk_ref (run
+R25, Sirtaki-DUC specification, Power). A gate opens for the edges on which its group's
+load condition is true, so each register takes the same value in every cycle as on the
+free-running clock, and the gates change nothing at the ports. ``scan_en`` opens every
+gate, so every register is clocked in shift as before. The gates are cells of the
+block's clock tree, and the block's own sign-off times their enables and the insertion
+and skew of their branches (Sirtaki-DUC specification, Clock tree), so the chip adds no
+constraint for them.
 
 The table lists every fine gate with its domain, its unit, the registers behind it in
 the routed netlist and its duty, the share of the edges of its clock on which its enable
-is high in the workload run. A gate inside a carrier branch counts the edges that the
-carrier's root gate passes.
+is high in the workload run of release 1.3 (run R17). A gate inside a carrier branch
+counts the edges that the carrier's root gate passes.
 
-.. generated from build/flow/final/gating.rpt of run R17 (flow/gating_report.py), one row per fine gate in the report's order
+.. generated from build/flow/final/gating.rpt of run R25 (flow/gating_report.py), one row per fine gate in the report's order, duty from gating.rpt of run R17
 
-.. list-table:: Fine clock gates, run R17
+.. list-table:: Fine clock gates, run R25
    :header-rows: 1
    :widths: 46 10 32 6 6
 
@@ -953,6 +955,11 @@ carrier's root gate passes.
      - ``u_ahb_regs``
      - 16
      - 0.000
+   * - ``u_ahb_regs.u_held_gate.u_cell``
+     - clk_fab
+     - ``u_ahb_regs``
+     - 16
+     - not measured
    * - ``u_dsp_bridge.u_access_gate.u_cell``
      - clk_fab
      - ``u_dsp_bridge``
@@ -1066,7 +1073,7 @@ carrier's root gate passes.
    * - ``u_dsp_timebase.u_capture_gate.u_cell``
      - clk_dsp
      - ``u_dsp_timebase``
-     - 57
+     - 59
      - 0.083
    * - ``u_dsp_timebase.u_freq_corr_gate.u_cell``
      - clk_dsp
@@ -1111,7 +1118,7 @@ carrier's root gate passes.
    * - ``u_parser.u_beat1_gate.u_cell``
      - clk_fab
      - ``u_parser``
-     - 20
+     - 31
      - 0.000
    * - ``u_parser.u_beat2_gate.u_cell``
      - clk_fab
