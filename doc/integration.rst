@@ -79,7 +79,9 @@ Each reset alone
    * - ``rst_fab_n``
      - Fabric registers and counters (both carriers requested stopped), parser,
        playout buffers, descriptor queues, both sides of the sample crossings, the
-       bridges and the clock monitor. Through the reset handoff, within three
+       bridges and the clock monitor, except a bridge's wait for its far side to
+       clear and the monitor's record of a clock seen running, which the far
+       domain's own reset clears. Through the reset handoff, within three
        clk_dsp edges, the DSP registers, the carrier controls and both branches are
        reset and both carriers masked at one edge, so ``if_data`` is 0 from about the
        fifth clk_dsp edge after the pin falls. With clk_dsp stopped this happens at the
