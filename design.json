@@ -106,7 +106,8 @@
       "+test=repair +repair=late_skip",
       "+test=repair +repair=stop_restart",
       "+test=repair +repair=lost_tick",
-      "+test=repair +repair=period_write"
+      "+test=repair +repair=period_write",
+      "+test=repair +repair=carrier_counts"
     ]
   },
   "spec": "doc/spec.rst",

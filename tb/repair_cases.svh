@@ -19,6 +19,7 @@
       "stop_restart":    repair_stop_restart();
       "lost_tick":       repair_lost_tick();
       "period_write":    repair_period_write();
+      "carrier_counts":  repair_carrier_counts();
       default:           fail($sformatf("run repair: unknown case %s", name));
     endcase
   endtask

@@ -372,3 +372,78 @@
         fail($sformatf("%s: FILL rose by %0d, expected %0d", what, fill - fill_before, contiguous ? RT_SHORT_SAMPLES : 0));
     end
   endtask
+
+  // contiguous streams of different packet sizes on the two carriers
+  localparam int RT_OTHER_SAMPLES = 20;
+
+  task automatic rt_counts_open(input int c);
+    set_state(c, 0);
+    write_reg(carrier_reg(c, SAMPLE_PERIOD), 32'(RT_PERIOD_PS));
+    write_reg(carrier_reg(c, STREAM_ID), TIME_STREAM + 32'(c));
+    set_state(c, 2);
+    write_reg(carrier_reg(c, ACCEPTED), 32'd0);
+    for (int cause = 0; cause < 7; cause++) write_reg(carrier_reg(c, DROP_BASE + 16'(4 * cause)), 32'd0);
+  endtask
+
+  task automatic rt_counts_send(input int c, input int count, input longint rel_ps, input int samples);
+    rt_queue(c, count, rel_ps, samples, -1);
+    wait_extra_sent(5.0);
+    wait_fab(20);
+  endtask
+
+  task automatic rt_counts_judge(input int c, input int accepted_expected, input int queue_expected, input string what);
+    int accepted;
+    int queue_drops;
+    int drops [7];
+    rt_counter(c, ACCEPTED, accepted);
+    rt_counter(c, DROP_BASE + 16'(4 * QUEUE), queue_drops);
+    note($sformatf("%s: carrier %0d ACCEPTED %0d, DROP_QUEUE %0d", what, c, accepted, queue_drops));
+    if (accepted != accepted_expected || queue_drops != queue_expected)
+      fail($sformatf("%s: carrier %0d ACCEPTED %0d and DROP_QUEUE %0d, expected %0d and %0d", what, c, accepted, queue_drops,
+                     accepted_expected, queue_expected));
+    drops = '{0, 0, 0, 0, 0, 0, 0};
+    drops[QUEUE] = queue_drops;
+    check_drops(c, drops, what);
+  endtask
+
+  task automatic repair_carrier_counts();
+    longint last_time;
+    int     other;
+    string  what;
+
+    rt_start(32'd1000);
+    for (int c = 0; c < 2; c++) begin
+      other = 1 - c;
+      what = $sformatf("carrier counts, carrier %0d of %0d-sample packets after a carrier %0d packet of %0d samples", c,
+                       RT_SHORT_SAMPLES, other, RT_OTHER_SAMPLES);
+      rt_counts_open(c);
+      rt_counts_open(other);
+
+      // ten gap packets, the first a second ahead, fill the branch, the handoff and the queue
+      last_time = now_rel() + PS_PER_SECOND;
+      for (int p = 0; p < RT_WAITING_PACKETS; p++) begin
+        if (p > 0) last_time += RT_WAITING_SPACING_PS;
+        rt_queue(c, p, last_time, RT_SHORT_SAMPLES, -1);
+      end
+      wait_extra_sent(10.0);
+      wait_fab(20);
+      rt_counts_judge(c, RT_WAITING_PACKETS, 0, $sformatf("%s, waiting packets", what));
+
+      rt_counts_send(other, 0, now_rel() + PS_PER_SECOND, RT_OTHER_SAMPLES);
+      rt_counts_judge(other, 1, 0, $sformatf("%s, the other carrier's packet", what));
+
+      // contiguous under the carrier's own count, so accepted without a descriptor
+      last_time += longint'(RT_SHORT_SAMPLES) * RT_PERIOD_PS;
+      rt_counts_send(c, RT_WAITING_PACKETS, last_time, RT_SHORT_SAMPLES);
+      rt_counts_judge(c, RT_WAITING_PACKETS + 1, 0,
+                      $sformatf("%s, packet at the last accepted time plus %0d periods (contiguous, to be accepted without a descriptor)",
+                                what, RT_SHORT_SAMPLES));
+
+      // contiguous only under the other carrier's count, so a gap packet with the queue full
+      rt_counts_send(c, RT_WAITING_PACKETS + 1, last_time + longint'(RT_OTHER_SAMPLES) * RT_PERIOD_PS, RT_SHORT_SAMPLES);
+      rt_counts_judge(c, RT_WAITING_PACKETS + 1, 1,
+                      $sformatf("%s, packet at the last accepted time plus %0d periods (a gap, to be dropped as queue)",
+                                what, RT_OTHER_SAMPLES));
+      rt_counts_judge(other, 1, 0, $sformatf("%s, the other carrier at the end", what));
+    end
+  endtask
