@@ -1393,6 +1393,20 @@ cells hold capture timing between the domains and repair the ``scan_en`` tree. T
 constraints and the capture timing models join the views. The chip's scan test changes as the
 section Test mode gives, and its functional constraints stay those of release 1.3.
 
+Views after release 1.4
+-----------------------
+
+The repairs after release 1.4 change the RTL of eight units and lay it out again on the release
+1.4 floorplan. The outline, pins, obstructions and supply straps are unchanged, and ``make
+check-abstract`` compares the abstract shape by shape with release 1.3's summary and passes,
+so a chip floorplanned on 1.3 or 1.4 takes these views without change. The views are built by
+``make views`` into ``build/flow/views`` from commit ``e8860b1`` (run R27, whose layout is that
+of run R25 byte for byte). The netlist, parasitics and timing models are new. Each corner's
+parasitics are extracted on their own, with every capacitance 1.12 times the nominal at the
+slow corner and 0.88 times at the fast one, as the block's sign-off times them, so the slow
+and fast parasitics and timing models differ in their wires as well as in their cells. The
+constraints and the chip's obligations are those of release 1.4.
+
 What the timing models leave out
 --------------------------------
 
@@ -1455,8 +1469,8 @@ the timing models the chip's constraints hold the following.
 
 The block's shift timing is signed off with the same crossing bounds and no hold check
 between the scan clocks, and its capture timing with every path between the aligned scan
-clocks timed for setup and hold (run R22: shift setup +0.842 ns and hold +0.074 ns, capture
-setup +20.856 ns and hold +0.016 ns, each the worst corner). The chip times its scan ports
+clocks timed for setup and hold (run R27: shift setup +1.325 ns and hold +0.090 ns, capture
+setup +20.972 ns and hold +0.0065 ns, each the worst corner). The chip times its scan ports
 against the budget above and relies on that sign-off for the block's inside.
 
 Measured figures
@@ -1469,7 +1483,11 @@ run R18. The release run R20 (commit ``ba153f6``) rebuilt the same layout byte f
 gave the same figures. Release 1.4's clock tree, which delays clk_ref to clk_dsp's mean
 arrival, is given in the Sirtaki-DUC specification, Clock tree (run R22): clk_dsp 1.889 ns of
 insertion and 0.148 ns of skew at the slow corner, clk_fab 1.572 and 0.153 ns, clk_ref 1.818
-and 0.021 ns, and worst recovery and removal +1.652 and +0.217 ns. Its port skew is 0.108 ns. The limits are those of the Sirtaki-DUC specification, Clock
+and 0.021 ns, and worst recovery and removal +1.652 and +0.217 ns. Its port skew is 0.108 ns.
+The layout of the repaired RTL, timed on each corner's own parasitics (run R27), has clk_dsp
+1.734 ns of insertion and 0.131 ns of skew at the slow corner, clk_fab 1.681 and 0.132 ns,
+clk_ref 1.650 and 0.022 ns, worst recovery and removal +1.693 and +0.234 ns, and a port skew
+of 0.076 ns (run R25). The limits are those of the Sirtaki-DUC specification, Clock
 tree and Clock and reset scheme.
 
 Insertion delay is the latest arrival of the rising clock edge at a register or SRAM

@@ -216,6 +216,24 @@ synthesized cell and macro area. A record of each run that decided something fol
      - 0
      - 0
      - 2.051
+   * - R25
+     - 4dee18a
+     - repaired RTL, whole run
+     - +0.685
+     - 0.000
+     - +0.0065 (capture)
+     - 0
+     - 0
+     - 2.050
+   * - R27
+     - e3f8c31
+     - repaired RTL, fresh clone and release run
+     - +0.685
+     - 0.000
+     - +0.0065 (capture)
+     - 0
+     - 0
+     - 2.050
 
 R1 is timed with ideal clocks and estimated wires, before the clock tree and hold repair. R3 is
 timed by the flow's own report (``make final-report``), the other runs by the sign-off command,
@@ -227,7 +245,7 @@ either. R15 rebuilt the R12 layout and made the release 1.2 change on it; its ov
 DRC columns are the base's, and the patch route of its 22 nets also ended with no violation.
 Its area is the release 1.1 synthesis that the layout holds. R16 is timed by the flow's own
 report; it laid out the folded release 1.2 RTL for its power run only. R17's global-route log
-was overwritten by R18's build. R19 and R20 rebuilt the R18 layout byte for byte, and R23 and R24 the R22 layout. R21 times the
+was overwritten by R18's build. R19 and R20 rebuilt the R18 layout byte for byte, R23 and R24 the R22 layout, and R27 the R25 layout. R26 ran the kit's extra DRC rules only, on the R24 and R25 layouts. R21 times the
 capture mode on the R18 layout with no flow change; its columns are that mode's. From R22 the
 hold column is the worst of the three modes, which is capture's.
 
@@ -283,15 +301,20 @@ Records
   the layout of R22 byte for byte (run R23).
 - ``r24_release_1_4.rst``: release 1.4, ``make signoff`` from a fresh clone and the release
   run, the worst path of each mode, and the capture simulation's depth (run R24).
+- ``r25_repairs_layout.rst``: the repairs after release 1.4 and their cases, the parser run
+  that the repaired scheduler fails, per-corner parasitics in the flow, and the layout of the
+  repaired RTL with its whole run (run R25).
+- ``r27_repairs_signoff.rst``: ``make signoff`` of the repaired design from a fresh clone, the
+  release run, and the own checks on the R25 layout (run R27).
 
 Excerpts: ``signoff_whole.txt`` (the R11 run), ``signoff_release.txt`` (the R12 release run;
 the R7 release run's excerpt is in the history of this file), ``clock_reset.txt`` (the clock
 tree and reset timing reports of the R11 layout), ``far_reset_sdf.txt`` (the grouped timing
 check reports of ``make far-reset-sdf`` on the R11 layout), ``far_reset_sdf_1_2.txt`` (the same on
 the release 1.2 layout, R15; ``far_reset_sdf_1_3.txt`` on the release 1.3 layout, R18, with
-the reports at fine gates traced), ``signoff_release_1_2.txt`` (the R15 release run), ``signoff_release_1_3.txt`` (the R20 release run), ``signoff_release_1_4.txt`` (the R24 release run), ``worst_paths_1_4.txt`` (the worst setup and hold path of each mode in the R24 release run, from ``make worst-paths``), ``views_check.txt`` (the views
+the reports at fine gates traced), ``signoff_release_1_2.txt`` (the R15 release run), ``signoff_release_1_3.txt`` (the R20 release run), ``signoff_release_1_4.txt`` (the R24 release run), ``worst_paths_1_4.txt`` (the worst setup and hold path of each mode in the R24 release run, from ``make worst-paths``), ``signoff_release_repairs.txt`` (the R27 runs of the repaired design), ``worst_paths_repairs.txt`` (the same paths in the R27 release run), ``far_reset_sdf_repairs.txt`` (``make far-reset-sdf`` on the R25 layout), ``views_check.txt`` (the views
 check of the R11 layout), ``signoff_drc.txt`` (the kit's extra DRC rules, newest run first),
-``signoff.csv`` (figures recorded by the R22 run for ``sirtaki_duc``, and by the R14 runs for
+``signoff.csv`` (figures recorded by the R25 run for ``sirtaki_duc``, and by the R14 runs for
 ``sirtaki_duc_eco``, the release 1.2 change's configuration, which builds from commit ``b088b73``), ``signoff_whole_1_3.txt`` (the R18 run), ``signoff_whole_1_4.txt`` (the R22 run), ``signoff_change.txt`` (the R14 run of the change's configuration). Pictures: ``placed_units.png`` (global
 placement of R11, one colour per unit, drawn by ``flow/unit_picture.py``),
 ``placed_units_regions.png`` (the R6 placement with all four unit regions, not applied) and

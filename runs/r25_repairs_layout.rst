@@ -1,5 +1,5 @@
 R25: repairs after release 1.4, and their layout
-===============================================
+================================================
 
 Release 1.4's RTL broke the interface specification, the specification or the requirements
 in six cases that show at the ports with legal input, and two of the flow's own checks were
@@ -82,8 +82,10 @@ As an own measurement outside the sign-off, a copy of the project with the parse
 out of ``design.json`` ran ``signoff run --only coverage,mutants``: coverage passes (3 of 3),
 and the draws catch their bars with survivors 3, 11, 28 and 31 (general) and 91, 105, 108 and
 110 (control). Survivor 105 is new: the carrier select of the parser's last sample count,
-inverted, which only contiguous streams of different packet sizes on the two carriers would
-show, and no run has them.
+inverted, which only contiguous streams of different packet sizes on the two carriers show.
+The repair case ``carrier_counts``, written after this run, drives them: it passes on the
+repaired RTL and on release 1.4's, and fails with the mutant planted (simulator, commit
+``e8860b1``).
 
 Per-corner parasitics
 ---------------------

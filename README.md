@@ -18,6 +18,87 @@ The run records are in `runs/`, and the tools that run each step in `tools/READM
 
 ## Status
 
+**Repairs after release 1.4, not signed off**, on commit `e8860b1` (runs R25 to R27). The
+RTL is mended in six cases where release 1.4 broke the interface specification, the
+specification or the requirements at its ports, and the flow times each corner on its own
+parasitics. The repaired RTL is laid out once on the release 1.4 floorplan (run R25).
+`make signoff` from a fresh clone of `e3f8c31` with an empty build folder rebuilt that layout
+byte for byte (DEF digest `fd6c2120...`, netlist `9ef68b17...`) and ended in **SIGNOFF OPEN**:
+27 checks passed, lock compared, record 19 of 19 and faults 12 of 12, and `bench`, `coverage`,
+`mutants` and `gatesim` are open, each on the pending list. Every own check passed, the scan
+capture simulation (14 of 14 captures), the clock stops with the layout's delays (6 of 6) and
+the `scan_en` check among them (run R27, `runs/r27_repairs_signoff.rst`). The specification's
+`parser` run fails on the repaired scheduler, because its claim-timing check takes as late a
+descriptor that the Frame and scheduler section and the restart requirement require on time
+(`tb/pending`). Coverage and mutants need every run to pass, so they stand open behind it.
+`signoff run signoff/sirtaki_duc.toml --release` on the same build, with the checkout moved to
+`e8860b1`, which changes no build input, ended in **SIGNOFF FAIL**: the same 27 checks pass,
+and the four open ones fail, since a release allows nothing open. **Release 1.4 stays the last
+signed-off release.** On the workload the block draws **54.5 mW** (target at most 75 mW).
+Clean-clone CI on `464a587`: 8 passed, 0 failed, 291 s.
+
+What changed from release 1.4, and why:
+
+| Change | Reason |
+|---|---|
+| `rtl/ahb_regs.sv`: the address phase is held in registers without reset and served at the block's first live edge after `rst_fab_n` if it came in the last three edges; the transfer control takes a transfer at the edge that raises `ahb_hreadyout` | a transfer during `rst_fab_n` or in the first cycles after it ended OKAY without its effect (case `ahb_reset`) |
+| `rtl/reg_bridge.sv`: a far reset holds the bridge as after an abort until the far side is seen cleared, and the acknowledge and alive synchronizers have no reset | after a short `rst_ref_n` pulse the reference bridge ran one access behind (case `ref_bridge`; `dsp_bridge` checks the DSP bridge) |
+| `rtl/scheduler.sv`, `playout_buffer.sv`, `sample_crossing.sv`: a discard up to a descriptor 32 or more samples ahead of the FIFO head jumps the fabric read index through a third toggle handshake | a descriptor still ahead after a late skip or a clk_dsp stop was skipped as late (cases `late_skip`, `stop_restart`) |
+| `rtl/dsp_timebase.sv`: a long interval is a clk_ref pause only if the captured tick advanced by one; a gap with lost ticks ends its holdover so that its error steps | a clk_dsp stop of 100 to 130 ns that hid two ticks was slewed, not stepped (case `lost_tick`) |
+| `rtl/difi_parser.sv`: each carrier keeps its last accepted time and the last packet's sample count, and the next packet forms n times the current `SAMPLE_PERIOD` | after a `SAMPLE_PERIOD` write the next packet was judged with the old period (case `period_write`) |
+| `rtl/clock_monitor.sv`: a clock seen running since its own domain's reset stays marked through `rst_fab_n`, and its window restarts at the release | `rst_fab_n` before a stop report, or a stop just after it, lost the report (cases `dsp_stop_report`, `ref_stop_report`) |
+| The repair cases in `tb/repair_*_cases.svh`, run by `make repair-sims` in CI; the listed miss in `tests/repair/misses.txt` | a case for each item, failing on release 1.4; the sign-off bench takes twelve runs at most and the specification's twelve fill it |
+| `flow/rc_rules.py` and `flow/corner_rc.tcl`: each corner extracted with its own rules, capacitance 1.12 times nominal at slow and 0.88 times at fast, for the views, the ECO stage and every own per-corner check | the flow read one nominal extraction at both corners, so the slow and fast views and figures rested on nominal wires |
+| `make extra-drc` and the configuration's reason for leaving the extra rules out | the reason said that they passed; on the release 1.4 layout and on R25's only the 14 density rules fail (run R26) |
+| `tools/sdf_annotation.sh` counts each selected negative delay value | it counted rows, and a fast SDF with two negative values in one row failed the check |
+
+Ports, pins, outline, floorplan, clocks, constraints, margins, the latency (31 cycles) and every
+register address, field and reset value are those of release 1.4. The hand-off views are new
+(integration notes, Views after release 1.4).
+
+| Release | Commit | Build | Sign-off configuration |
+|---|---|---|---|
+| repairs after 1.4, not signed off | `e8860b1` | `make signoff` | `signoff/sirtaki_duc.toml` |
+| 1.4 | `caaee54` (layout of `62eebdc`) | `git checkout caaee54`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
+| 1.3 | `ba153f6` (RTL, constraints and flow of `eccfb38`) | `git checkout ba153f6`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
+| 1.2 | `b088b73` | `git checkout b088b73`, `make signoff` (builds 1.1, then the change with `make change-signoff`) | `signoff/sirtaki_duc_eco.toml` of that commit |
+| 1.1 | `d604fda` | `git checkout d604fda`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
+| 1.0 | `7bb98bf` | `git checkout 7bb98bf`, `make signoff` | as recorded in `runs/r7_release.rst` |
+
+Figures of the repaired design come from run R27 and the own checks of its `make signoff`, whose
+layout is R25's. Release 1.4's come from R24.
+
+| Target | Limit | Repaired (R27) | Release 1.4 (R24) | State |
+|---|---|---|---|---|
+| Power on the workload | at most 75 mW | 54.5 mW (clock 11.3, registers 27.0, logic 7.9, SRAMs 8.4) | 55.1 mW | met |
+| Die area, bounding box of the L | 5,460,000 um2 | 5,362,227 um2 | 5,362,227 um2 | met |
+| Utilization over the L (own) | 52% +/- 0.5 point | 52.42% | 52.49% | met |
+| Setup, func, slow / typical / fast corner | 8.333 / 10 / 100 ns | +0.685 / +2.204 / +2.933 ns | +0.676 / +2.154 / +2.863 ns | met |
+| Hold, func, slow / typical / fast corner | 0.05 ns uncertainty | +0.293 / +0.177 / +0.090 ns | +0.292 / +0.164 / +0.073 ns | met |
+| Scan shift (25 MHz), setup / hold, worst corner | 40 ns | +1.325 / +0.090 ns | +0.842 / +0.074 ns | met |
+| Scan capture (25 MHz), setup / hold, slow / typical / fast | 40 ns; 1.5 / 0.35 ns between clocks | +20.972 / +23.971 / +25.634 ns; +0.293 / +0.177 / +0.0065 ns | +20.856 / +23.760 / +25.459 ns; +0.292 / +0.164 / +0.016 ns | met |
+| `scan_en` into each domain, capture, worst hold slack (own) | 0 ns | +0.155 ns (fast, clk_fab); setup +20.722 ns | +0.015 ns (fast, clk_dsp); setup +20.541 ns | met |
+| Capture simulation, pins aligned and each clock 0.3 ns early and late, both corners (own) | no mismatch | 14 of 14 captures, no mismatch | 14 of 14 captures, no mismatch | met |
+| Clock insertion and skew, each domain, gated branches included (own) | 2.7 / 0.6 ns | 1.734 / 0.132 ns worst (clk_dsp insertion, clk_fab skew), each corner on its own parasitics | 1.889 / 0.148 ns worst (clk_dsp, nominal wires) | met |
+| Recovery and removal, every reset pin (own) | 0 ns | +1.693 / +0.234 ns | +1.652 / +0.217 ns (nominal wires) | met |
+| Latency, compare to IF output | 34 cycles | 31 cycles | 31 cycles | met |
+| Carrier throughput | 15 MS/s | 15.0006 MS/s | 15.0006 MS/s | met |
+| Rate loop range, 15 MS/s stream at 1,000 ppm slow | held | passes (`make rate-stream-sims`) | passes | met |
+| The specification's testbench, twelve runs | every run passes | 11 of 12; `parser` fails its claim-timing check (`tb/pending`) | 12 of 12 | open |
+| Repair cases (own, `make repair-sims`) | each passes | 10 of 11 runs; `ahb_reset` from edge −1 is a listed miss | 1 of 9 cases (each of the first nine written to fail on 1.4) | open (one miss) |
+| DRC (main rules), LVS, routing, antenna, electrical in every mode | clean | clean | clean | met |
+| The kit's extra DRC rules (own run, R26) | clean but for fill | only the 14 density rules, 136 markers | the same | met but for fill, left to the chip |
+| Clock stops with the layout's delays (own) | pass | 6 of 6 | 6 of 6 | met |
+| Equivalence with the RTL (sign-off) | proved | pass | pass | met as the sign-off command judges it |
+| Gated RTL against release 1.2 RTL (own) | proved | not applicable: the repairs change the function | proved, 12,330 registers paired | not run |
+| Coverage, lines and branches | 90% | not measured by sign-off (needs every run to pass); without the `parser` run 97.3% / 96.4% (own measurement, R25) | 98.5% / 97.9% | open |
+| Mutants, general and control | 85% / 70% | not judged by sign-off (needs every run to pass); without the `parser` run 86.7% (26 of 30) / 80% (16 of 20) (own measurement, R25) | 86.7% / 90% | open |
+| Static IR drop | 3% per rail | 0.052% | 0.060% | met |
+| No capture hold cell on a path inside one domain | none, one accepted exception | 55 cells at the data pins of each carrier's `sample_staged` and resampler `history`, func setup through them +1.637 ns or more (specification, Crossings) | 64 cells, +2.105 ns | met with the exception |
+| Fresh-clone release run | SIGNOFF PASS, release true | SIGNOFF FAIL: `bench`, `coverage`, `mutants` and `gatesim`, all on the `parser` run | SIGNOFF PASS, release true | not met |
+
+### Release 1.4
+
 **Release 1.4**, on commit `caaee54` (run R24): `make signoff` from a fresh clone with an empty
 build folder and `signoff run signoff/sirtaki_duc.toml --release` on the same build both ended in
 **SIGNOFF PASS** (31 checks, lock compared, record 19 of 19, faults 12 of 12, release true,
@@ -47,44 +128,6 @@ register and the reset and clock-stop behaviour are those of release 1.3. The ch
 changes: one scan clock to the three clock pins within 0.3 ns for the whole session, shift
 included, `scan_en` and the data ports within 10 ns of external delay, `test_mode` static
 (integration notes, Test mode). A capture pulse may now go to all three domains at once.
-
-| Release | Commit | Build | Sign-off configuration |
-|---|---|---|---|
-| 1.4 | `caaee54` (layout of `62eebdc`) | `make signoff` | `signoff/sirtaki_duc.toml` |
-| 1.3 | `ba153f6` (RTL, constraints and flow of `eccfb38`) | `git checkout ba153f6`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
-| 1.2 | `b088b73` | `git checkout b088b73`, `make signoff` (builds 1.1, then the change with `make change-signoff`) | `signoff/sirtaki_duc_eco.toml` of that commit |
-| 1.1 | `d604fda` | `git checkout d604fda`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
-| 1.0 | `7bb98bf` | `git checkout 7bb98bf`, `make signoff` | as recorded in `runs/r7_release.rst` |
-
-Figures of release 1.4 come from the release run R24 (`runs/r24_release_1_4.rst`) and the own
-checks of its `make signoff`. They equal those of run R22 (`runs/r22_capture_layout.rst`), whose
-layout R24 rebuilt byte for byte. Release 1.3's come from R20 and R18.
-
-| Target | Limit | Release 1.4 (R24) | Release 1.3 (R20) | State |
-|---|---|---|---|---|
-| Power on the workload | at most 75 mW | 55.1 mW (clock 11.5, registers 27.5, logic 7.9, SRAMs 8.4) | 55.1 mW | met |
-| Die area, bounding box of the L | 5,460,000 um2 | 5,362,227 um2 | 5,362,227 um2 | met |
-| Utilization over the L (own) | 52% +/- 0.5 point | 52.49% | 52.05% | met, 0.01 point inside |
-| Setup, func, slow / typical / fast corner | 8.333 / 10 / 100 ns | +0.676 / +2.154 / +2.863 ns | +0.686 / +2.159 / +2.872 ns | met |
-| Hold, func, slow / typical / fast corner | 0.05 ns uncertainty | +0.292 / +0.164 / +0.073 ns | +0.287 / +0.193 / +0.097 ns | met |
-| Scan shift (25 MHz), setup / hold, worst corner | 40 ns | +0.842 / +0.074 ns | +1.430 / +0.097 ns | met |
-| Scan capture (25 MHz), setup / hold, slow / typical / fast | 40 ns; 1.5 / 0.35 ns between clocks | +20.856 / +23.760 / +25.459 ns; +0.292 / +0.164 / +0.016 ns | not timed (R21: hold -0.325 ns) | met |
-| `scan_en` into each domain, capture, worst hold slack (own) | 0 ns | +0.015 ns (fast, clk_dsp); setup +20.541 ns | not timed | met |
-| Capture simulation, pins aligned and each clock 0.3 ns early and late, both corners (own) | no mismatch | 14 of 14 captures, no mismatch | fails at fast: 129 mismatches, all on R21's endpoints | met |
-| Clock insertion and skew, each domain, gated branches included (own) | 2.7 / 0.6 ns | 1.889 / 0.148 ns worst (clk_dsp) | 1.867 / 0.147 ns | met |
-| Recovery and removal, every reset pin (own) | 0 ns | +1.652 / +0.217 ns | +1.551 / +0.207 ns | met |
-| Latency, compare to IF output | 34 cycles | 31 cycles | 31 cycles | met |
-| Carrier throughput | 15 MS/s | 15.0006 MS/s | 15.0006 MS/s | met |
-| Rate loop range, 15 MS/s stream at 1,000 ppm slow | held | passes (`make rate-stream-sims`) | the same | met |
-| DRC (main rules), LVS, routing, antenna, electrical in every mode | clean | clean | clean | met |
-| Clock stops with the layout's delays (own) | pass | 6 of 6 | 6 of 6 | met |
-| Equivalence with the RTL (sign-off) | proved | pass | pass | met as the sign-off command judges it |
-| Gated RTL against release 1.2 RTL (own) | proved | proved, 12,330 registers paired | the same | met |
-| Coverage, lines and branches | 90% | 98.5% / 97.9% | 98.5% / 97.9% | met |
-| Mutants, general and control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | the same | met |
-| Static IR drop | 3% per rail | 0.060% | 0.050% | met |
-| No capture hold cell on a path inside one domain | none, one accepted exception | 64 cells at the data pins of each carrier's `sample_staged` and resampler `history`, func setup through them +2.105 ns or more (specification, Crossings) | not timed | met with the exception |
-| Fresh-clone release run | SIGNOFF PASS, release true | SIGNOFF PASS, release true, every own check passing | SIGNOFF PASS, release true | met |
 
 ### Release 1.3
 
@@ -286,9 +329,9 @@ abstract, the fine gate list and the power table.
 |---|---|
 | `sirtaki_duc.gds` | routed layout with the cells and SRAMs merged |
 | `sirtaki_duc.lef` | abstract: signal pins on Metal3 and Metal4 on release 1.0's edges and in its order, supply pins on TopMetal1 |
-| `sirtaki_duc_slow.lib`, `sirtaki_duc_fast.lib` | timing models at the slow and fast corners, each written with one corner loaded |
+| `sirtaki_duc_slow.lib`, `sirtaki_duc_fast.lib` | timing models at the slow and fast corners, each written with one corner and its own parasitics loaded |
 | `sirtaki_duc_capture_slow.lib`, `sirtaki_duc_capture_fast.lib` | timing models of the capture mode at the same corners, with `scan_en` timed into all three clocks |
-| `sirtaki_duc_slow.spef`, `sirtaki_duc_fast.spef` | extracted parasitics |
+| `sirtaki_duc_slow.spef`, `sirtaki_duc_fast.spef` | extracted parasitics of each corner, every capacitance 1.12 (slow) and 0.88 (fast) times the nominal extraction, as sign-off times them |
 | `sirtaki_duc.v`, `sirtaki_duc.pg.v` | routed netlist without and with supply connections |
 | `sirtaki_duc_func.sdc`, `sirtaki_duc_shift.sdc` | constraints of the functional and shift modes as signed off |
 | `sirtaki_duc_capture.sdc` | constraints of the capture mode, written as the shift ones |
@@ -299,6 +342,43 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
 
 ## Known limits and open points
 
+- Repairs after release 1.4. What stands:
+  - The specification's `parser` run fails on the repaired scheduler (`tb/pending`, run R25's
+    record). Its claim-timing check sets `OFFSET` to 50 us and takes every descriptor as late,
+    but only the 600-sample packet ahead of its eight packets is late, and the repaired
+    scheduler plays the next descriptor on time with a full FIFO. The same run fails on the
+    synthesized and routed netlists. Coverage and mutants need every run to pass, so the sign-off
+    command measures neither. Measured on a copy of the project without the `parser` run
+    (own measurement, not sign-off), coverage is 97.3% of lines and 96.4% of branches, and the
+    draws catch 26 of 30 and 16 of 20, with survivors 3, 11, 28 and 31 (general) and 91, 105, 108
+    and 110 (control). Survivor 105, the carrier select of the parser's last sample count
+    inverted, is new. The repair case `carrier_counts` catches it in the simulator, but the
+    repair runs are not part of the sign-off bench (below).
+  - A transfer whose address phase falls at a clk_fab edge more than one edge before `rst_fab_n`
+    rises still ends OKAY without its effect: no register can hold a transfer through a reset of
+    any length without also holding its power-up state. `make repair-sims` keeps that run as a
+    listed miss (`tests/repair/misses.txt`), and the integration notes, Before using a port,
+    state it.
+  - The repair runs are not in the sign-off bench, whose twelve runs the specification's bench
+    fills, so they count for neither coverage nor mutants. They run in the simulator in CI
+    (`make repair-sims`, not part of `make signoff`). `ahb_reset` forces the bench's `hready`
+    net for one address phase, which in Verilator would also force the block's own
+    `ahb_hreadyout` register, so it runs in the event simulator only.
+  - `dsp_bridge` passes on release 1.4 too: the DSP bridge's far side is cleared by the clk_dsp
+    reset synchronizer before the near side counts it idle, so the fault of the reference bridge
+    was not found there, and the case stands as a check of the repaired bridge. On release 1.4
+    `dsp_stop_report` failed 1 of its 16 trials, since which stop loses its report depends on
+    fine timing.
+  - A clk_dsp stop that loses ticks sets `holdover_entered` as before, and `lost_tick` does not
+    judge that bit. A stop that begins and ends within one `rst_fab_n` is still not reported and
+    shows only as a tick error.
+  - Each carrier's last sample count in the parser (11 bits) is on the free-running clock with a
+    load enable. The gate tables give the duties of release 1.3's workload run (R17).
+  - With each corner on its own parasitics, the flow's own setup at the slow corner reads 0.11
+    to 0.17 ns below sign-off's on the same layout; its nominal extraction holds 642.50 pF where
+    sign-off's holds 624.51 pF (run R25's record).
+  - `make gate-equivalence` holds for the RTL of releases 1.3 and 1.4 and is not run on the
+    repaired RTL, whose function differs on purpose.
 - Mutants of release 1.3: the locked testbench was renewed with the two tests that answered the
   first gated RTL's new survivors 17 and 19. Both now stand in `tb/`: `slew_lost_after_dsp_reset`
   in `tb/time_cases.svh` (run `holdover`: a holdover return soon after `rst_dsp_n`, whose slew
@@ -335,6 +415,12 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   the step clamp case runs on the RTL and both netlists. The renewed bench's twelve runs took 41 to 52 s of
   simulator time in run R20 (51 s with no other job on the machine, 42 s in CI), against the
   sign-off command's 40 s guide.
+- `make far-reset-sdf` on the layout of run R25 (`runs/far_reset_sdf_repairs.txt`) ends as on
+  releases 1.1 to 1.3: `reset_dsp` fails at both corners on the torn `if_data` sample, and
+  `reset_ref` and `stop_carrier` pass. It reports setup shortfalls of up to 61 ps at the
+  reference bridge's `abort_hold`, `ack_seen`, `busy`, `done`, `request` and alive synchronizer
+  after `rst_ref_n`, whose far reset handling the repairs changed; these were not traced. It
+  was not run on the release 1.4 layout.
 - `make far-reset-sdf` on the release 1.3 layout (run R18, `runs/far_reset_sdf_1_3.txt`) ends as
   on releases 1.1 and 1.2: `reset_dsp` fails at both corners on the torn `if_data` sample
   (below), `reset_ref` and `stop_carrier` pass, and every trial count equals release 1.2's. Its
@@ -343,25 +429,29 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   was written again before it was read. A `rst_ref_n` that meets the DSP time base's capture
   while `pub_valid` is 1 could tear both the tick and its valid bit; no run has that case, and
   the capture path is release 1.2's.
-- The kit's extra DRC rules with density on the release 1.3 layout (`runs/signoff_drc.txt`,
-  3,505 s): 3 of 17 items pass, and only density rules have markers, as on the R11 and
-  release 1.2 layouts (below).
+- The kit's extra DRC rules with density (`make extra-drc`, `runs/signoff_drc.txt`): on the
+  layout of run R25 and on release 1.4's (run R26, 3,722 and 3,713 s) 3 of 17 items pass, and
+  only the 14 density rules have markers, 136 on each, as on the R11, release 1.2 and release
+  1.3 layouts (below).
 
-- Release 1.4, scan capture. R4-8 of the design review is closed by the capture mode. What
-  stands:
+- Scan capture (release 1.4 and the repaired layout). R4-8 of the design review is closed by the
+  capture mode. What stands:
   - One exception to the rule that no capture hold cell goes on a path inside one domain is
     accepted (Sirtaki-DUC specification, Crossings). Each carrier's `sample_staged` and resampler
-    `history` read one of 16 FIFO words through a multiplexer tree with clk_dsp selects, and 64
-    delay cells at those registers' data pins slow the clk_dsp paths through the tree too. Setup
-    through them keeps at least +2.105 ns in `func` at the slow corner (run R22). Delay ahead of
-    the tree for every such end took utilization over the L to 52.60%, over its bound of 52.5%.
-  - Utilization over the L is 52.49%, 0.01 point inside its bound. Capture hold at the fast
-    corner is +0.016 ns at sign-off (+0.030 ns by the flow's own extraction), and `scan_en` hold
-    into clk_dsp +0.015 ns.
-  - The capture simulation draws one pattern for each clock pin setting. In run R24 a capture
-    changes 1,215 to 3,217 of the 12,330 chain flops, and D changes after the edge at 718 to
-    2,494 of them, where a hold race would show; of the 698 fast-corner ends that R21 lists, 32
-    to 195 change and D moves at 12 to 117 in a capture. On the release 1.3 layout it exposed
+    `history` read one of 16 FIFO words through a multiplexer tree with clk_dsp selects, and 55
+    delay cells at those registers' data pins slow the clk_dsp paths through the tree too (run
+    R25; 64 in release 1.4). Setup through them keeps at least +1.637 ns in `func` at the slow
+    corner by the flow's own timing (run R25). Delay ahead of the tree for every such end took
+    utilization over the L to 52.60%, over its bound of 52.5% (run R22).
+  - Utilization over the L is 52.42%, 0.08 point inside its bound. Capture hold at the fast
+    corner is +0.0065 ns at sign-off, from `u_dsp_handoff.applied` into its clk_fab
+    synchronizer, where the flow's own extraction gave +0.030 ns after its repair (run R25).
+    `scan_en` hold is +0.155 ns into clk_fab (run R27).
+  - The capture simulation draws one pattern for each clock pin setting. In run R27 a capture
+    changes 777 to 3,168 of the 12,216 chain flops, and D changes after the edge at 821 to
+    2,309 of them, where a hold race would show; of the 698 fast-corner ends that R21 lists, 23
+    to 111 change and D moves at 11 to 78 in a capture (run R24: 1,215 to 3,217 of 12,330, and
+    32 to 195 of R21's ends). On the release 1.3 layout it exposed
     122 of those 698 flops at the fast corner and none at the slow corner, so the timing
     sign-off, not the simulation, covers every path. It changes
     `scan_en` 5 ns after the shift edge, 35 ns before the capture edge, so `scan_en`'s own hold
@@ -370,8 +460,9 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   - `flow/sources.sdc` repairs the fabric and reference inputs' hold against a source that
     changes 1 ns after the clock pin edge, as the testbench's sources do. Sign-off reads only
     the functional constraints, which count port delays from the mean clock arrival, so it
-    does not judge this margin (+0.213 ns in run R22, −0.041 ns on the release 1.3 layout).
-  - The clock gating checks pass within the slack check of every mode; runs R22 and R24 give
+    does not judge this margin (+0.032 ns at the slow corner in run R25 by the flow's own timing,
+    +0.213 ns in run R22, −0.041 ns on the release 1.3 layout).
+  - The clock gating checks pass within the slack check of every mode; runs R22 to R27 give
     no separate gating figure.
   - The capture simulation's annotation check did not run in the R23 candidate run, without
     showing it; it has run since run R24 and finds no fault on either corner's SDF.
@@ -446,14 +537,15 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
 - The timing models in the hand-off views leave out the `-to` exceptions of the crossing and
   reset paths, so they are tighter than the block on those paths (integration notes,
   What the timing models leave out).
-- DRC: the sign-off runs check the kit's main rules. A run of their own with the extra rules
-  and the density rules on the R11, release 1.2 and release 1.3 layouts (`runs/signoff_drc.txt`)
-  found markers of density rules only, the same on both: the block carries no Activ or metal fill, so the global densities of Activ,
+- DRC: the sign-off runs check the kit's main rules. Runs of their own with the extra rules
+  and the density rules on the R11, release 1.2, release 1.3, release 1.4 and R25 layouts
+  (`runs/signoff_drc.txt`) found markers of density rules only, the same on each: the block carries no Activ or metal fill, so the global densities of Activ,
   Metal1 to Metal5 and TopMetal1 and TopMetal2, and the 800 um window coverage of Activ and
   Metal1 to Metal5 in the middle and east of the L, are under the kit's minimums. Fill is
   left to the chip; no fill step was written for the block.
 - Size: the planned size of about 32,000 instances was an estimate made before the RTL; the
-  block has 75,642 synthesized cells in release 1.3 (83,126 in release 1.2) with `CARRIERS` at
+  block has 76,125 synthesized cells after the repairs (run R25; 75,642 in releases 1.3 and 1.4,
+  83,126 in release 1.2) with `CARRIERS` at
   its minimum of 2, within the specification's limit (specification, Size).
 
 ## Building
@@ -464,13 +556,15 @@ Which tool runs each step, and their versions, is in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests (the block and the rate loop), bench on the RTL with coverage and mutants (`signoff run --only lock,design,bench,coverage,mutants`, which ends partial with every item it runs passing), flow through placement with the floorplan check and equivalence, `signoff run --early` on the placed design, scan shift and reset simulations, and the `step_count` run |
+| `make ci` | the test command: model self-tests (the block and the rate loop), bench on the RTL with coverage and mutants (`signoff run --only lock,design,bench,coverage,mutants`, which ends partial with the `parser` run and the coverage and mutants behind it open, as `tb/pending` lists), the repair runs (`make repair-sims`), flow through placement with the floorplan check and equivalence, `signoff run --early` on the placed design, scan shift and reset simulations, and the `step_count` run |
 | `make place` | synthesis to detailed placement |
 | `make gds` | every stage to GDS, the ECO stage included |
-| `make signoff` | every stage to GDS and the hand-off views, then the whole `signoff run` and every own check: floorplan, clock tree with every gate's branch, reset timing, views, abstract, scan shift, reset simulation, clock stops with SDF, scan capture with SDF, `step_count`, the rate loop model against the RTL, the step clamp and closed-loop stream runs, the gated RTL against release 1.2's, and the gating report with the gates' enable duty |
+| `make signoff` | every stage to GDS and the hand-off views, then the whole `signoff run` and every own check: floorplan, clock tree with every gate's branch, reset timing, views, abstract, scan shift, reset simulation, clock stops with SDF, scan capture with SDF, `step_count`, the rate loop model against the RTL, the step clamp and closed-loop stream runs, and the gating report with the gates' enable duty |
 | `make rate-loop-check` | the rate loop model against `rate_loop.sv` on random updates, and against the bench's `rate_loop` run |
 | `make step-clamp-sim`, `make rate-stream-sims` | the bench's `rate_loop` run with the step clamp cases, and the closed-loop `slow_stream` and `slew_stream` runs at 1,000 ppm slow |
-| `make gate-equivalence` | the gated RTL proved equal to the release 1.2 RTL (commit `2ec4a1d`), register by register |
+| `make repair-sims` | the runs of the repairs after release 1.4 (`design.json`, `bench.repair_plusargs`) in the simulator, with the listed misses of `tests/repair/misses.txt` |
+| `make extra-drc` | the kit's extra and density DRC rules on a copy of the routed layout (about an hour on 4 threads; not part of `make signoff`) |
+| `make gate-equivalence` | the gated RTL of releases 1.3 and 1.4 proved equal to the release 1.2 RTL (commit `2ec4a1d`), register by register; not for the repaired RTL |
 | `make enable-duty`, `make gating-report` | the enable duty of every clock gate on the workload run (`DUTY_BY=enables`: of every load enable group of the RTL), and the registers behind each gate counted on the routed netlist |
 | `make power-units`, `make gating-estimate`, `make power-sources` | power by part and unit from a sign-off run's instance table; the saving that a duty table predicts against an ungated power run; the feed points of the power check from the routed DEF |
 | `make views`, `make check-views`, `make check-abstract` | the hand-off views of the routed block, their check, and the abstract against release 1.0's edges and order and release 1.3's summary |
