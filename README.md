@@ -35,7 +35,7 @@ descriptor that the Frame and scheduler section and the restart requirement requ
 `e8860b1`, which changes no build input, ended in **SIGNOFF FAIL**: the same 27 checks pass,
 and the four open ones fail, since a release allows nothing open. **Release 1.4 stays the last
 signed-off release.** On the workload the block draws **54.5 mW** (target at most 75 mW).
-Clean-clone CI on `464a587`: 8 passed, 0 failed, 291 s.
+Clean-clone CI on `184dfd9`: 8 passed, 0 failed, 213 s.
 
 What changed from release 1.4, and why:
 
@@ -85,7 +85,7 @@ layout is R25's. Release 1.4's come from R24.
 | Carrier throughput | 15 MS/s | 15.0006 MS/s | 15.0006 MS/s | met |
 | Rate loop range, 15 MS/s stream at 1,000 ppm slow | held | passes (`make rate-stream-sims`) | passes | met |
 | The specification's testbench, twelve runs | every run passes | 11 of 12; `parser` fails its claim-timing check (`tb/pending`) | 12 of 12 | open |
-| Repair cases (own, `make repair-sims`) | each passes | 10 of 11 runs; `ahb_reset` from edge −1 is a listed miss | 1 of 9 cases (each of the first nine written to fail on 1.4) | open (one miss) |
+| Repair cases (own, `make repair-sims`) | each passes | 10 of 11 runs; `ahb_reset` from edge −1 is a listed miss | 9 of 11 runs fail; `dsp_bridge` and `carrier_counts` pass | open (one miss) |
 | DRC (main rules), LVS, routing, antenna, electrical in every mode | clean | clean | clean | met |
 | The kit's extra DRC rules (own run, R26) | clean but for fill | only the 14 density rules, 136 markers | the same | met but for fill, left to the chip |
 | Clock stops with the layout's delays (own) | pass | 6 of 6 | 6 of 6 | met |
