@@ -87,7 +87,7 @@ layout is R25's. Release 1.4's come from R24.
 | The specification's testbench, twelve runs | every run passes | 11 of 12; `parser` fails its claim-timing check (`tb/pending`) | 12 of 12 | open |
 | Repair cases (own, `make repair-sims`) | each passes | 10 of 11 runs; `ahb_reset` from edge −1 is a listed miss | 9 of 11 runs fail; `dsp_bridge` and `carrier_counts` pass | open (one miss) |
 | DRC (main rules), LVS, routing, antenna, electrical in every mode | clean | clean | clean | met |
-| The kit's extra DRC rules (own run, R26) | clean but for fill | only the 14 density rules, 136 markers | the same | met but for fill, left to the chip |
+| The kit's extra DRC rules (own run, R26) | clean | only the 14 density rules fail, 136 markers, since the block carries no fill | the same | density not met; fill is left to the chip |
 | Clock stops with the layout's delays (own) | pass | 6 of 6 | 6 of 6 | met |
 | Equivalence with the RTL (sign-off) | proved | pass | pass | met as the sign-off command judges it |
 | Gated RTL against release 1.2 RTL (own) | proved | not applicable: the repairs change the function | proved, 12,330 registers paired | not run |
