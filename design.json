@@ -107,7 +107,8 @@
       "+test=repair +repair=stop_restart",
       "+test=repair +repair=lost_tick",
       "+test=repair +repair=period_write",
-      "+test=repair +repair=carrier_counts"
+      "+test=repair +repair=carrier_counts",
+      "+test=repair +repair=ahb_reset_early"
     ]
   },
   "spec": "doc/spec.rst",

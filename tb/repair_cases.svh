@@ -1,6 +1,7 @@
   // repairs after release 1.4, one case a run, chosen with +repair=NAME
   `include "repair_fabric_cases.svh"
   `include "repair_time_cases.svh"
+  `include "repair_reset_cases.svh"
 
   task automatic run_repair();
     string name;
@@ -11,6 +12,7 @@
     note($sformatf("repair case %s", name));
     case (name)
       "ahb_reset":       repair_ahb_reset();
+      "ahb_reset_early": repair_ahb_reset_early();
       "ref_bridge":      repair_ref_bridge();
       "dsp_bridge":      repair_dsp_bridge();
       "dsp_stop_report": repair_dsp_stop_report();
