@@ -23,7 +23,8 @@
   // bench's hready net is forced to 1 for the address phase only. In Verilator the force also reaches the block's
   // own ahb_hreadyout flop, so this case runs in the event simulator only.
   task automatic rf_reset_transfer(input logic write, input int at, input real release_ns, output logic error,
-                                   output logic [31:0] rdata, output int waits, output logic resp_seen);
+                                   output logic [31:0] rdata, output int waits, output logic resp_seen,
+                                   output logic error_first);
     longint first;
 
     @(posedge clk_fab);
@@ -54,18 +55,21 @@
         u_ahb.hwdata = write ? RF_GUARD_WORD : 32'd0;
         release ahb_hreadyout;
 
-        // data phase
+        // data phase, where only an ERROR's first cycle may carry ahb_hresp 1
         waits = 0;
         resp_seen = 1'b0;
+        error_first = 1'b0;
         forever begin
           @(negedge clk_fab);
           if (ahb_hreadyout === 1'b1) break;
-          if (ahb_hresp !== 1'b0) resp_seen = 1'b1;
+          if (error_first) resp_seen = 1'b1;
+          error_first = ahb_hresp !== 1'b0;
           waits++;
           if (waits > 64) break;
         end
         error = ahb_hresp;
         rdata = ahb_hrdata;
+        if (error_first && error !== 1'b1) resp_seen = 1'b1;
         @(posedge clk_fab);
         #1;
         u_ahb.hwdata = 32'd0;
@@ -76,6 +80,7 @@
   task automatic repair_ahb_reset();
     logic        error;
     logic        resp_seen;
+    logic        error_first;
     logic [31:0] rdata;
     logic [31:0] value;
     int          waits;
@@ -95,24 +100,31 @@
       for (int at = first_at; at <= 5; at++) begin
         for (int phase = 0; phase < 2; phase++) begin
           release_ns = phase == 0 ? 3.0 : 7.0;
-          rf_reset_transfer(write[0], at, release_ns, error, rdata, waits, resp_seen);
+          rf_reset_transfer(write[0], at, release_ns, error, rdata, waits, resp_seen, error_first);
           what = $sformatf("%s of LATE_GUARD with its address phase at clk_fab edge %0d after rst_fab_n rises (pin moved %0.0f ns after an edge)",
                            write ? "write" : "read", at, release_ns);
           if (waits > 64) fail($sformatf("%s: ahb_hreadyout still 0 after 64 wait states", what));
-          if (resp_seen) fail($sformatf("%s: ahb_hresp 1 during the wait states", what));
-          if (error) fail($sformatf("%s: ended with ERROR after %0d wait states, expected OKAY", what, waits));
+          if (resp_seen) fail($sformatf("%s: ahb_hresp 1 during the wait states other than an ERROR's first cycle", what));
+
+          // before the last edge of the reset an ERROR without effect is a correct outcome as well
+          if (error && at >= 0) fail($sformatf("%s: ended with ERROR after %0d wait states, expected OKAY", what, waits));
+          if (error && !error_first)
+            fail($sformatf("%s: ended with ERROR after %0d wait states without its first cycle", what, waits));
           if (write) begin
             read_reg(LATE_GUARD, value);
-            if (value !== RF_GUARD_WORD)
+            if (!error && value !== RF_GUARD_WORD)
               fail($sformatf("%s: OKAY after %0d wait states, yet LATE_GUARD reads %0d, expected the written %0d",
                              what, waits, value, RF_GUARD_WORD));
+            if (error && value !== RF_LATE_GUARD_RESET)
+              fail($sformatf("%s: ERROR after %0d wait states, yet LATE_GUARD reads %0d, expected its reset value %0d",
+                             what, waits, value, RF_LATE_GUARD_RESET));
           end else begin
             value = rdata;
-            if (rdata !== RF_LATE_GUARD_RESET)
+            if (!error && rdata !== RF_LATE_GUARD_RESET)
               fail($sformatf("%s: OKAY after %0d wait states with %0d, expected its reset value %0d",
                              what, waits, rdata, RF_LATE_GUARD_RESET));
           end
-          pattern = {pattern, $sformatf(" %0d:%0d/%0d", at, waits, value)};
+          pattern = {pattern, error ? $sformatf(" %0d:%0d/error", at, waits) : $sformatf(" %0d:%0d/%0d", at, waits, value)};
         end
       end
       note($sformatf("%s of LATE_GUARD by address edge, wait states and value:%s", write ? "write" : "read", pattern));
