@@ -108,7 +108,11 @@
       "+test=repair +repair=lost_tick",
       "+test=repair +repair=period_write",
       "+test=repair +repair=carrier_counts",
-      "+test=repair +repair=ahb_reset_early"
+      "+test=repair +repair=ahb_reset_early",
+      "+test=repair +repair=ref_stop_return",
+      "+test=repair +repair=ref_stop_in_reset",
+      "+test=repair +repair=dsp_stop_return",
+      "+test=repair +repair=lost_tick_reset"
     ]
   },
   "spec": "doc/spec.rst",
