@@ -79,14 +79,14 @@ Each reset alone
    * - ``rst_fab_n``
      - Fabric registers and counters (both carriers requested stopped), parser,
        playout buffers, descriptor queues, both sides of the sample crossings, the
-       bridges and the clock monitor, except a bridge's wait for its far side to
-       clear and the monitor's record of a clock seen running, which the far
-       domain's own reset clears. Through the reset handoff, within three
+       bridges and the clock monitor's running bits, except a bridge's wait for its
+       far side to clear, which the far domain's own reset clears. Through the reset handoff, within three
        clk_dsp edges, the DSP registers, the carrier controls and both branches are
        reset and both carriers masked at one edge, so ``if_data`` is 0 from about the
        fifth clk_dsp edge after the pin falls. With clk_dsp stopped this happens at the
        restart.
-     - DSP time, reference time, reference registers, tables. The DSP time runs on
+     - DSP time, reference time, reference registers, tables, and the clock
+       monitor's watch of clk_dsp and clk_ref with its stop reports. The DSP time runs on
        the reset values of ``TIME_INC_LO``, ``TIME_INC_HI`` and ``RX_LATENCY``,
        taken whole at one edge.
      - Software writes the configuration again, including the time increment and
@@ -180,10 +180,13 @@ cycle, and each is held by its domain's reset. The monitor reports a clock stopp
 16 (clk_dsp) or 32 (clk_ref) clk_fab cycles after the last beacon change it saw, which
 is 0.15 to 0.19 us after clk_dsp stops and 0.24 to 0.35 us after clk_ref stops.
 Shorter stops, under about 0.13 us of clk_dsp and 0.22 us of clk_ref (two clk_ref
-cycles), are not reported. A reset pin held longer than the window shows as a stopped
-clock as well. A stop that began before ``rst_fab_n`` or just after its release is
-reported 16 (clk_dsp) or 24 (clk_ref) clk_fab cycles after the release. A reported stop is handed to the stopped domain by a four-phase
-handshake, so it arrives there when the clock returns, however short the stop was.
+cycles), are not reported. ``rst_fab_n`` neither delays nor cancels a report, so a
+stop that it meets, or one that begins and ends within it, is reported in the same
+way, however soon the clock returns. While ``rst_dsp_n`` or ``rst_ref_n`` is asserted,
+and until the first beacon change after its release, that clock reads as stopped, and
+the reset is not reported as a stop. A reported stop is handed to the stopped domain
+by a four-phase handshake, so it arrives there when the clock returns, however short
+the stop was.
 While a clock is reported stopped, every access to its registers ends with ERROR at
 once, and an access in flight ends with ERROR when the stop is reported.
 
@@ -331,9 +334,9 @@ Status registers
      - bridged registers
    * - ``rst_fab_n`` released
      - ``dsp_running`` and ``ref_running`` 0 until the monitor sees each beacon
-       change, up to about 0.1 us and 0.17 us after the pin rises (two clk_fab
-       edges in the reset synchronizer and three in which the monitor ignores the
-       beacons, then a beacon change), valid bits after two clk_fab cycles
+       change, up to about 0.08 us and 0.14 us after the pin rises (two clk_fab
+       edges in the reset synchronizer, then a beacon change), valid bits after two
+       clk_fab cycles
      - 0, ``FILL`` 0, every counter 0
      - DSP registers at reset values once the reset handoff is complete.
        ``DSP_STATUS``, ``FREQ_LOAD``, ``STEP_COUNT`` and the reference registers
@@ -342,8 +345,8 @@ Status registers
        about 1.1 to 1.4 us after it. With the far clock stopped, the refusal lasts
        until the clock returns.
    * - ``rst_dsp_n`` asserted
-     - ``dsp_in_reset`` 1, ``dsp_time_valid`` 0, ``dsp_running`` 0 after 0.15 to
-       0.19 us
+     - ``dsp_in_reset`` 1, ``dsp_time_valid`` 0, ``dsp_running`` 0 from the next
+       clk_fab edge
      - state 0, ``open`` 0, ``FILL`` 0, ``CARRIER_CTRL`` unchanged
      - DSP registers and tables end with ERROR at once
    * - ``rst_dsp_n`` released
@@ -354,8 +357,8 @@ Status registers
        ``STEP_COUNT`` 0 until the first step sets bit 8 and counts 1, ``FREQ_CORR``
        0 until ``FREQ_LOAD`` is written, ``UNDERFLOW`` and ``LATE_SKIP`` 0
    * - ``rst_ref_n`` asserted
-     - ``ref_in_reset`` 1, ``ref_time_valid`` 0, ``ref_running`` 0 after 0.24 to
-       0.35 us
+     - ``ref_in_reset`` 1, ``ref_time_valid`` 0, ``ref_running`` 0 from the next
+       clk_fab edge
      - unchanged
      - reference registers end with ERROR at once, ``DSP_STATUS`` bit 1 (holdover)
        set, and bit 10 if the time was not in holdover
@@ -411,11 +414,10 @@ Before using a port
    * - AXI4-Stream
      - ``s_axis_tready`` high. A beat may be presented at any time.
    * - AHB-Lite, fabric registers
-     - ``rst_fab_n`` released. A transfer taken at the last clk_fab edge while it is
-       low, or at the two edges after it rises, is held with wait states
-       (``ahb_hreadyout`` 0) until the reset synchronizer releases, and then
-       completes. One taken at an earlier edge of the reset ends OKAY without its
-       effect.
+     - ``rst_fab_n`` released. A transfer taken while it is low or in the two
+       cycles after it rises is held with wait states (``ahb_hreadyout`` 0) until
+       the reset synchronizer releases (interface specification, Ports during
+       reset).
    * - AHB-Lite, DSP registers
      - ``STATUS.dsp_in_reset`` 0 and ``STATUS.dsp_running`` 1, and a retry of an
        access refused within about 0.1 us of a reset

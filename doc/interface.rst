@@ -189,9 +189,17 @@ No port accepts a transfer while the logic behind it is in reset.
    * - AHB-Lite, fabric registers
      - ``ahb_hreadyout`` is 0 and ``ahb_hresp`` is 0 while ``rst_fab_n`` is asserted
        and until its synchronizer releases
-     - any transfer. One started in the first cycle after ``rst_fab_n`` rises is held
-       with wait states and then completes. ``ahb_hreadyout`` rises at the third
-       rising edge of ``clk_fab`` after ``rst_fab_n`` rises.
+     - any transfer. A transfer taken at the last clk_fab edge while ``rst_fab_n``
+       is asserted, or at the two edges after it rises, is held with wait states and
+       then completes. One taken at an earlier edge of the reset, or one whose data
+       phase the reset met, is held with wait states and then ends with ERROR and
+       has no effect. ``ahb_hreadyout`` rises at the third rising edge of
+       ``clk_fab`` after ``rst_fab_n`` rises, one edge later after such an ERROR.
+       The flop that follows the data phase through the reset has no reset. Where
+       ``ahb_hready`` stays 0 through the whole power-up reset, as on a bus with
+       this block as its only slave, it keeps its power-up value, and the first
+       edge after the release may answer the master's IDLE data phase with this
+       ERROR.
    * - AHB-Lite, clk_dsp and clk_ref registers
      - a transfer ends with ERROR at once while the domain is in reset
        (``STATUS.dsp_in_reset`` or ``STATUS.ref_in_reset`` is 1)
@@ -202,11 +210,10 @@ No port accepts a transfer while the logic behind it is in reset.
        the domain's own reset. After ``rst_fab_n`` the refusal lasts until the
        domain has taken the reset and released it, about 0.1 us or 0.6 us (see
        ERROR cases). Such a refusal has no effect, and the transfer is retried.
-       A ``rst_ref_n`` pulse shorter than about 0.25 us can hold the reference's
-       beacon long enough for the clock monitor to report clk_ref stopped about
-       0.3 us after the pulse (run R11). ``STATUS.ref_running`` then reads 0, and
-       clk_ref transfers end with ERROR at once again until it reads 1, as after a
-       clk_ref stop.
+       ``STATUS.ref_running`` reads 0 from the first clk_fab edge of a
+       ``rst_ref_n`` pulse until the first beacon change after its release, about
+       0.3 us after the pin rises, and clk_ref transfers end with ERROR at once
+       until it reads 1. The pulse is not reported as a clk_ref stop.
    * - ``if_data``
      - 0 while ``rst_dsp_n`` is asserted and until carriers start again, and from
        two cycles after ``rst_fab_n`` is seen in clk_dsp. ``rst_dsp_n`` clears the
@@ -820,6 +827,9 @@ ERROR cases
    * - table access while the DSP side still sees run, or before the start
        sequence has released the branch
      - ERROR after wait states
+   * - transfer taken at an earlier clk_fab edge of ``rst_fab_n`` than its last,
+       or whose data phase ``rst_fab_n`` met (see Ports during reset)
+     - ERROR after wait states, at the third clk_fab edge after ``rst_fab_n`` rises
    * - bridged access while its domain is in reset (``STATUS`` bit 2 or 3)
      - ERROR at once, or after one wait state for a transfer at the first clk_fab
        edge after the bit sets

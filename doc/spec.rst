@@ -868,11 +868,13 @@ acknowledge is seen high, then lowers it, and the far side lowers its acknowledg
 when it sees the request low (a four-phase handshake). A stop therefore reaches the
 far domain when its clock returns, even if the stop was short.
 
-A clock seen running since its own domain's reset stays marked through ``rst_fab_n``.
-If it shows no beacon change within 16 clk_fab cycles (clk_dsp) or 24 (clk_ref) after
-the release, it is reported stopped as above. A stop that began before ``rst_fab_n``, or
-just after its release, is therefore reported once. A stop that begins and ends within
-one ``rst_fab_n`` is not reported, and shows only as a tick error.
+The synchronizers, the last beacon values, the quiet counts and the stop handshake of
+each clock are cleared only by that domain's reset as seen in clk_fab, and ``rst_fab_n``
+clears only the two running bits. A stop longer than the window is therefore reported
+once, also when ``rst_fab_n`` meets it or it begins and ends within one ``rst_fab_n``,
+however soon the clock returns. A clock counts as stopped from its domain's reset until
+its first beacon change, so either running bit reads 0 during and after that reset
+until the beacon changes, and the reset itself is never reported as a stop.
 
 Carrier states
 ==============
@@ -974,8 +976,12 @@ records at which of the last three clk_fab edges a transfer was taken. A flop se
 a transfer taken at one of the three edges before it is served from the held address
 phase, like a transfer presented there, while ``ahb_hreadyout`` at 0 still holds its data
 phase. When the pin rises clear of an edge, these three are the last edge while
-``rst_fab_n`` is low and the first two after it rises. A transfer taken at an earlier edge
-of the reset ends OKAY without its effect.
+``rst_fab_n`` is low and the first two after it rises. A further flop without reset
+follows whether a data phase of this slave is open, loading at every edge where
+``ahb_hready`` is 1. A data phase still open at the first edge whose transfer is not among
+the three recorded ends with ERROR there. It is not served, because where ``ahb_hready``
+stays 0 through the power-up reset this flop keeps its power-up value, and an ERROR to an
+idle master has no effect where a served write from the held address would.
 
 The raw reset nets carry no release timing. The first stage of each reset
 synchronizer may go metastable at the release, which its second stage absorbs, and
