@@ -24,7 +24,7 @@ set_thread_count 8
 read_rtl -top sirtaki_duc {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 report_results
 report_cell_usage > $out/cells.rpt
 report_design_area > $out/area.rpt
