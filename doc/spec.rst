@@ -1868,18 +1868,21 @@ tree and the functional repair and again at the ECO stage. A delay cell goes on 
 ahead of a failing end that no path inside one domain passes, so the capturing domain's own
 paths keep their timing. An end that would need more than 8 such pins, a FIFO word read through
 a multiplexer tree whose selects are clk_dsp registers, takes the delay at its own pin. In run
-R25 the repair adds 1,002 delay cells, 496 of them from clk_fab into clk_dsp. The worst func
-setup slack through any of them is +1.637 ns at the slow corner by the flow's own timing, so
+R31 the repair adds 1,371 delay cells, 661 of them from clk_fab into clk_dsp. The worst func
+setup slack through any of them is +2.311 ns at the slow corner by the flow's own timing, so
 every crossing keeps its 8.0 ns bound.
 
-One exception to the rule that no hold cell goes on a path inside one domain is kept. Each
+Two exceptions to the rule that no hold cell goes on a path inside one domain are kept. Each
 carrier's ``sample_staged`` and resampler ``history`` read one of 16 FIFO words through that
-multiplexer tree, so 55 delay cells sit at the data pins of those registers in run R25 (49 of
+multiplexer tree, so 67 delay cells sit at the data pins of those registers in run R31 (64 of
 them drive one bit of both), and the clk_dsp paths through the tree into them are slowed as
-well. Delay on the
-16 word pins ahead of the tree for every such end took utilization over the L to 52.60%, over its
-bound of 52.5% (run R22). The exception is accepted because a delay cell only adds to hold, and
-setup through these cells keeps at least +1.637 ns in ``func`` at the slow corner (run R25).
+well. Delay on the 16 word pins ahead of the tree for every such end took utilization over the
+L to 52.60%, over its bound of 52.5% (run R22). The first stage of each register bridge's far
+clear synchronizer (``u_far_clear_sync``) takes the far domain's reset and the near side's
+abort hold through one gate, so the 5 cells that delay the clk_fab path there (run R31) delay
+the far reset into that stage as well. Both exceptions are accepted because a delay cell only
+adds to hold, and setup through these cells keeps at least +2.311 ns in ``func`` at the slow
+corner (run R31).
 
 Port budgets
 ------------
