@@ -829,7 +829,8 @@ ERROR cases
      - ERROR after wait states
    * - transfer taken at an earlier clk_fab edge of ``rst_fab_n`` than its last,
        or whose data phase ``rst_fab_n`` met (see Ports during reset)
-     - ERROR after wait states, at the third clk_fab edge after ``rst_fab_n`` rises
+     - ERROR after wait states, its first cycle from the third clk_fab edge after
+       ``rst_fab_n`` rises
    * - bridged access while its domain is in reset (``STATUS`` bit 2 or 3)
      - ERROR at once, or after one wait state for a transfer at the first clk_fab
        edge after the bit sets

@@ -234,6 +234,51 @@ synthesized cell and macro area. A record of each run that decided something fol
      - 0
      - 0
      - 2.050
+   * - R28
+     - f2945f9
+     - second repairs, whole run
+     - +0.654
+     - 0.000
+     - +0.034 (capture)
+     - 0
+     - 0
+     - 2.056
+   * - R29
+     - 4c14657
+     - tick flag, routed
+     - +0.473
+     - 0.000
+     - +0.030 (capture)
+     - 0
+     - 0
+     - 2.054
+   * - R30
+     - 4c14657
+     - synthesis goal area, routed
+     - +0.473
+     - 0.000
+     - +0.030 (capture)
+     - 0
+     - 0
+     - 2.054
+   * - R31
+     - b984f59
+     - synthesis at high effort, whole run
+     - +0.615
+     - 0.000
+     - +0.030 (capture)
+     - 0
+     - 0
+     - 2.037
+   * - R32
+     - f3689b2
+     - fresh clone and release run
+     - +0.615
+     - 0.000
+     - +0.030 (capture)
+     - 0
+     - 0
+     - 2.037
 
 R1 is timed with ideal clocks and estimated wires, before the clock tree and hold repair. R3 is
 timed by the flow's own report (``make final-report``), the other runs by the sign-off command,
@@ -245,7 +290,7 @@ either. R15 rebuilt the R12 layout and made the release 1.2 change on it; its ov
 DRC columns are the base's, and the patch route of its 22 nets also ended with no violation.
 Its area is the release 1.1 synthesis that the layout holds. R16 is timed by the flow's own
 report; it laid out the folded release 1.2 RTL for its power run only. R17's global-route log
-was overwritten by R18's build. R19 and R20 rebuilt the R18 layout byte for byte, R23 and R24 the R22 layout, and R27 the R25 layout. R26 ran the kit's extra DRC rules only, on the R24 and R25 layouts. R21 times the
+was overwritten by R18's build. R19 and R20 rebuilt the R18 layout byte for byte, R23 and R24 the R22 layout, R27 the R25 layout, and R32 the R31 layout. R29 and R30 are timed by the flow's own report; R30 ran in a scratch copy and gave R29's netlist. R26 ran the kit's extra DRC rules only, on the R24 and R25 layouts. R21 times the
 capture mode on the R18 layout with no flow change; its columns are that mode's. From R22 the
 hold column is the worst of the three modes, which is capture's.
 
@@ -306,18 +351,22 @@ Records
   repaired RTL with its whole run (run R25).
 - ``r27_repairs_signoff.rst``: ``make signoff`` of the repaired design from a fresh clone, the
   release run, and the own checks on the R25 layout (run R27).
+- ``r28_second_repairs.rst``: the second repairs after release 1.4 and their cases, the layout
+  whose utilization missed, three attempts at it, and the whole run of the last (runs R28 to R31).
+- ``r32_second_repairs_signoff.rst``: ``make signoff`` of the second repairs from a fresh clone,
+  the release run, and the own checks (run R32).
 
 Excerpts: ``signoff_whole.txt`` (the R11 run), ``signoff_release.txt`` (the R12 release run;
 the R7 release run's excerpt is in the history of this file), ``clock_reset.txt`` (the clock
 tree and reset timing reports of the R11 layout), ``far_reset_sdf.txt`` (the grouped timing
 check reports of ``make far-reset-sdf`` on the R11 layout), ``far_reset_sdf_1_2.txt`` (the same on
 the release 1.2 layout, R15; ``far_reset_sdf_1_3.txt`` on the release 1.3 layout, R18, with
-the reports at fine gates traced), ``signoff_release_1_2.txt`` (the R15 release run), ``signoff_release_1_3.txt`` (the R20 release run), ``signoff_release_1_4.txt`` (the R24 release run), ``worst_paths_1_4.txt`` (the worst setup and hold path of each mode in the R24 release run, from ``make worst-paths``), ``signoff_release_repairs.txt`` (the R27 runs of the repaired design), ``worst_paths_repairs.txt`` (the same paths in the R27 release run), ``far_reset_sdf_repairs.txt`` (``make far-reset-sdf`` on the R25 layout), ``views_check.txt`` (the views
+the reports at fine gates traced), ``signoff_release_1_2.txt`` (the R15 release run), ``signoff_release_1_3.txt`` (the R20 release run), ``signoff_release_1_4.txt`` (the R24 release run), ``worst_paths_1_4.txt`` (the worst setup and hold path of each mode in the R24 release run, from ``make worst-paths``), ``signoff_release_repairs.txt`` (the R27 runs of the repaired design), ``worst_paths_repairs.txt`` (the same paths in the R27 release run), ``signoff_second_repairs.txt`` (the R31 and R32 runs), ``worst_paths_second_repairs.txt`` (the worst paths of the R31 run), ``far_reset_sdf_repairs.txt`` (``make far-reset-sdf`` on the R25 layout), ``views_check.txt`` (the views
 check of the R11 layout), ``signoff_drc.txt`` (the kit's extra DRC rules, newest run first),
-``signoff.csv`` (figures recorded by the R25 run for ``sirtaki_duc``, and by the R14 runs for
+``signoff.csv`` (figures recorded by the R31 run for ``sirtaki_duc``, and by the R14 runs for
 ``sirtaki_duc_eco``, the release 1.2 change's configuration, which builds from commit ``b088b73``), ``signoff_whole_1_3.txt`` (the R18 run), ``signoff_whole_1_4.txt`` (the R22 run), ``signoff_change.txt`` (the R14 run of the change's configuration). Pictures: ``placed_units.png`` (global
 placement of R11, one colour per unit, drawn by ``flow/unit_picture.py``),
 ``placed_units_regions.png`` (the R6 placement with all four unit regions, not applied) and
-``sirtaki_duc_routed.png`` (R22 routed, from ``make routed-picture``),
+``sirtaki_duc_routed.png`` (R31 routed, from ``make routed-picture``),
 ``release_1_2_patch.png`` (the R14 patch nets over the cells, from ``flow/change_picture.tcl``)
 and ``release_1_2_routed.png`` (the R14 layout, from ``make routed-picture`` on it).

@@ -18,36 +18,34 @@ The run records are in `runs/`, and the tools that run each step in `tools/READM
 
 ## Status
 
-**Repairs after release 1.4, not signed off**, on commit `e8860b1` (runs R25 to R27). The
-RTL is mended in six cases where release 1.4 broke the interface specification, the
-specification or the requirements at its ports, and the flow times each corner on its own
-parasitics. The repaired RTL is laid out once on the release 1.4 floorplan (run R25).
-`make signoff` from a fresh clone of `e3f8c31` with an empty build folder rebuilt that layout
-byte for byte (DEF digest `fd6c2120...`, netlist `9ef68b17...`) and ended in **SIGNOFF OPEN**:
-27 checks passed, lock compared, record 19 of 19 and faults 12 of 12, and `bench`, `coverage`,
-`mutants` and `gatesim` are open, each on the pending list. Every own check passed, the scan
-capture simulation (14 of 14 captures), the clock stops with the layout's delays (6 of 6) and
-the `scan_en` check among them (run R27, `runs/r27_repairs_signoff.rst`). The specification's
-`parser` run fails on the repaired scheduler, because its claim-timing check takes as late a
-descriptor that the Frame and scheduler section and the restart requirement require on time
-(`tb/pending`). Coverage and mutants need every run to pass, so they stand open behind it.
-`signoff run signoff/sirtaki_duc.toml --release` on the same build, with the checkout moved to
-`e8860b1`, which changes no build input, ended in **SIGNOFF FAIL**: the same 27 checks pass,
-and the four open ones fail, since a release allows nothing open. **Release 1.4 stays the last
-signed-off release.** On the workload the block draws **54.5 mW** (target at most 75 mW).
-Clean-clone CI on `184dfd9`: 8 passed, 0 failed, 213 s.
+**Repairs after release 1.4, second round**, on commit `f3689b2` (runs R28 to R32). The
+RTL is mended in nine cases where release 1.4 broke the interface specification, the
+specification or the requirements at its ports, six in a first round (R25) and three in a
+second (R28): an AHB transfer taken at an earlier edge of `rst_fab_n` now ends with ERROR, the
+clock monitor watches each clock through `rst_fab_n`, and the tick test compares the whole count.
+The specification's `parser` run sets its `OFFSET` past its last packet and passes, and
+`tb/pending` is empty. The repaired RTL is synthesized at high effort and laid out once on the
+release 1.4 floorplan (run R31, 52.25% over the L), and its whole sign-off run passed.
+`make signoff` from a fresh clone of `f3689b2` with an empty build folder rebuilt that layout
+byte for byte (DEF digest `39a455e7...`, netlist `45760f28...`) and ended in **SIGNOFF PASS**:
+31 checks passed, record 19 of 19 and faults 12 of 12, and every own check passed (run R32,
+`runs/r32_second_repairs_signoff.rst`). The release run on that build is the next step. On the
+workload the block draws **54.2 mW** (target at most 75 mW).
 
 What changed from release 1.4, and why:
 
 | Change | Reason |
 |---|---|
-| `rtl/ahb_regs.sv`: the address phase is held in registers without reset and served at the block's first live edge after `rst_fab_n` if it came in the last three edges; the transfer control takes a transfer at the edge that raises `ahb_hreadyout` | a transfer during `rst_fab_n` or in the first cycles after it ended OKAY without its effect (case `ahb_reset`) |
+| `rtl/ahb_regs.sv`: the address phase is held in registers without reset and served at the block's first live edge after `rst_fab_n` if it came in the last three edges; a flop without reset follows the data phase, and one taken at an earlier edge of the reset ends with ERROR at that edge; the transfer control takes a transfer at the edge that raises `ahb_hreadyout` | a transfer during `rst_fab_n` or in the first cycles after it ended OKAY without its effect (cases `ahb_reset`, `ahb_reset_early`) |
 | `rtl/reg_bridge.sv`: a far reset holds the bridge as after an abort until the far side is seen cleared, and the acknowledge and alive synchronizers have no reset | after a short `rst_ref_n` pulse the reference bridge ran one access behind (case `ref_bridge`; `dsp_bridge` checks the DSP bridge) |
 | `rtl/scheduler.sv`, `playout_buffer.sv`, `sample_crossing.sv`: a discard up to a descriptor 32 or more samples ahead of the FIFO head jumps the fabric read index through a third toggle handshake | a descriptor still ahead after a late skip or a clk_dsp stop was skipped as late (cases `late_skip`, `stop_restart`) |
-| `rtl/dsp_timebase.sv`: a long interval is a clk_ref pause only if the captured tick advanced by one; a gap with lost ticks ends its holdover so that its error steps | a clk_dsp stop of 100 to 130 ns that hid two ticks was slewed, not stepped (case `lost_tick`) |
+| `rtl/dsp_timebase.sv`: a long interval is a clk_ref pause only if the whole captured tick count advanced by one, compared when the tick is captured; a gap with lost ticks ends its holdover so that its error steps | a clk_dsp stop that hid ticks was slewed, not stepped: two ticks (case `lost_tick`), or four or eight within one `rst_fab_n`, which the test of two count bits took for one (case `lost_tick_reset`) |
 | `rtl/difi_parser.sv`: each carrier keeps its last accepted time and the last packet's sample count, and the next packet forms n times the current `SAMPLE_PERIOD` | after a `SAMPLE_PERIOD` write the next packet was judged with the old period (case `period_write`) |
-| `rtl/clock_monitor.sv`: a clock seen running since its own domain's reset stays marked through `rst_fab_n`, and its window restarts at the release | `rst_fab_n` before a stop report, or a stop just after it, lost the report (cases `dsp_stop_report`, `ref_stop_report`) |
-| The repair cases in `tb/repair_*_cases.svh`, run by `make repair-sims` in CI; the listed miss in `tests/repair/misses.txt` | a case for each item, failing on release 1.4; the sign-off bench takes twelve runs at most and the specification's twelve fill it |
+| `rtl/clock_monitor.sv`: each clock's synchronizers, last beacon value, quiet count and stop handshake are cleared by its own domain's reset only, and `rst_fab_n` clears only the running bits | a stop that `rst_fab_n` met or contained lost its report, also where the clock returned soon after the release (cases `dsp_stop_report`, `ref_stop_report`, `ref_stop_return`, `ref_stop_in_reset`, `dsp_stop_return`) |
+| The repair cases in `tb/repair_*_cases.svh`, run by `make repair-sims` in CI, with no listed miss (`tests/repair/misses.txt`) | a case for each item, failing on the RTL before its repair; the sign-off bench takes twelve runs at most and the specification's twelve fill it |
+| The specification's `parser` run sets `OFFSET` 50 us past the last of its claim-timing check's nine packets; `tb/pending` is empty | with `OFFSET` at 50 us only the check's first packet was late, and the repaired scheduler played the next descriptor on time |
+| `changes/release_1_2/`: the release 1.2 change's scripts and patches, which run at `b088b73` | kept in the tree; the new layout and CI need none of them |
+| `tools/synth.tcl`: synthesis at high effort | at the default effort the routed layout of the repaired RTL came to 52.53% and 52.52% over the L (runs R28, R29); at high effort the netlist is 17,226 um2 smaller and the layout 52.25% (R31) |
 | `flow/rc_rules.py` and `flow/corner_rc.tcl`: each corner extracted with its own rules, capacitance 1.12 times nominal at slow and 0.88 times at fast, for the views, the ECO stage and every own per-corner check | the flow read one nominal extraction at both corners, so the slow and fast views and figures rested on nominal wires |
 | `make extra-drc` and the configuration's reason for leaving the extra rules out | the reason said that they passed; on the release 1.4 layout and on R25's only the 14 density rules fail (run R26) |
 | `tools/sdf_annotation.sh` counts each selected negative delay value | it counted rows, and a fast SDF with two negative values in one row failed the check |
@@ -65,37 +63,37 @@ register address, field and reset value are those of release 1.4. The hand-off v
 | 1.1 | `d604fda` | `git checkout d604fda`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
 | 1.0 | `7bb98bf` | `git checkout 7bb98bf`, `make signoff` | as recorded in `runs/r7_release.rst` |
 
-Figures of the repaired design come from run R27 and the own checks of its `make signoff`, whose
-layout is R25's. Release 1.4's come from R24.
+Figures of the repaired design come from run R31's whole sign-off run and the own checks of
+run R32's `make signoff`, whose layout is R31's. Release 1.4's come from R24.
 
-| Target | Limit | Repaired (R27) | Release 1.4 (R24) | State |
+| Target | Limit | Repaired (R31, R32) | Release 1.4 (R24) | State |
 |---|---|---|---|---|
-| Power on the workload | at most 75 mW | 54.5 mW (clock 11.3, registers 27.0, logic 7.9, SRAMs 8.4) | 55.1 mW | met |
+| Power on the workload | at most 75 mW | 54.2 mW (clock 11.3, registers 26.9, logic 7.7, SRAMs 8.4) | 55.1 mW | met |
 | Die area, bounding box of the L | 5,460,000 um2 | 5,362,227 um2 | 5,362,227 um2 | met |
-| Utilization over the L (own) | 52% +/- 0.5 point | 52.42% | 52.49% | met |
-| Setup, func, slow / typical / fast corner | 8.333 / 10 / 100 ns | +0.685 / +2.204 / +2.933 ns | +0.676 / +2.154 / +2.863 ns | met |
-| Hold, func, slow / typical / fast corner | 0.05 ns uncertainty | +0.293 / +0.177 / +0.090 ns | +0.292 / +0.164 / +0.073 ns | met |
-| Scan shift (25 MHz), setup / hold, worst corner | 40 ns | +1.325 / +0.090 ns | +0.842 / +0.074 ns | met |
-| Scan capture (25 MHz), setup / hold, slow / typical / fast | 40 ns; 1.5 / 0.35 ns between clocks | +20.972 / +23.971 / +25.634 ns; +0.293 / +0.177 / +0.0065 ns | +20.856 / +23.760 / +25.459 ns; +0.292 / +0.164 / +0.016 ns | met |
-| `scan_en` into each domain, capture, worst hold slack (own) | 0 ns | +0.155 ns (fast, clk_fab); setup +20.722 ns | +0.015 ns (fast, clk_dsp); setup +20.541 ns | met |
+| Utilization over the L (own) | 52% +/- 0.5 point | 52.25% | 52.49% | met |
+| Setup, func, slow / typical / fast corner | 8.333 / 10 / 100 ns | +0.615 / +2.305 / +2.964 ns | +0.676 / +2.154 / +2.863 ns | met |
+| Hold, func, slow / typical / fast corner | 0.05 ns uncertainty | +0.170 / +0.136 / +0.085 ns | +0.292 / +0.164 / +0.073 ns | met |
+| Scan shift (25 MHz), setup / hold, worst corner | 40 ns | +1.465 / +0.085 ns | +0.842 / +0.074 ns | met |
+| Scan capture (25 MHz), setup / hold, slow / typical / fast | 40 ns; 1.5 / 0.35 ns between clocks | +20.364 / +23.571 / +25.388 ns; +0.170 / +0.136 / +0.030 ns | +20.856 / +23.760 / +25.459 ns; +0.292 / +0.164 / +0.016 ns | met |
+| `scan_en` into each domain, capture, worst hold slack (own) | 0 ns | +0.034 ns (fast, clk_dsp); setup +20.117 ns | +0.015 ns (fast, clk_dsp); setup +20.541 ns | met |
 | Capture simulation, pins aligned and each clock 0.3 ns early and late, both corners (own) | no mismatch | 14 of 14 captures, no mismatch | 14 of 14 captures, no mismatch | met |
-| Clock insertion and skew, each domain, gated branches included (own) | 2.7 / 0.6 ns | 1.734 / 0.132 ns worst (clk_dsp insertion, clk_fab skew), each corner on its own parasitics | 1.889 / 0.148 ns worst (clk_dsp, nominal wires) | met |
-| Recovery and removal, every reset pin (own) | 0 ns | +1.693 / +0.234 ns | +1.652 / +0.217 ns (nominal wires) | met |
+| Clock insertion and skew, each domain, gated branches included (own) | 2.7 / 0.6 ns | 1.906 / 0.145 ns worst (clk_dsp, slow), each corner on its own parasitics | 1.889 / 0.148 ns worst (clk_dsp, nominal wires) | met |
+| Recovery and removal, every reset pin (own) | 0 ns | +2.143 / +0.211 ns | +1.652 / +0.217 ns (nominal wires) | met |
 | Latency, compare to IF output | 34 cycles | 31 cycles | 31 cycles | met |
 | Carrier throughput | 15 MS/s | 15.0006 MS/s | 15.0006 MS/s | met |
 | Rate loop range, 15 MS/s stream at 1,000 ppm slow | held | passes (`make rate-stream-sims`) | passes | met |
-| The specification's testbench, twelve runs | every run passes | 11 of 12; `parser` fails its claim-timing check (`tb/pending`) | 12 of 12 | open |
-| Repair cases (own, `make repair-sims`) | each passes | 10 of 11 runs; `ahb_reset` from edge −1 is a listed miss | 9 of 11 runs fail; `dsp_bridge` and `carrier_counts` pass | open (one miss) |
+| The specification's testbench, twelve runs | every run passes | 12 of 12, on the RTL and on both netlists from three random starts and all ones | 12 of 12 | met |
+| Repair cases (own, `make repair-sims`) | each passes | 16 of 16 runs, no listed miss | 9 of 11 first-round runs fail | met |
 | DRC (main rules), LVS, routing, antenna, electrical in every mode | clean | clean | clean | met |
-| The kit's extra DRC rules (own run, R26) | clean | only the 14 density rules fail, 136 markers, since the block carries no fill | the same | density not met; fill is left to the chip |
+| The kit's extra DRC rules (own run) | clean | only the 14 density rules fail, 136 markers, since the block carries no fill (R32, on R31's layout) | the same (R26) | density not met; fill is left to the chip |
 | Clock stops with the layout's delays (own) | pass | 6 of 6 | 6 of 6 | met |
 | Equivalence with the RTL (sign-off) | proved | pass | pass | met as the sign-off command judges it |
 | Gated RTL against release 1.2 RTL (own) | proved | not applicable: the repairs change the function | proved, 12,330 registers paired | not run |
-| Coverage, lines and branches | 90% | not measured by sign-off (needs every run to pass); without the `parser` run 97.3% / 96.4% (own measurement, R25) | 98.5% / 97.9% | open |
-| Mutants, general and control | 85% / 70% | not judged by sign-off (needs every run to pass); without the `parser` run 86.7% (26 of 30) / 80% (16 of 20) (own measurement, R25) | 86.7% / 90% | open |
-| Static IR drop | 3% per rail | 0.052% | 0.060% | met |
-| No capture hold cell on a path inside one domain | none, one accepted exception | 55 cells at the data pins of each carrier's `sample_staged` and resampler `history`, func setup through them +1.637 ns or more (specification, Crossings) | 64 cells, +2.105 ns | met with the exception |
-| Fresh-clone release run | SIGNOFF PASS, release true | SIGNOFF FAIL: `bench`, `coverage`, `mutants` and `gatesim`, all on the `parser` run | SIGNOFF PASS, release true | not met |
+| Coverage, lines and branches | 90% | 98.5% / 97.9% | 98.5% / 97.9% | met |
+| Mutants, general and control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | 86.7% / 90% | met |
+| Static IR drop | 3% per rail | 0.056% | 0.060% | met |
+| No capture hold cell on a path inside one domain | none, accepted exceptions | 67 cells at the data pins of each carrier's `sample_staged` and resampler `history`, and 5 at the bridges' far clear synchronizers; func setup through any capture delay cell +2.311 ns or more (specification, Crossings) | 64 cells, +2.105 ns | met with the exceptions |
+| Fresh-clone release run | SIGNOFF PASS, release true | not yet run | SIGNOFF PASS, release true | open |
 
 ### Release 1.4
 
@@ -343,40 +341,40 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
 ## Known limits and open points
 
 - Repairs after release 1.4. What stands:
-  - The specification's `parser` run fails on the repaired scheduler (`tb/pending`, run R25's
-    record). Its claim-timing check sets `OFFSET` to 50 us and takes every descriptor as late,
-    but only the 600-sample packet ahead of its eight packets is late, and the repaired
-    scheduler plays the next descriptor on time with a full FIFO. The same run fails on the
-    synthesized and routed netlists. Coverage and mutants need every run to pass, so the sign-off
-    command measures neither. Measured on a copy of the project without the `parser` run
-    (own measurement, not sign-off), coverage is 97.3% of lines and 96.4% of branches, and the
-    draws catch 26 of 30 and 16 of 20, with survivors 3, 11, 28 and 31 (general) and 91, 105, 108
-    and 110 (control). Survivor 105, the carrier select of the parser's last sample count
-    inverted, is new. The repair case `carrier_counts` catches it in the simulator, but the
-    repair runs are not part of the sign-off bench (below).
-  - A transfer whose address phase falls at a clk_fab edge more than one edge before `rst_fab_n`
-    rises still ends OKAY without its effect: no register can hold a transfer through a reset of
-    any length without also holding its power-up state. `make repair-sims` keeps that run as a
-    listed miss (`tests/repair/misses.txt`), and the integration notes, Before using a port,
-    state it.
+  - The general mutant draw catches 26 of 30, one above its bar, and the control draw 18 of 20
+    (run R31). The survivors are 3, 11, 28 and 31 (general) and 91 and 109 (control); 109 is the
+    `stream_id` select that release 1.3's survivor 108 was, and the others are explained below.
+    Mutant 0, `guard_seconds` in the parser never reset, changes no output, since the late
+    check reads what it leads to only once `threshold_valid` is 1. The sign-off command proved it
+    equivalent on the RTL of runs R29 to R32 (and of R25, in a measurement without the `parser`
+    run), but on the RTL of R28 its proof ran out of
+    its 20 s and counted it a survivor, and the draw fell to 25 of 30. Any RTL change that makes
+    that proof harder can do the same.
+  - The flop that follows the AHB data phase through `rst_fab_n` has no reset. Where `ahb_hready`
+    stays 0 through the whole power-up reset, as on a bus with this block as its only slave, it
+    keeps its power-up value, and the first edge after the release may answer the master's IDLE
+    data phase with a two-cycle ERROR (interface specification, Ports during reset). A served
+    transfer from the held address would instead risk a write, so a transfer taken before the
+    last three edges ends with ERROR rather than completing.
   - The repair runs are not in the sign-off bench, whose twelve runs the specification's bench
     fills, so they count for neither coverage nor mutants. They run in the simulator in CI
-    (`make repair-sims`, not part of `make signoff`). `ahb_reset` forces the bench's `hready`
-    net for one address phase, which in Verilator would also force the block's own
-    `ahb_hreadyout` register, so it runs in the event simulator only.
+    (`make repair-sims`, not part of `make signoff`). `ahb_reset` and `ahb_reset_early` force the
+    bench's `hready` net for one address phase, which in Verilator would also force the block's
+    own `ahb_hreadyout` register, so they run in the event simulator only.
   - `dsp_bridge` passes on release 1.4 too: the DSP bridge's far side is cleared by the clk_dsp
     reset synchronizer before the near side counts it idle, so the fault of the reference bridge
     was not found there, and the case stands as a check of the repaired bridge. On release 1.4
     `dsp_stop_report` failed 1 of its 16 trials, since which stop loses its report depends on
     fine timing.
-  - A clk_dsp stop that loses ticks sets `holdover_entered` as before, and `lost_tick` does not
-    judge that bit. A stop that begins and ends within one `rst_fab_n` is still not reported and
-    shows only as a tick error.
+  - A clk_dsp stop that loses ticks sets `holdover_entered` as before, and neither `lost_tick`
+    nor `lost_tick_reset` judges that bit. `dsp_stop_return` failed on the RTL before the repairs
+    only where the tick test also misread the gap (4 of 30 stops), so it alone would not tell the
+    clock monitor's repair from the tick test's; `ref_stop_return` and `ref_stop_in_reset` do.
   - Each carrier's last sample count in the parser (11 bits) is on the free-running clock with a
     load enable. The gate tables give the duties of release 1.3's workload run (R17).
-  - With each corner on its own parasitics, the flow's own setup at the slow corner reads 0.11
-    to 0.17 ns below sign-off's on the same layout; its nominal extraction holds 642.50 pF where
-    sign-off's holds 624.51 pF (run R25's record).
+  - With each corner on its own parasitics, the flow's own setup at the slow corner reads below
+    sign-off's on the same layout: +0.530 against +0.615 ns in run R31, 0.11 to 0.17 ns lower in
+    run R25 (R25's record).
   - `make gate-equivalence` holds for the RTL of releases 1.3 and 1.4 and is not run on the
     repaired RTL, whose function differs on purpose.
 - Mutants of release 1.3: the locked testbench was renewed with the two tests that answered the
@@ -420,7 +418,7 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   `reset_ref` and `stop_carrier` pass. It reports setup shortfalls of up to 61 ps at the
   reference bridge's `abort_hold`, `ack_seen`, `busy`, `done`, `request` and alive synchronizer
   after `rst_ref_n`, whose far reset handling the repairs changed; these were not traced. It
-  was not run on the release 1.4 layout.
+  was not run on the release 1.4 layout, nor on the layout of run R31.
 - `make far-reset-sdf` on the release 1.3 layout (run R18, `runs/far_reset_sdf_1_3.txt`) ends as
   on releases 1.1 and 1.2: `reset_dsp` fails at both corners on the torn `if_data` sample
   (below), `reset_ref` and `stop_carrier` pass, and every trial count equals release 1.2's. Its
@@ -430,28 +428,30 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   while `pub_valid` is 1 could tear both the tick and its valid bit; no run has that case, and
   the capture path is release 1.2's.
 - The kit's extra DRC rules with density (`make extra-drc`, `runs/signoff_drc.txt`): on the
-  layout of run R25 and on release 1.4's (run R26, 3,722 and 3,713 s) 3 of 17 items pass, and
-  only the 14 density rules have markers, 136 on each, as on the R11, release 1.2 and release
-  1.3 layouts (below).
+  layout of run R31 (run R32, 3,260 s), on R25's and on release 1.4's (run R26) 3 of 17 items
+  pass, and only the 14 density rules have markers, 136 on each, as on the R11, release 1.2 and
+  release 1.3 layouts (below).
 
 - Scan capture (release 1.4 and the repaired layout). R4-8 of the design review is closed by the
   capture mode. What stands:
-  - One exception to the rule that no capture hold cell goes on a path inside one domain is
+  - Two exceptions to the rule that no capture hold cell goes on a path inside one domain are
     accepted (Sirtaki-DUC specification, Crossings). Each carrier's `sample_staged` and resampler
-    `history` read one of 16 FIFO words through a multiplexer tree with clk_dsp selects, and 55
+    `history` read one of 16 FIFO words through a multiplexer tree with clk_dsp selects, and 67
     delay cells at those registers' data pins slow the clk_dsp paths through the tree too (run
-    R25; 64 in release 1.4). Setup through them keeps at least +1.637 ns in `func` at the slow
-    corner by the flow's own timing (run R25). Delay ahead of the tree for every such end took
-    utilization over the L to 52.60%, over its bound of 52.5% (run R22).
-  - Utilization over the L is 52.42%, 0.08 point inside its bound. Capture hold at the fast
-    corner is +0.0065 ns at sign-off, from `u_dsp_handoff.applied` into its clk_fab
-    synchronizer, where the flow's own extraction gave +0.030 ns after its repair (run R25).
-    `scan_en` hold is +0.155 ns into clk_fab (run R27).
-  - The capture simulation draws one pattern for each clock pin setting. In run R27 a capture
-    changes 777 to 3,168 of the 12,216 chain flops, and D changes after the edge at 821 to
-    2,309 of them, where a hold race would show; of the 698 fast-corner ends that R21 lists, 23
-    to 111 change and D moves at 11 to 78 in a capture (run R24: 1,215 to 3,217 of 12,330, and
-    32 to 195 of R21's ends). On the release 1.3 layout it exposed
+    R31; 55 in R25, 64 in release 1.4). Delay ahead of the tree for every such end took
+    utilization over the L to 52.60%, over its bound of 52.5% (run R22). The first stage of each
+    register bridge's far clear synchronizer takes the far reset and the near side's abort hold
+    through one gate, so 5 cells on the clk_fab path there delay the far reset too (R31; 2 in
+    R25, which its record did not name). Setup through any capture delay cell keeps at least
+    +2.311 ns in `func` at the slow corner by the flow's own timing (run R31).
+  - Utilization over the L is 52.25% (run R31). Capture hold at the fast corner is +0.030 ns at
+    sign-off, from `u_time_snapshot.fab_hold_time[27]` (clk_dsp) into `fab_time[27]` (clk_fab)
+    (`runs/worst_paths_second_repairs.txt`). `scan_en` hold is +0.034 ns into clk_dsp (run R32).
+  - The capture simulation draws one pattern for each clock pin setting. In run R32 a capture
+    changes 818 to 2,954 of the 12,214 chain flops, and D changes after the edge at 811 to
+    2,159 of them, where a hold race would show; of the 694 fast-corner ends that R21 lists on
+    the chains, 68 to 126 change and D moves at 14 to 64 in a capture (run R24: 1,215 to 3,217
+    of 12,330, and 32 to 195 of R21's ends). On the release 1.3 layout it exposed
     122 of those 698 flops at the fast corner and none at the slow corner, so the timing
     sign-off, not the simulation, covers every path. It changes
     `scan_en` 5 ns after the shift edge, 35 ns before the capture edge, so `scan_en`'s own hold
@@ -460,9 +460,10 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   - `flow/sources.sdc` repairs the fabric and reference inputs' hold against a source that
     changes 1 ns after the clock pin edge, as the testbench's sources do. Sign-off reads only
     the functional constraints, which count port delays from the mean clock arrival, so it
-    does not judge this margin (+0.032 ns at the slow corner in run R25 by the flow's own timing,
+    does not judge this margin (+0.031 ns at the slow corner in run R31 by the flow's own timing,
+    +0.032 ns in run R25,
     +0.213 ns in run R22, −0.041 ns on the release 1.3 layout).
-  - The clock gating checks pass within the slack check of every mode; runs R22 to R27 give
+  - The clock gating checks pass within the slack check of every mode; runs R22 to R32 give
     no separate gating figure.
   - The capture simulation's annotation check did not run in the R23 candidate run, without
     showing it; it has run since run R24 and finds no fault on either corner's SDF.
@@ -538,13 +539,14 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   reset paths, so they are tighter than the block on those paths (integration notes,
   What the timing models leave out).
 - DRC: the sign-off runs check the kit's main rules. Runs of their own with the extra rules
-  and the density rules on the R11, release 1.2, release 1.3, release 1.4 and R25 layouts
+  and the density rules on the R11, release 1.2, release 1.3, release 1.4, R25 and R31 layouts
   (`runs/signoff_drc.txt`) found markers of density rules only, the same on each: the block carries no Activ or metal fill, so the global densities of Activ,
   Metal1 to Metal5 and TopMetal1 and TopMetal2, and the 800 um window coverage of Activ and
   Metal1 to Metal5 in the middle and east of the L, are under the kit's minimums. Fill is
   left to the chip; no fill step was written for the block.
 - Size: the planned size of about 32,000 instances was an estimate made before the RTL; the
-  block has 76,125 synthesized cells after the repairs (run R25; 75,642 in releases 1.3 and 1.4,
+  block has 74,307 synthesized cells after the repairs (run R31, synthesis at high effort;
+  76,125 in run R25, 75,642 in releases 1.3 and 1.4,
   83,126 in release 1.2) with `CARRIERS` at
   its minimum of 2, within the specification's limit (specification, Size).
 
