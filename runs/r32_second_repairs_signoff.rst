@@ -9,9 +9,10 @@ Runs
 
 ``make signoff THREADS=8`` ran in a fresh clone of commit ``f3689b2`` beside the specification's
 locked limits, with an empty build folder. The checkout was then moved to commit
-``@RELEASE_COMMIT@``, whose changes (run records, README, integration notes, specification text
+``168c0e6``, whose changes (run records, README, integration notes, specification text
 and the comment on the extra rules in the sign-off configuration) are no build input, and ``signoff run signoff/sirtaki_duc.toml --release -j 8`` ran on the
-same build. The own checks of the same layout also ran in the main build after run R31's whole
+same build. A clean-clone CI run on ``168c0e6`` ran beside it: ``ci: 8 passed, 0 failed`` in
+649 s. The own checks of the same layout also ran in the main build after run R31's whole
 run, with the same results, and the kit's extra DRC rules ran there beside them.
 
 .. list-table::
@@ -36,8 +37,8 @@ run, with the same results, and the kit's extra DRC rules ran there beside them.
      - 4,432 s
      - exit 0
    * - ``signoff run ... --release -j 8``
-     - @RELEASE_TIME@
-     - @RELEASE_RESULT@
+     - 2,081 s (08:52:02 to 09:26:42)
+     - SIGNOFF PASS, release true, nothing not run: the same 31 checks and figures
 
 Lines of the runs are in ``signoff_second_repairs.txt``, and the worst path of each mode in
 ``worst_paths_second_repairs.txt`` (``make worst-paths WORST_RUN=R31``, from the R31 run, whose

@@ -18,7 +18,7 @@ The run records are in `runs/`, and the tools that run each step in `tools/READM
 
 ## Status
 
-**Repairs after release 1.4, second round**, on commit `f3689b2` (runs R28 to R32). The
+**Repairs after release 1.4, signed off**, on commit `168c0e6` (build inputs of `f3689b2`; runs R28 to R32). The
 RTL is mended in nine cases where release 1.4 broke the interface specification, the
 specification or the requirements at its ports, six in a first round (R25) and three in a
 second (R28): an AHB transfer taken at an earlier edge of `rst_fab_n` now ends with ERROR, the
@@ -29,8 +29,10 @@ release 1.4 floorplan (run R31, 52.25% over the L), and its whole sign-off run p
 `make signoff` from a fresh clone of `f3689b2` with an empty build folder rebuilt that layout
 byte for byte (DEF digest `39a455e7...`, netlist `45760f28...`) and ended in **SIGNOFF PASS**:
 31 checks passed, record 19 of 19 and faults 12 of 12, and every own check passed (run R32,
-`runs/r32_second_repairs_signoff.rst`). The release run on that build is the next step. On the
-workload the block draws **54.2 mW** (target at most 75 mW).
+`runs/r32_second_repairs_signoff.rst`). `signoff run signoff/sirtaki_duc.toml --release` on the
+same build, with the checkout moved to `168c0e6`, which changes no build input, ended in
+**SIGNOFF PASS**, release true, with nothing open or not run. On the workload the block draws
+**54.2 mW** (target at most 75 mW). Clean-clone CI on `168c0e6`: 8 passed, 0 failed, 649 s.
 
 What changed from release 1.4, and why:
 
@@ -47,7 +49,7 @@ What changed from release 1.4, and why:
 | `changes/release_1_2/`: the release 1.2 change's scripts and patches, which run at `b088b73` | kept in the tree; the new layout and CI need none of them |
 | `tools/synth.tcl`: synthesis at high effort | at the default effort the routed layout of the repaired RTL came to 52.53% and 52.52% over the L (runs R28, R29); at high effort the netlist is 17,226 um2 smaller and the layout 52.25% (R31) |
 | `flow/rc_rules.py` and `flow/corner_rc.tcl`: each corner extracted with its own rules, capacitance 1.12 times nominal at slow and 0.88 times at fast, for the views, the ECO stage and every own per-corner check | the flow read one nominal extraction at both corners, so the slow and fast views and figures rested on nominal wires |
-| `make extra-drc` and the configuration's reason for leaving the extra rules out | the reason said that they passed; on the release 1.4 layout and on R25's only the 14 density rules fail (run R26) |
+| `make extra-drc` and the configuration's reason for leaving the extra rules out | the reason said that they passed; on the release 1.4 layout and on those of R25 and R31 only the 14 density rules fail (runs R26, R32) |
 | `tools/sdf_annotation.sh` counts each selected negative delay value | it counted rows, and a fast SDF with two negative values in one row failed the check |
 
 Ports, pins, outline, floorplan, clocks, constraints, margins, the latency (31 cycles) and every
@@ -56,7 +58,8 @@ register address, field and reset value are those of release 1.4. The hand-off v
 
 | Release | Commit | Build | Sign-off configuration |
 |---|---|---|---|
-| repairs after 1.4, not signed off | `e8860b1` | `make signoff` | `signoff/sirtaki_duc.toml` |
+| repairs after 1.4, signed off | `168c0e6` (build inputs of `f3689b2`) | `make signoff` | `signoff/sirtaki_duc.toml` |
+| repairs after 1.4, first round, not signed off | `e8860b1` | `git checkout e8860b1`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
 | 1.4 | `caaee54` (layout of `62eebdc`) | `git checkout caaee54`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
 | 1.3 | `ba153f6` (RTL, constraints and flow of `eccfb38`) | `git checkout ba153f6`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
 | 1.2 | `b088b73` | `git checkout b088b73`, `make signoff` (builds 1.1, then the change with `make change-signoff`) | `signoff/sirtaki_duc_eco.toml` of that commit |
@@ -93,7 +96,7 @@ run R32's `make signoff`, whose layout is R31's. Release 1.4's come from R24.
 | Mutants, general and control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | 86.7% / 90% | met |
 | Static IR drop | 3% per rail | 0.056% | 0.060% | met |
 | No capture hold cell on a path inside one domain | none, accepted exceptions | 67 cells at the data pins of each carrier's `sample_staged` and resampler `history`, and 5 at the bridges' far clear synchronizers; func setup through any capture delay cell +2.311 ns or more (specification, Crossings) | 64 cells, +2.105 ns | met with the exceptions |
-| Fresh-clone release run | SIGNOFF PASS, release true | not yet run | SIGNOFF PASS, release true | open |
+| Fresh-clone release run | SIGNOFF PASS, release true | SIGNOFF PASS, release true (R32); `make signoff` SIGNOFF PASS and every own check passing | SIGNOFF PASS, release true | met |
 
 ### Release 1.4
 
