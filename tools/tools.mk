@@ -11,6 +11,8 @@ SIMULATE_STOPS = tools/stop_sdf.sh
 SIMULATE_CAPTURE = tools/capture_sim.sh
 GROUP_CHECKS = python3 tools/check_groups.py
 SIMULATE = poppy sim --threads 2 --build-threads 2
+# a power-up with the AHB register block's flops and the reset synchronizers started at 1 in two states
+SIMULATE_START_ONES = --two-state=1 --two-state-module ahb_regs --two-state-module reset_sync
 
 # commands that the build and the checks call
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck openroad
