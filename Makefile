@@ -536,6 +536,7 @@ step-count-sim:
 # The sign-off bench takes twelve runs at most and the specification's twelve fill it, so the runs of the repairs
 # after release 1.4 are listed apart in design.json (bench.repair_plusargs) and run here in the event simulator.
 # A run named in tests/repair/misses.txt is a listed miss: it must still fail, and a pass there fails the target.
+# A run with +start_ones starts the AHB register block and the reset synchronizers at 1, as a power-up may.
 REPAIR_WORK = build/repair
 REPAIR_MISSES = tests/repair/misses.txt
 REPAIR_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", "").replace("+test=repair", "").lstrip("+") for p in json.load(open("design.json"))["bench"]["repair_plusargs"]))')
@@ -551,7 +552,8 @@ repair-sims:
 	@failed=0; missed=0; \
 	for run in $(REPAIR_RUNS); do \
 	  log=$(REPAIR_WORK)/$$(echo $$run | tr '+=' '_-').log; \
-	  timeout $(SIM_TIMEOUT) $(SIMULATE) --top sirtaki_duc_tb -f $(REPAIR_WORK)/bench.f +incdir+$(BENCH_DIR) \
+	  case $$run in *+start_ones*) start="$(SIMULATE_START_ONES)";; *) start="";; esac; \
+	  timeout $(SIM_TIMEOUT) $(SIMULATE) $$start --top sirtaki_duc_tb -f $(REPAIR_WORK)/bench.f +incdir+$(BENCH_DIR) \
 	    +test=repair $$(echo +$$run | sed 's/+/ +/g') +cases=tests/cases +period_ns=8.333 > $$log 2>&1; \
 	  if tail -n 1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then passed=1; else passed=0; fi; \
 	  if grep -qx "$$run .*" $(REPAIR_MISSES); then \

@@ -112,7 +112,8 @@
       "+test=repair +repair=ref_stop_return",
       "+test=repair +repair=ref_stop_in_reset",
       "+test=repair +repair=dsp_stop_return",
-      "+test=repair +repair=lost_tick_reset"
+      "+test=repair +repair=lost_tick_reset",
+      "+test=repair +repair=ahb_power_up +start_ones"
     ]
   },
   "spec": "doc/spec.rst",

@@ -28,6 +28,7 @@
       "ref_stop_in_reset": repair_ref_stop_in_reset();
       "dsp_stop_return":   repair_dsp_stop_return();
       "lost_tick_reset":   repair_lost_tick_reset();
+      "ahb_power_up":      repair_ahb_power_up();
       default:             fail($sformatf("run repair: unknown case %s", name));
     endcase
   endtask

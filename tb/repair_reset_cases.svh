@@ -128,3 +128,76 @@
       end
     end
   endtask
+
+  // Power-up on the bench's bus, where ahb_hready is the block's own ahb_hreadyout. The master drives ahb_hsel 1
+  // with IDLE throughout, the three resets are low from power-on and rise together power_up_ns after the clocks
+  // start (+power_up_ns, 650 by default), 4 ns after a clk_fab edge. The run starts the AHB register block's flops
+  // at 1 or at random (see the repair runs in the Makefile), as a power-up may. Every clk_fab edge must see
+  // ahb_hresp 0, and ahb_hreadyout is 1 from the third edge after rst_fab_n rises. The port then serves a read and
+  // a write, and LATE_GUARD holds its reset value until that write.
+  localparam int RP_WATCH_EDGES = 24;
+
+  task automatic repair_ahb_power_up();
+    real         release_ns;
+    longint      rise_edge;
+    longint      edge_no;
+    real         rise_ns;
+
+    release_ns = 650.0;
+    void'($value$plusargs("power_up_ns=%f", release_ns));
+    u_ahb.hsel = 1'b1;
+    u_ahb.htrans = 2'b00;
+
+    // a short pulse before the first clock edge gives the asynchronous resets an edge, so that a simulator that
+    // starts flops in two states, without an edge at time 0, applies them as power-on does
+    #0.1;
+    rst_fab_n = 1'b1;
+    rst_dsp_n = 1'b1;
+    rst_ref_n = 1'b1;
+    #0.1;
+    rst_fab_n = 1'b0;
+    rst_dsp_n = 1'b0;
+    rst_ref_n = 1'b0;
+    fork
+      begin
+        #(release_ns - $realtime);
+        @(posedge clk_fab);
+        #4.0;
+        rise_edge = rf_fab_edges;
+        rise_ns = $realtime;
+        rst_fab_n = 1'b1;
+        rst_dsp_n = 1'b1;
+        rst_ref_n = 1'b1;
+      end
+      begin
+        // values before each rising clk_fab edge, from the first edge after power-on
+        forever begin
+          @(negedge clk_fab);
+          if (rst_fab_n === 1'b1 && rf_fab_edges >= rise_edge + RP_WATCH_EDGES) break;
+          if (ahb_hresp !== 1'b0)
+            fail($sformatf("power-up: ahb_hresp %b before clk_fab edge %0d (%s)", ahb_hresp, rf_fab_edges + 1,
+                           rst_fab_n === 1'b1 ? $sformatf("edge %0d after rst_fab_n rises", rf_fab_edges + 1 - rise_edge)
+                                              : "rst_fab_n low"));
+          if (rst_fab_n === 1'b1) begin
+            edge_no = rf_fab_edges - rise_edge;
+            if (edge_no >= 3 && ahb_hreadyout !== 1'b1)
+              fail($sformatf("power-up: ahb_hreadyout %b after edge %0d after rst_fab_n rises, expected 1 from the third",
+                             ahb_hreadyout, edge_no));
+            if (edge_no < 3 && ahb_hreadyout !== 1'b0)
+              fail($sformatf("power-up: ahb_hreadyout %b after edge %0d after rst_fab_n rises, expected 0 until the third",
+                             ahb_hreadyout, edge_no));
+          end else if (ahb_hreadyout !== 1'b0) begin
+            fail($sformatf("power-up: ahb_hreadyout %b while rst_fab_n is low", ahb_hreadyout));
+          end
+        end
+      end
+    join
+    note($sformatf("power-up: resets released at %0.1f ns, ahb_hresp 0 at every clk_fab edge to %0d edges after it",
+                   rise_ns, RP_WATCH_EDGES));
+    u_ahb.hsel = 1'b0;
+    fab_check_on = 1'b1;
+    check_reg(ID, 32'hFFFF_FFFF, 32'h5D0C_0002, "ID after power-up");
+    check_reg(LATE_GUARD, 32'hFFFF_FFFF, RF_LATE_GUARD_RESET, "LATE_GUARD after power-up");
+    write_reg(LATE_GUARD, RR_GUARD_WORD);
+    check_reg(LATE_GUARD, 32'hFFFF_FFFF, RR_GUARD_WORD, "LATE_GUARD after a write");
+  endtask
