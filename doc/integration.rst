@@ -417,7 +417,9 @@ Before using a port
      - ``rst_fab_n`` released. A transfer taken while it is low or in the two
        cycles after it rises is held with wait states (``ahb_hreadyout`` 0) until
        the reset synchronizer releases (interface specification, Ports during
-       reset).
+       reset). Assert ``rst_dsp_n`` and ``rst_ref_n`` together with ``rst_fab_n``
+       only while no transfer to this block is outstanding on the bus, as at
+       power-up: the port then keeps no record of an open data phase.
    * - AHB-Lite, DSP registers
      - ``STATUS.dsp_in_reset`` 0 and ``STATUS.dsp_running`` 1, and a retry of an
        access refused within about 0.1 us of a reset

@@ -193,13 +193,16 @@ No port accepts a transfer while the logic behind it is in reset.
        is asserted, or at the two edges after it rises, is held with wait states and
        then completes. One taken at an earlier edge of the reset, or one whose data
        phase the reset met, is held with wait states and then ends with ERROR and
-       has no effect. ``ahb_hreadyout`` rises at the third rising edge of
-       ``clk_fab`` after ``rst_fab_n`` rises, one edge later after such an ERROR.
-       The flop that follows the data phase through the reset has no reset. Where
-       ``ahb_hready`` stays 0 through the whole power-up reset, as on a bus with
-       this block as its only slave, it keeps its power-up value, and the first
-       edge after the release may answer the master's IDLE data phase with this
-       ERROR.
+       has no effect, except as ERROR cases give for a bridged access that had
+       reached its far domain. ``ahb_hreadyout`` rises with OKAY at the third rising
+       edge of ``clk_fab`` after ``rst_fab_n`` rises, one edge later after such an
+       ERROR. At each clk_fab edge where ``ahb_hready`` is 0 and
+       ``STATUS.dsp_in_reset`` and ``STATUS.ref_in_reset`` were both 1 at the edge
+       before, as through the power-up reset, the port drops its record of an open
+       data phase. After the power-up reset an IDLE data phase therefore ends with
+       OKAY at that third edge, also where ``ahb_hready`` is this block's own
+       ``ahb_hreadyout``. A transfer held through a reset of all three domains ends
+       OKAY without its effect, unless it was taken at one of the three edges above.
    * - AHB-Lite, clk_dsp and clk_ref registers
      - a transfer ends with ERROR at once while the domain is in reset
        (``STATUS.dsp_in_reset`` or ``STATUS.ref_in_reset`` is 1)
@@ -828,7 +831,8 @@ ERROR cases
        sequence has released the branch
      - ERROR after wait states
    * - transfer taken at an earlier clk_fab edge of ``rst_fab_n`` than its last,
-       or whose data phase ``rst_fab_n`` met (see Ports during reset)
+       or whose data phase ``rst_fab_n`` met, unless ``rst_dsp_n`` and
+       ``rst_ref_n`` were asserted with it (see Ports during reset)
      - ERROR after wait states, its first cycle from the third clk_fab edge after
        ``rst_fab_n`` rises
    * - bridged access while its domain is in reset (``STATUS`` bit 2 or 3)

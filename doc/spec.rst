@@ -979,9 +979,12 @@ phase. When the pin rises clear of an edge, these three are the last edge while
 ``rst_fab_n`` is low and the first two after it rises. A further flop without reset
 follows whether a data phase of this slave is open, loading at every edge where
 ``ahb_hready`` is 1. A data phase still open at the first edge whose transfer is not among
-the three recorded ends with ERROR there. It is not served, because where ``ahb_hready``
-stays 0 through the power-up reset this flop keeps its power-up value, and an ERROR to an
-idle master has no effect where a served write from the held address would.
+the three recorded ends with ERROR there. Where ``ahb_hready`` is 0 at an edge, as through
+the power-up reset on a bus with this block as its only slave, the flop is cleared instead
+while the clk_dsp and clk_ref in-reset bits are both set, taken through one flop without
+reset (``far_resets_seen``). Every power-up resets all three domains, so the flop holds 0
+at the first edge after the power-up reset whatever its start value, while a reset of
+``rst_fab_n`` alone, or with one other domain, keeps it.
 
 The raw reset nets carry no release timing. The first stage of each reset
 synchronizer may go metastable at the release, which its second stage absorbs, and

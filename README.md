@@ -38,7 +38,7 @@ What changed from release 1.4, and why:
 
 | Change | Reason |
 |---|---|
-| `rtl/ahb_regs.sv`: the address phase is held in registers without reset and served at the block's first live edge after `rst_fab_n` if it came in the last three edges; a flop without reset follows the data phase, and one taken at an earlier edge of the reset ends with ERROR at that edge; the transfer control takes a transfer at the edge that raises `ahb_hreadyout` | a transfer during `rst_fab_n` or in the first cycles after it ended OKAY without its effect (cases `ahb_reset`, `ahb_reset_early`) |
+| `rtl/ahb_regs.sv`: the address phase is held in registers without reset and served at the block's first live edge after `rst_fab_n` if it came in the last three edges; a flop without reset follows the data phase, and one taken at an earlier edge of the reset ends with ERROR at that edge; while the clk_dsp and clk_ref domains are both in reset, as at power-up, that flop is cleared at each edge where `ahb_hready` is 0; the transfer control takes a transfer at the edge that raises `ahb_hreadyout` | a transfer during `rst_fab_n` or in the first cycles after it ended OKAY without its effect (cases `ahb_reset`, `ahb_reset_early`); after the power-up reset, on a bus with this block as its only slave, the flop kept its start value, and at 1 the port answered the idle master with a two-cycle ERROR (case `ahb_power_up`) |
 | `rtl/reg_bridge.sv`: a far reset holds the bridge as after an abort until the far side is seen cleared, and the acknowledge and alive synchronizers have no reset | after a short `rst_ref_n` pulse the reference bridge ran one access behind (case `ref_bridge`; `dsp_bridge` checks the DSP bridge) |
 | `rtl/scheduler.sv`, `playout_buffer.sv`, `sample_crossing.sv`: a discard up to a descriptor 32 or more samples ahead of the FIFO head jumps the fabric read index through a third toggle handshake | a descriptor still ahead after a late skip or a clk_dsp stop was skipped as late (cases `late_skip`, `stop_restart`) |
 | `rtl/dsp_timebase.sv`: a long interval is a clk_ref pause only if the whole captured tick count advanced by one, compared when the tick is captured; a gap with lost ticks ends its holdover so that its error steps | a clk_dsp stop that hid ticks was slewed, not stepped: two ticks (case `lost_tick`), or four or eight within one `rst_fab_n`, which the test of two count bits took for one (case `lost_tick_reset`) |
@@ -353,17 +353,23 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
     run), but on the RTL of R28 its proof ran out of
     its 20 s and counted it a survivor, and the draw fell to 25 of 30. Any RTL change that makes
     that proof harder can do the same.
-  - The flop that follows the AHB data phase through `rst_fab_n` has no reset. Where `ahb_hready`
-    stays 0 through the whole power-up reset, as on a bus with this block as its only slave, it
-    keeps its power-up value, and the first edge after the release may answer the master's IDLE
-    data phase with a two-cycle ERROR (interface specification, Ports during reset). A served
-    transfer from the held address would instead risk a write, so a transfer taken before the
-    last three edges ends with ERROR rather than completing.
+  - An AHB transfer held through a reset of all three domains ends OKAY without its effect,
+    unless it was taken at one of the last three edges of `rst_fab_n` (interface specification,
+    Ports during reset), which breaks the requirement that no port accepts a transfer while the
+    logic behind it is in reset. Such a reset can't be told from the power-up reset, where the
+    flop that follows the data phase starts at any value and, on a bus with this block as its
+    only slave, no edge loads it; the port therefore drops that record while clk_dsp and clk_ref
+    are both in reset. A reset of `rst_fab_n` alone, or with one other domain, keeps it. The
+    integration notes (Before using a port) ask for the three pins to be asserted together only
+    with no transfer to this block outstanding. No case tests a transfer held through such a
+    reset.
   - The repair runs are not in the sign-off bench, whose twelve runs the specification's bench
     fills, so they count for neither coverage nor mutants. They run in the simulator in CI
     (`make repair-sims`, not part of `make signoff`). `ahb_reset` and `ahb_reset_early` force the
     bench's `hready` net for one address phase, which in Verilator would also force the block's
-    own `ahb_hreadyout` register, so they run in the event simulator only.
+    own `ahb_hreadyout` register, so they run in the event simulator only. `ahb_power_up` starts
+    the AHB register block and the reset synchronizers at 1 with the simulator's two-state start
+    (`tools/README.rst`), and tests that one start value only.
   - `dsp_bridge` passes on release 1.4 too: the DSP bridge's far side is cleared by the clk_dsp
     reset synchronizer before the near side counts it idle, so the fault of the reference bridge
     was not found there, and the case stands as a check of the repaired bridge. On release 1.4
