@@ -263,8 +263,10 @@ if {[llength $left] > 0} {
   error "eco: [join $left {, }] left after repair in $mode, see $::env(ECO_REPORT)"
 }
 
+# a repair that was tried and changed no cell leaves the database as it was: the rounds end on that
+set changes [expr {[llength $added] + [llength $resized] + [llength $moved] + [llength $removed]}]
 set status [open $::env(ECO_STATUS) w]
-puts $status [expr {[llength $failed] > 0 ? "changed" : "unchanged"}]
+puts $status [expr {$changes > 0 ? "changed" : "unchanged"}]
 close $status
 set status [open [file rootname $::env(ECO_STATUS)].added w]
 puts -nonewline $status [join [lmap name $added_names {string map {\\ {}} $name}] \n]
