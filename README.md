@@ -18,21 +18,21 @@ The run records are in `runs/`, and the tools that run each step in `tools/READM
 
 ## Status
 
-**Repairs after release 1.4, signed off**, on commit `168c0e6` (build inputs of `f3689b2`; runs R28 to R32). The
-RTL is mended in nine cases where release 1.4 broke the interface specification, the
-specification or the requirements at its ports, six in a first round (R25) and three in a
-second (R28): an AHB transfer taken at an earlier edge of `rst_fab_n` now ends with ERROR, the
-clock monitor watches each clock through `rst_fab_n`, and the tick test compares the whole count.
-The specification's `parser` run sets its `OFFSET` past its last packet and passes, and
-`tb/pending` is empty. The repaired RTL is synthesized at high effort and laid out once on the
-release 1.4 floorplan (run R31, 52.25% over the L), and its whole sign-off run passed.
-`make signoff` from a fresh clone of `f3689b2` with an empty build folder rebuilt that layout
-byte for byte (DEF digest `39a455e7...`, netlist `45760f28...`) and ended in **SIGNOFF PASS**:
-31 checks passed, record 19 of 19 and faults 12 of 12, and every own check passed (run R32,
-`runs/r32_second_repairs_signoff.rst`). `signoff run signoff/sirtaki_duc.toml --release` on the
-same build, with the checkout moved to `168c0e6`, which changes no build input, ended in
-**SIGNOFF PASS**, release true, with nothing open or not run. On the workload the block draws
-**54.2 mW** (target at most 75 mW). Clean-clone CI on `168c0e6`: 8 passed, 0 failed, 649 s.
+**Repairs after release 1.4, third round**, on commit `58543f9` (runs R33 and R34).
+The RTL is mended in ten cases where release 1.4 broke the interface specification, the
+specification or the requirements at its ports: six in a first round (R25), three in a second
+(R28: an AHB transfer taken at an earlier edge of `rst_fab_n` ends with ERROR, the clock
+monitor watches each clock through `rst_fab_n`, and the tick test compares the whole count),
+and one in a third (R33): the AHB port no longer answers an idle master with ERROR after the
+power-up reset, since it drops its record of an open data phase while clk_dsp and clk_ref are
+both in reset. The specification's `parser` run sets its `OFFSET` past its last packet and
+passes, and `tb/pending` is empty. The repaired RTL is synthesized at high effort and laid out
+once more on the release 1.4 floorplan (run R33, 52.19% over the L), and its whole sign-off run
+passed. `make signoff` from a fresh clone of `58543f9` with an empty build folder rebuilt that
+layout byte for byte (DEF digest `51faf654...`, netlist `4c98f8a9...`) and ended in
+**SIGNOFF PASS**: 31 checks passed, record 19 of 19 and faults 12 of 12, and every own check
+passed (run R34, `runs/r33_third_repairs.rst`). The release run on that build is the next step. On
+the workload the block draws **53.8 mW** (target at most 75 mW).
 
 What changed from release 1.4, and why:
 
@@ -48,6 +48,7 @@ What changed from release 1.4, and why:
 | The specification's `parser` run sets `OFFSET` 50 us past the last of its claim-timing check's nine packets; `tb/pending` is empty | with `OFFSET` at 50 us only the check's first packet was late, and the repaired scheduler played the next descriptor on time |
 | `changes/release_1_2/`: the release 1.2 change's scripts and patches, which run at `b088b73` | kept in the tree; the new layout and CI need none of them |
 | `tools/synth.tcl`: synthesis at high effort | at the default effort the routed layout of the repaired RTL came to 52.53% and 52.52% over the L (runs R28, R29); at high effort the netlist is 17,226 um2 smaller and the layout 52.25% (R31) |
+| `flow/eco.tcl`: a mode's ECO session reports a change only where it added, resized, moved or removed a cell | a capture hold path inside one domain at +0.029 ns, under the stage's 0.03 ns margin for paths between domains, was tried in every round without a change, and the stage failed after three rounds (run R33) |
 | `flow/rc_rules.py` and `flow/corner_rc.tcl`: each corner extracted with its own rules, capacitance 1.12 times nominal at slow and 0.88 times at fast, for the views, the ECO stage and every own per-corner check | the flow read one nominal extraction at both corners, so the slow and fast views and figures rested on nominal wires |
 | `make extra-drc` and the configuration's reason for leaving the extra rules out | the reason said that they passed; on the release 1.4 layout and on those of R25 and R31 only the 14 density rules fail (runs R26, R32) |
 | `tools/sdf_annotation.sh` counts each selected negative delay value | it counted rows, and a fast SDF with two negative values in one row failed the check |
@@ -58,7 +59,8 @@ register address, field and reset value are those of release 1.4. The hand-off v
 
 | Release | Commit | Build | Sign-off configuration |
 |---|---|---|---|
-| repairs after 1.4, signed off | `168c0e6` (build inputs of `f3689b2`) | `make signoff` | `signoff/sirtaki_duc.toml` |
+| repairs after 1.4, third round | `58543f9` | `make signoff` | `signoff/sirtaki_duc.toml` |
+| repairs after 1.4, second round, signed off | `168c0e6` (build inputs of `f3689b2`) | `git checkout 168c0e6`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
 | repairs after 1.4, first round, not signed off | `e8860b1` | `git checkout e8860b1`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
 | 1.4 | `caaee54` (layout of `62eebdc`) | `git checkout caaee54`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
 | 1.3 | `ba153f6` (RTL, constraints and flow of `eccfb38`) | `git checkout ba153f6`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
@@ -66,37 +68,37 @@ register address, field and reset value are those of release 1.4. The hand-off v
 | 1.1 | `d604fda` | `git checkout d604fda`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
 | 1.0 | `7bb98bf` | `git checkout 7bb98bf`, `make signoff` | as recorded in `runs/r7_release.rst` |
 
-Figures of the repaired design come from run R31's whole sign-off run and the own checks of
-run R32's `make signoff`, whose layout is R31's. Release 1.4's come from R24.
+Figures of the repaired design come from run R33's whole sign-off run and own checks, and
+run R34's `make signoff`, whose layout is R33's, gave the same. Release 1.4's come from R24.
 
-| Target | Limit | Repaired (R31, R32) | Release 1.4 (R24) | State |
+| Target | Limit | Repaired (R33, R34) | Release 1.4 (R24) | State |
 |---|---|---|---|---|
-| Power on the workload | at most 75 mW | 54.2 mW (clock 11.3, registers 26.9, logic 7.7, SRAMs 8.4) | 55.1 mW | met |
+| Power on the workload | at most 75 mW | 53.8 mW (clock 10.7, registers 27.0, logic 7.7, SRAMs 8.4) | 55.1 mW | met |
 | Die area, bounding box of the L | 5,460,000 um2 | 5,362,227 um2 | 5,362,227 um2 | met |
-| Utilization over the L (own) | 52% +/- 0.5 point | 52.25% | 52.49% | met |
-| Setup, func, slow / typical / fast corner | 8.333 / 10 / 100 ns | +0.615 / +2.305 / +2.964 ns | +0.676 / +2.154 / +2.863 ns | met |
-| Hold, func, slow / typical / fast corner | 0.05 ns uncertainty | +0.170 / +0.136 / +0.085 ns | +0.292 / +0.164 / +0.073 ns | met |
-| Scan shift (25 MHz), setup / hold, worst corner | 40 ns | +1.465 / +0.085 ns | +0.842 / +0.074 ns | met |
-| Scan capture (25 MHz), setup / hold, slow / typical / fast | 40 ns; 1.5 / 0.35 ns between clocks | +20.364 / +23.571 / +25.388 ns; +0.170 / +0.136 / +0.030 ns | +20.856 / +23.760 / +25.459 ns; +0.292 / +0.164 / +0.016 ns | met |
-| `scan_en` into each domain, capture, worst hold slack (own) | 0 ns | +0.034 ns (fast, clk_dsp); setup +20.117 ns | +0.015 ns (fast, clk_dsp); setup +20.541 ns | met |
+| Utilization over the L (own) | 52% +/- 0.5 point | 52.19% | 52.49% | met |
+| Setup, func, slow / typical / fast corner | 8.333 / 10 / 100 ns | +0.532 / +2.224 / +2.936 ns | +0.676 / +2.154 / +2.863 ns | met |
+| Hold, func, slow / typical / fast corner | 0.05 ns uncertainty | +0.318 / +0.158 / +0.070 ns | +0.292 / +0.164 / +0.073 ns | met |
+| Scan shift (25 MHz), setup / hold, worst corner | 40 ns | +1.315 / +0.090 ns | +0.842 / +0.074 ns | met |
+| Scan capture (25 MHz), setup / hold, slow / typical / fast | 40 ns; 1.5 / 0.35 ns between clocks | +19.183 / +22.937 / +25.048 ns; +0.318 / +0.158 / +0.022 ns | +20.856 / +23.760 / +25.459 ns; +0.292 / +0.164 / +0.016 ns | met |
+| `scan_en` into each domain, capture, worst hold slack (own) | 0 ns | +0.024 ns (fast, clk_ref); setup +18.867 ns (slow, clk_dsp) | +0.015 ns (fast, clk_dsp); setup +20.541 ns | met |
 | Capture simulation, pins aligned and each clock 0.3 ns early and late, both corners (own) | no mismatch | 14 of 14 captures, no mismatch | 14 of 14 captures, no mismatch | met |
-| Clock insertion and skew, each domain, gated branches included (own) | 2.7 / 0.6 ns | 1.906 / 0.145 ns worst (clk_dsp, slow), each corner on its own parasitics | 1.889 / 0.148 ns worst (clk_dsp, nominal wires) | met |
-| Recovery and removal, every reset pin (own) | 0 ns | +2.143 / +0.211 ns | +1.652 / +0.217 ns (nominal wires) | met |
+| Clock insertion and skew, each domain, gated branches included (own) | 2.7 / 0.6 ns | 2.112 ns (clk_ref, slow) / 0.142 ns (clk_dsp, slow) worst, each corner on its own parasitics | 1.889 / 0.148 ns worst (clk_dsp, nominal wires) | met |
+| Recovery and removal, every reset pin (own) | 0 ns | +2.021 / +0.222 ns | +1.652 / +0.217 ns (nominal wires) | met |
 | Latency, compare to IF output | 34 cycles | 31 cycles | 31 cycles | met |
 | Carrier throughput | 15 MS/s | 15.0006 MS/s | 15.0006 MS/s | met |
 | Rate loop range, 15 MS/s stream at 1,000 ppm slow | held | passes (`make rate-stream-sims`) | passes | met |
 | The specification's testbench, twelve runs | every run passes | 12 of 12, on the RTL and on both netlists from three random starts and all ones | 12 of 12 | met |
-| Repair cases (own, `make repair-sims`) | each passes | 16 of 16 runs, no listed miss | 9 of 11 first-round runs fail | met |
+| Repair cases (own, `make repair-sims`) | each passes | 17 of 17 runs, no listed miss | 9 of 11 first-round runs fail | met |
 | DRC (main rules), LVS, routing, antenna, electrical in every mode | clean | clean | clean | met |
-| The kit's extra DRC rules (own run) | clean | only the 14 density rules fail, 136 markers, since the block carries no fill (R32, on R31's layout) | the same (R26) | density not met; fill is left to the chip |
+| The kit's extra DRC rules (own run) | clean | only the 14 density rules fail, 136 markers, since the block carries no fill (R32, on R31's layout); on R33's layout running | the same (R26) | density not met; fill is left to the chip |
 | Clock stops with the layout's delays (own) | pass | 6 of 6 | 6 of 6 | met |
 | Equivalence with the RTL (sign-off) | proved | pass | pass | met as the sign-off command judges it |
 | Gated RTL against release 1.2 RTL (own) | proved | not applicable: the repairs change the function | proved, 12,330 registers paired | not run |
 | Coverage, lines and branches | 90% | 98.5% / 97.9% | 98.5% / 97.9% | met |
 | Mutants, general and control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | 86.7% / 90% | met |
-| Static IR drop | 3% per rail | 0.056% | 0.060% | met |
-| No capture hold cell on a path inside one domain | none, accepted exceptions | 67 cells at the data pins of each carrier's `sample_staged` and resampler `history`, and 5 at the bridges' far clear synchronizers; func setup through any capture delay cell +2.311 ns or more (specification, Crossings) | 64 cells, +2.105 ns | met with the exceptions |
-| Fresh-clone release run | SIGNOFF PASS, release true | SIGNOFF PASS, release true (R32); `make signoff` SIGNOFF PASS and every own check passing | SIGNOFF PASS, release true | met |
+| Static IR drop | 3% per rail | 0.060% (VDD) / 0.066% (VSS) | 0.060% | met |
+| No capture hold cell on a path inside one domain | none, accepted exceptions | 51 cells at the data pins of each carrier's `sample_staged` and resampler `history`, and 4 at the bridges' far clear synchronizers; func setup through any capture delay cell +2.783 ns or more (specification, Crossings) | 64 cells, +2.105 ns | met with the exceptions |
+| Fresh-clone release run | SIGNOFF PASS, release true | `make signoff` SIGNOFF PASS and every own check passing (R34); the release run is next | SIGNOFF PASS, release true | open |
 
 ### Release 1.4
 
@@ -345,11 +347,11 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
 
 - Repairs after release 1.4. What stands:
   - The general mutant draw catches 26 of 30, one above its bar, and the control draw 18 of 20
-    (run R31). The survivors are 3, 11, 28 and 31 (general) and 91 and 109 (control); 109 is the
+    (runs R31 and R33). The survivors are 3, 11, 28 and 31 (general) and 91 and 109 (control); 109 is the
     `stream_id` select that release 1.3's survivor 108 was, and the others are explained below.
     Mutant 0, `guard_seconds` in the parser never reset, changes no output, since the late
     check reads what it leads to only once `threshold_valid` is 1. The sign-off command proved it
-    equivalent on the RTL of runs R29 to R32 (and of R25, in a measurement without the `parser`
+    equivalent on the RTL of runs R29 to R34 (and of R25, in a measurement without the `parser`
     run), but on the RTL of R28 its proof ran out of
     its 20 s and counted it a survivor, and the draw fell to 25 of 30. Any RTL change that makes
     that proof harder can do the same.
@@ -382,8 +384,8 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   - Each carrier's last sample count in the parser (11 bits) is on the free-running clock with a
     load enable. The gate tables give the duties of release 1.3's workload run (R17).
   - With each corner on its own parasitics, the flow's own setup at the slow corner reads below
-    sign-off's on the same layout: +0.530 against +0.615 ns in run R31, 0.11 to 0.17 ns lower in
-    run R25 (R25's record).
+    sign-off's on the same layout: +0.499 against +0.532 ns in run R33, +0.530 against +0.615 ns
+    in run R31, 0.11 to 0.17 ns lower in run R25 (R25's record).
   - `make gate-equivalence` holds for the RTL of releases 1.3 and 1.4 and is not run on the
     repaired RTL, whose function differs on purpose.
 - Mutants of release 1.3: the locked testbench was renewed with the two tests that answered the
@@ -427,7 +429,11 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   `reset_ref` and `stop_carrier` pass. It reports setup shortfalls of up to 61 ps at the
   reference bridge's `abort_hold`, `ack_seen`, `busy`, `done`, `request` and alive synchronizer
   after `rst_ref_n`, whose far reset handling the repairs changed; these were not traced. It
-  was not run on the release 1.4 layout, nor on the layout of run R31.
+  was not run on the release 1.4 layout, nor on the layout of run R31. On the layout of run R33
+  (`runs/far_reset_sdf_third_repairs.txt`) it ends the same way: `reset_dsp` fails at both corners
+  on the torn `if_data` sample, and `reset_ref` and `stop_carrier` pass; its setup reports at the
+  bridges and at the AHB register file's flops that take the far in-reset, idle and done bits
+  were not traced.
 - `make far-reset-sdf` on the release 1.3 layout (run R18, `runs/far_reset_sdf_1_3.txt`) ends as
   on releases 1.1 and 1.2: `reset_dsp` fails at both corners on the torn `if_data` sample
   (below), `reset_ref` and `stop_carrier` pass, and every trial count equals release 1.2's. Its
@@ -445,21 +451,24 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   capture mode. What stands:
   - Two exceptions to the rule that no capture hold cell goes on a path inside one domain are
     accepted (Sirtaki-DUC specification, Crossings). Each carrier's `sample_staged` and resampler
-    `history` read one of 16 FIFO words through a multiplexer tree with clk_dsp selects, and 67
+    `history` read one of 16 FIFO words through a multiplexer tree with clk_dsp selects, and 51
     delay cells at those registers' data pins slow the clk_dsp paths through the tree too (run
-    R31; 55 in R25, 64 in release 1.4). Delay ahead of the tree for every such end took
+    R33; 67 in R31, 55 in R25, 64 in release 1.4). Delay ahead of the tree for every such end took
     utilization over the L to 52.60%, over its bound of 52.5% (run R22). The first stage of each
     register bridge's far clear synchronizer takes the far reset and the near side's abort hold
-    through one gate, so 5 cells on the clk_fab path there delay the far reset too (R31; 2 in
-    R25, which its record did not name). Setup through any capture delay cell keeps at least
-    +2.311 ns in `func` at the slow corner by the flow's own timing (run R31).
-  - Utilization over the L is 52.25% (run R31). Capture hold at the fast corner is +0.030 ns at
-    sign-off, from `u_time_snapshot.fab_hold_time[27]` (clk_dsp) into `fab_time[27]` (clk_fab)
-    (`runs/worst_paths_second_repairs.txt`). `scan_en` hold is +0.034 ns into clk_dsp (run R32).
-  - The capture simulation draws one pattern for each clock pin setting. In run R32 a capture
-    changes 818 to 2,954 of the 12,214 chain flops, and D changes after the edge at 811 to
-    2,159 of them, where a hold race would show; of the 694 fast-corner ends that R21 lists on
-    the chains, 68 to 126 change and D moves at 14 to 64 in a capture (run R24: 1,215 to 3,217
+    through one gate, so 4 cells on the clk_fab path there delay the far reset too (R33; 5 in
+    R31, 2 in R25, which its record did not name). Setup through any capture delay cell keeps at
+    least +2.783 ns in `func` at the slow corner by the flow's own timing (run R33).
+  - Utilization over the L is 52.19% (run R33). Capture hold at the fast corner is +0.022 ns at
+    sign-off, from `u_time_snapshot.ref_hold_time[42]` (clk_dsp) into `ref_time[42]` (clk_ref)
+    through two delay cells (`runs/worst_paths_third_repairs.txt`; +0.030 ns in R31). The ECO
+    stage repairs capture hold between domains to 0.03 ns by the flow's own timing; sign-off's
+    parasitics read this crossing lower. `scan_en` hold is +0.024 ns into clk_ref
+    (run R33; +0.034 ns into clk_dsp in R31).
+  - The capture simulation draws one pattern for each clock pin setting. In run R33 a capture
+    changes 874 to 2,658 of the 12,215 chain flops, and D changes after the edge at 741 to
+    2,472 of them, where a hold race would show; of the 694 fast-corner ends that R21 lists on
+    the chains, 63 to 148 change and D moves at 26 to 72 in a capture (run R24: 1,215 to 3,217
     of 12,330, and 32 to 195 of R21's ends). On the release 1.3 layout it exposed
     122 of those 698 flops at the fast corner and none at the slow corner, so the timing
     sign-off, not the simulation, covers every path. It changes
@@ -469,10 +478,10 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   - `flow/sources.sdc` repairs the fabric and reference inputs' hold against a source that
     changes 1 ns after the clock pin edge, as the testbench's sources do. Sign-off reads only
     the functional constraints, which count port delays from the mean clock arrival, so it
-    does not judge this margin (+0.031 ns at the slow corner in run R31 by the flow's own timing,
-    +0.032 ns in run R25,
+    does not judge this margin (+0.034 ns at the slow corner and +0.029 ns at the fast one in
+    run R33 by the flow's own timing, +0.031 ns at the slow corner in run R31, +0.032 ns in run R25,
     +0.213 ns in run R22, −0.041 ns on the release 1.3 layout).
-  - The clock gating checks pass within the slack check of every mode; runs R22 to R32 give
+  - The clock gating checks pass within the slack check of every mode; runs R22 to R34 give
     no separate gating figure.
   - The capture simulation's annotation check did not run in the R23 candidate run, without
     showing it; it has run since run R24 and finds no fault on either corner's SDF.
@@ -548,14 +557,14 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   reset paths, so they are tighter than the block on those paths (integration notes,
   What the timing models leave out).
 - DRC: the sign-off runs check the kit's main rules. Runs of their own with the extra rules
-  and the density rules on the R11, release 1.2, release 1.3, release 1.4, R25 and R31 layouts
+  and the density rules on the R11, release 1.2, release 1.3, release 1.4, R25, R31 and R33 layouts
   (`runs/signoff_drc.txt`) found markers of density rules only, the same on each: the block carries no Activ or metal fill, so the global densities of Activ,
   Metal1 to Metal5 and TopMetal1 and TopMetal2, and the 800 um window coverage of Activ and
   Metal1 to Metal5 in the middle and east of the L, are under the kit's minimums. Fill is
   left to the chip; no fill step was written for the block.
 - Size: the planned size of about 32,000 instances was an estimate made before the RTL; the
-  block has 74,307 synthesized cells after the repairs (run R31, synthesis at high effort;
-  76,125 in run R25, 75,642 in releases 1.3 and 1.4,
+  block has 74,284 synthesized cells after the repairs (run R33, synthesis at high effort;
+  74,307 in run R31, 76,125 in run R25, 75,642 in releases 1.3 and 1.4,
   83,126 in release 1.2) with `CARRIERS` at
   its minimum of 2, within the specification's limit (specification, Size).
 
