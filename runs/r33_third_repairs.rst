@@ -159,7 +159,10 @@ R34: fresh clone and release run
 
 ``make signoff THREADS=8`` ran in a fresh clone of commit ``58543f9`` beside the
 specification's locked limits, with an empty build folder (11:12:49 to 12:41:52 UTC, 5,343 s,
-exit 0), beside R33's own checks.
+exit 0), beside R33's own checks. The checkout was then moved to commit ``c7ef97f``, whose
+changes (run records and README) are no build input, and ``signoff run signoff/sirtaki_duc.toml
+--release -j 8`` ran on the same build. A clean-clone CI run on ``c7ef97f`` ran beside it:
+``ci: 8 passed, 0 failed`` in 528 s, with ``repair-sims`` 17 runs and 0 failed.
 
 .. list-table::
    :header-rows: 1
@@ -179,5 +182,23 @@ exit 0), beside R33's own checks.
    * - own checks
      - about 45 min (to 12:41:52), of which the capture simulation about 35 min
      - all pass, with R33's figures in every row of the table above
+   * - ``signoff run ... --release -j 8``
+     - 1,785 s (12:51:48 to 13:21:33)
+     - SIGNOFF PASS, release true, nothing not run: the same 31 checks and figures
 
 Lines of the runs are in ``signoff_third_repairs.txt``.
+
+Extra DRC rules
+---------------
+
+``make extra-drc THREADS=4`` ran in the main build on a copy of the R33 layout (12:04 to 13:05
+UTC, 3,666 s in the check). As on the layouts of R31, R25 and release 1.4, 3 of 17 items pass
+and only the 14 density rules have markers, 137 in all (one window of ``M1Fil.h`` more than
+R31's 136), because the block carries no Activ or metal fill (``signoff_drc.txt``).
+
+Not run
+-------
+
+``make gate-equivalence`` was not run; it does not apply to the repaired RTL, whose function
+differs from release 1.2's on purpose. ``make far-reset-sdf`` ran on R33's layout
+(``far_reset_sdf_third_repairs.txt``) and ends as on R25's.

@@ -18,7 +18,7 @@ The run records are in `runs/`, and the tools that run each step in `tools/READM
 
 ## Status
 
-**Repairs after release 1.4, third round**, on commit `58543f9` (runs R33 and R34).
+**Repairs after release 1.4, signed off**, on commit `c7ef97f` (build inputs of `58543f9`; runs R33 and R34).
 The RTL is mended in ten cases where release 1.4 broke the interface specification, the
 specification or the requirements at its ports: six in a first round (R25), three in a second
 (R28: an AHB transfer taken at an earlier edge of `rst_fab_n` ends with ERROR, the clock
@@ -31,8 +31,10 @@ once more on the release 1.4 floorplan (run R33, 52.19% over the L), and its who
 passed. `make signoff` from a fresh clone of `58543f9` with an empty build folder rebuilt that
 layout byte for byte (DEF digest `51faf654...`, netlist `4c98f8a9...`) and ended in
 **SIGNOFF PASS**: 31 checks passed, record 19 of 19 and faults 12 of 12, and every own check
-passed (run R34, `runs/r33_third_repairs.rst`). The release run on that build is the next step. On
-the workload the block draws **53.8 mW** (target at most 75 mW).
+passed (run R34, `runs/r33_third_repairs.rst`). `signoff run signoff/sirtaki_duc.toml --release` on
+the same build, with the checkout moved to `c7ef97f`, which changes no build input, ended in
+**SIGNOFF PASS**, release true, with nothing open or not run. On the workload the block draws
+**53.8 mW** (target at most 75 mW). Clean-clone CI on `c7ef97f`: 8 passed, 0 failed, 528 s.
 
 What changed from release 1.4, and why:
 
@@ -50,7 +52,7 @@ What changed from release 1.4, and why:
 | `tools/synth.tcl`: synthesis at high effort | at the default effort the routed layout of the repaired RTL came to 52.53% and 52.52% over the L (runs R28, R29); at high effort the netlist is 17,226 um2 smaller and the layout 52.25% (R31) |
 | `flow/eco.tcl`: a mode's ECO session reports a change only where it added, resized, moved or removed a cell | a capture hold path inside one domain at +0.029 ns, under the stage's 0.03 ns margin for paths between domains, was tried in every round without a change, and the stage failed after three rounds (run R33) |
 | `flow/rc_rules.py` and `flow/corner_rc.tcl`: each corner extracted with its own rules, capacitance 1.12 times nominal at slow and 0.88 times at fast, for the views, the ECO stage and every own per-corner check | the flow read one nominal extraction at both corners, so the slow and fast views and figures rested on nominal wires |
-| `make extra-drc` and the configuration's reason for leaving the extra rules out | the reason said that they passed; on the release 1.4 layout and on those of R25 and R31 only the 14 density rules fail (runs R26, R32) |
+| `make extra-drc` and the configuration's reason for leaving the extra rules out | the reason said that they passed; on the release 1.4 layout and on those of R25, R31 and R33 only the 14 density rules fail (runs R26, R32, R33) |
 | `tools/sdf_annotation.sh` counts each selected negative delay value | it counted rows, and a fast SDF with two negative values in one row failed the check |
 
 Ports, pins, outline, floorplan, clocks, constraints, margins, the latency (31 cycles) and every
@@ -59,7 +61,7 @@ register address, field and reset value are those of release 1.4. The hand-off v
 
 | Release | Commit | Build | Sign-off configuration |
 |---|---|---|---|
-| repairs after 1.4, third round | `58543f9` | `make signoff` | `signoff/sirtaki_duc.toml` |
+| repairs after 1.4, third round, signed off | `c7ef97f` (build inputs of `58543f9`) | `make signoff` | `signoff/sirtaki_duc.toml` |
 | repairs after 1.4, second round, signed off | `168c0e6` (build inputs of `f3689b2`) | `git checkout 168c0e6`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
 | repairs after 1.4, first round, not signed off | `e8860b1` | `git checkout e8860b1`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
 | 1.4 | `caaee54` (layout of `62eebdc`) | `git checkout caaee54`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
@@ -90,7 +92,7 @@ run R34's `make signoff`, whose layout is R33's, gave the same. Release 1.4's co
 | The specification's testbench, twelve runs | every run passes | 12 of 12, on the RTL and on both netlists from three random starts and all ones | 12 of 12 | met |
 | Repair cases (own, `make repair-sims`) | each passes | 17 of 17 runs, no listed miss | 9 of 11 first-round runs fail | met |
 | DRC (main rules), LVS, routing, antenna, electrical in every mode | clean | clean | clean | met |
-| The kit's extra DRC rules (own run) | clean | only the 14 density rules fail, 136 markers, since the block carries no fill (R32, on R31's layout); on R33's layout running | the same (R26) | density not met; fill is left to the chip |
+| The kit's extra DRC rules (own run) | clean | only the 14 density rules fail, 137 markers, since the block carries no fill (R33) | the same (R26) | density not met; fill is left to the chip |
 | Clock stops with the layout's delays (own) | pass | 6 of 6 | 6 of 6 | met |
 | Equivalence with the RTL (sign-off) | proved | pass | pass | met as the sign-off command judges it |
 | Gated RTL against release 1.2 RTL (own) | proved | not applicable: the repairs change the function | proved, 12,330 registers paired | not run |
@@ -98,7 +100,7 @@ run R34's `make signoff`, whose layout is R33's, gave the same. Release 1.4's co
 | Mutants, general and control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | 86.7% / 90% | met |
 | Static IR drop | 3% per rail | 0.060% (VDD) / 0.066% (VSS) | 0.060% | met |
 | No capture hold cell on a path inside one domain | none, accepted exceptions | 51 cells at the data pins of each carrier's `sample_staged` and resampler `history`, and 4 at the bridges' far clear synchronizers; func setup through any capture delay cell +2.783 ns or more (specification, Crossings) | 64 cells, +2.105 ns | met with the exceptions |
-| Fresh-clone release run | SIGNOFF PASS, release true | `make signoff` SIGNOFF PASS and every own check passing (R34); the release run is next | SIGNOFF PASS, release true | open |
+| Fresh-clone release run | SIGNOFF PASS, release true | SIGNOFF PASS, release true (R34); `make signoff` SIGNOFF PASS and every own check passing | SIGNOFF PASS, release true | met |
 
 ### Release 1.4
 
@@ -443,7 +445,8 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   while `pub_valid` is 1 could tear both the tick and its valid bit; no run has that case, and
   the capture path is release 1.2's.
 - The kit's extra DRC rules with density (`make extra-drc`, `runs/signoff_drc.txt`): on the
-  layout of run R31 (run R32, 3,260 s), on R25's and on release 1.4's (run R26) 3 of 17 items
+  layout of run R33 (3,666 s, 137 markers, 11 windows of `M1Fil.h` where the others have 10), on
+  that of run R31 (run R32, 3,260 s), on R25's and on release 1.4's (run R26) 3 of 17 items
   pass, and only the 14 density rules have markers, 136 on each, as on the R11, release 1.2 and
   release 1.3 layouts (below).
 
