@@ -113,7 +113,10 @@
       "+test=repair +repair=ref_stop_in_reset",
       "+test=repair +repair=dsp_stop_return",
       "+test=repair +repair=lost_tick_reset",
-      "+test=repair +repair=ahb_power_up +start_ones"
+      "+test=repair +repair=ahb_power_up +start_ones",
+      "+test=repair +repair=ahb_power_up +start_ones +power_up_order=fab_first",
+      "+test=repair +repair=ahb_power_up +start_ones +power_up_order=fab_last",
+      "+test=repair +repair=ahb_all_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -29,6 +29,7 @@
       "dsp_stop_return":   repair_dsp_stop_return();
       "lost_tick_reset":   repair_lost_tick_reset();
       "ahb_power_up":      repair_ahb_power_up();
+      "ahb_all_reset":     repair_ahb_all_reset();
       default:             fail($sformatf("run repair: unknown case %s", name));
     endcase
   endtask
