@@ -25,6 +25,11 @@ the synchronizer. A branch region releases only while its carrier control also s
 ``branch_run``, so a stopping carrier enters reset synchronously, and ``rst_dsp_n``
 resets every branch at once.
 
+At power-on ``rst_fab_n`` must be held low for at least the first eight clk_fab
+edges. The AHB port answers the bus from flops without reset while ``rst_fab_n`` is
+asserted, so ``ahb_hreadyout`` and ``ahb_hresp`` are not defined before the ninth
+clk_fab edge and can show a start value, an ERROR included, until then.
+
 ``rst_dsp_n`` and ``rst_ref_n`` reach every other domain through a reset synchronizer
 in that domain's clock, which asserts at once and releases in that clock. Sample
 crossings are reset from both of their sides in this way. ``rst_fab_n`` reaches clk_dsp
@@ -43,7 +48,8 @@ clock's edges, two edges after the times below.
      - own domain
      - other domains
    * - ``rst_fab_n``
-     - Fabric logic after two clk_fab edges. ``ahb_hreadyout`` rises at the third.
+     - Fabric logic after two clk_fab edges. A transfer held through the release
+       completes at the third.
      - The handoff's request falls about five clk_fab cycles after the pin, and each
        far domain releases three edges of its clock later: the DSP registers, the
        summer mask, the carrier controls and the DSP bridge in clk_dsp, the
@@ -414,12 +420,9 @@ Before using a port
    * - AXI4-Stream
      - ``s_axis_tready`` high. A beat may be presented at any time.
    * - AHB-Lite, fabric registers
-     - ``rst_fab_n`` released. A transfer taken while it is low or in the two
-       cycles after it rises is held with wait states (``ahb_hreadyout`` 0) until
-       the reset synchronizer releases (interface specification, Ports during
-       reset). Assert ``rst_dsp_n`` and ``rst_ref_n`` together with ``rst_fab_n``
-       only while no transfer to this block is outstanding on the bus, as at
-       power-up: the port then keeps no record of an open data phase.
+     - ``rst_fab_n`` released. A transfer that ends with ERROR during the reset
+       has no effect and can be retried (interface specification, Ports during
+       reset).
    * - AHB-Lite, DSP registers
      - ``STATUS.dsp_in_reset`` 0 and ``STATUS.dsp_running`` 1, and a retry of an
        access refused within about 0.1 us of a reset

@@ -187,22 +187,24 @@ No port accepts a transfer while the logic behind it is in reset.
        word 0 of a packet, so the rest of a packet cut by the reset is parsed as a
        packet of its own and is normally dropped as header.
    * - AHB-Lite, fabric registers
-     - ``ahb_hreadyout`` is 0 and ``ahb_hresp`` is 0 while ``rst_fab_n`` is asserted
-       and until its synchronizer releases
-     - any transfer. A transfer taken at the last clk_fab edge while ``rst_fab_n``
-       is asserted, or at the two edges after it rises, is held with wait states and
-       then completes. One taken at an earlier edge of the reset, or one whose data
-       phase the reset met, is held with wait states and then ends with ERROR and
-       has no effect, except as ERROR cases give for a bridged access that had
-       reached its far domain. ``ahb_hreadyout`` rises with OKAY at the third rising
-       edge of ``clk_fab`` after ``rst_fab_n`` rises, one edge later after such an
-       ERROR. At each clk_fab edge where ``ahb_hready`` is 0 and
-       ``STATUS.dsp_in_reset`` and ``STATUS.ref_in_reset`` were both 1 at the edge
-       before, as through the power-up reset, the port drops its record of an open
-       data phase. After the power-up reset an IDLE data phase therefore ends with
-       OKAY at that third edge, also where ``ahb_hready`` is this block's own
-       ``ahb_hreadyout``. A transfer held through a reset of all three domains ends
-       OKAY without its effect, unless it was taken at one of the three edges above.
+     - ``ahb_hreadyout`` is 0 from the fall of ``rst_fab_n`` to the next clk_fab
+       edge. From that edge the response comes from flops that the reset does not
+       hold. An IDLE or BUSY data phase, or none of this block, ends with OKAY and
+       no wait state. A transfer taken while ``rst_fab_n`` is asserted, or one
+       whose data phase the reset met, is held with wait states. If it cannot be
+       served at the block's first edge below, it ends with ERROR during the
+       reset and has no effect, except as ERROR cases give for a bridged access
+       that had reached its far domain. The ERROR's first cycle follows the third
+       clk_fab edge after its address phase, or the first edge of the reset if
+       that is later. At power-on the outputs are not defined until the ninth
+       clk_fab edge (integration notes, Resets).
+     - any transfer. The block's first edge is the third rising edge of ``clk_fab``
+       after ``rst_fab_n`` rises. A transfer taken at one of the three clk_fab
+       edges before it, that is at the last edge while ``rst_fab_n`` is asserted
+       or at the two edges after it rises, is held with wait states and completes
+       at that edge. No data phase is held at the release otherwise, so an IDLE
+       data phase ends with OKAY and no wait state at every edge, also where
+       ``ahb_hready`` is this block's own ``ahb_hreadyout``.
    * - AHB-Lite, clk_dsp and clk_ref registers
      - a transfer ends with ERROR at once while the domain is in reset
        (``STATUS.dsp_in_reset`` or ``STATUS.ref_in_reset`` is 1)
@@ -830,11 +832,11 @@ ERROR cases
    * - table access while the DSP side still sees run, or before the start
        sequence has released the branch
      - ERROR after wait states
-   * - transfer taken at an earlier clk_fab edge of ``rst_fab_n`` than its last,
-       or whose data phase ``rst_fab_n`` met, unless ``rst_dsp_n`` and
-       ``rst_ref_n`` were asserted with it (see Ports during reset)
-     - ERROR after wait states, its first cycle from the third clk_fab edge after
-       ``rst_fab_n`` rises
+   * - transfer taken while ``rst_fab_n`` is asserted, or whose data phase
+       ``rst_fab_n`` met, that cannot be served at the block's first edge after
+       the release (see Ports during reset)
+     - ERROR after wait states, given during the reset, its first cycle after the
+       third clk_fab edge after the address phase or the first edge of the reset
    * - bridged access while its domain is in reset (``STATUS`` bit 2 or 3)
      - ERROR at once, or after one wait state for a transfer at the first clk_fab
        edge after the bit sets

@@ -974,17 +974,22 @@ and size check) in flops without reset, and a three-stage shift register without
 records at which of the last three clk_fab edges a transfer was taken. A flop set by
 ``rst_fab_n`` marks the block's first edge after the synchronizer releases. At that edge
 a transfer taken at one of the three edges before it is served from the held address
-phase, like a transfer presented there, while ``ahb_hreadyout`` at 0 still holds its data
-phase. When the pin rises clear of an edge, these three are the last edge while
-``rst_fab_n`` is low and the first two after it rises. A further flop without reset
-follows whether a data phase of this slave is open, loading at every edge where
-``ahb_hready`` is 1. A data phase still open at the first edge whose transfer is not among
-the three recorded ends with ERROR there. Where ``ahb_hready`` is 0 at an edge, as through
-the power-up reset on a bus with this block as its only slave, the flop is cleared instead
-while the clk_dsp and clk_ref in-reset bits are both set, taken through one flop without
-reset (``far_resets_seen``). Every power-up resets all three domains, so the flop holds 0
-at the first edge after the power-up reset whatever its start value, while a reset of
-``rst_fab_n`` alone, or with one other domain, keeps it.
+phase, like a transfer presented there. When the pin rises clear of an edge, these three
+are the last edge while ``rst_fab_n`` is low and the first two after it rises.
+
+While the synchronized reset is low, the port answers the bus from flops without
+reset. ``ahb_hresp`` comes from one such flop in every state. ``ahb_hreadyout`` is the OR
+of the running port's ready flop, which the reset clears, and a ready flop without reset
+that is 0 outside the reset. The assertion of ``rst_fab_n`` therefore takes
+``ahb_hreadyout`` low at once, so that a data phase which the reset cut off is held
+instead of ending OKAY without its effect. A further flop without reset follows whether a
+data phase of this slave is open, loading at every edge where ``ahb_hready`` is 1. In
+reset, an edge with ``ahb_hready`` 1 ends the data phase on the bus with OKAY and holds a
+transfer taken there with wait states. An open data phase whose transfer is no longer
+among the two most recent records gives ERROR, since the shift register cannot hold it
+until the block's first edge. The port therefore knows whether a data phase is open
+before the release, on any bus, and the power-up state of these flops is gone by the
+ninth clk_fab edge.
 
 The raw reset nets carry no release timing. The first stage of each reset
 synchronizer may go metastable at the release, which its second stage absorbs, and
