@@ -42,11 +42,14 @@ module reset_tb;
   logic [2:0]  ahb_hburst = '0;
   logic [3:0]  ahb_hprot = 4'b0011;
   logic [31:0] ahb_hwdata = '0;
-  logic        ahb_hready = 1'b1;
+  wire         ahb_hready;
   wire         ahb_hreadyout;
   wire         ahb_hresp;
   wire  [31:0] ahb_hrdata;
   wire  [15:0] if_data;
+
+  // a bus with this block as its only slave
+  assign ahb_hready = ahb_hreadyout;
 
   sirtaki_duc dut (.*);
 
@@ -158,13 +161,14 @@ module reset_tb;
     end
   endtask
 
-  // ahb_hreadyout and s_axis_tready low after the first two clk_fab edges and high after the third
+  // s_axis_tready low after the first two clk_fab edges and high after the third. with no transfer on the bus
+  // the AHB port answers OKAY with no wait state through the reset and its release, so ahb_hreadyout stays high.
   task automatic check_fabric_release(string phase);
     string problem = "";
     for (int edge_count = 1; edge_count <= 3; edge_count++) begin
       @(posedge clk_fab);
       #1;
-      if (problem == "" && (ahb_hreadyout !== (edge_count == 3) || s_axis_tready !== (edge_count == 3)))
+      if (problem == "" && (ahb_hreadyout !== 1'b1 || s_axis_tready !== (edge_count == 3)))
         problem = $sformatf("ahb_hreadyout %b and s_axis_tready %b after clk_fab edge %0d",
                             ahb_hreadyout, s_axis_tready, edge_count);
     end
