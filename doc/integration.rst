@@ -505,7 +505,7 @@ Fine clock gates
 
 The block clocks 6,774 of its 12,215 registers through 134 fine clock gates, 82 in
 clk_dsp (54 of them behind the carrier root gates), 48 in clk_fab and 4 in clk_ref (run
-R33, Sirtaki-DUC specification, Power). A gate opens for the edges on which its group's
+R35, Sirtaki-DUC specification, Power). A gate opens for the edges on which its group's
 load condition is true, so each register takes the same value in every cycle as on the
 free-running clock, and the gates change nothing at the ports. ``scan_en`` opens every
 gate, so every register is clocked in shift as before. The gates are cells of the
@@ -518,9 +518,9 @@ the routed netlist and its duty, the share of the edges of its clock on which it
 is high in the workload run of release 1.3 (run R17). A gate inside a carrier branch
 counts the edges that the carrier's root gate passes.
 
-.. generated from build/flow/final/gating.rpt of run R33 (flow/gating_report.py), one row per fine gate in the report's order, duty from gating.rpt of run R17
+.. generated from build/flow/final/gating.rpt of run R35 (flow/gating_report.py), one row per fine gate in the report's order, duty from gating.rpt of run R17
 
-.. list-table:: Fine clock gates, run R33
+.. list-table:: Fine clock gates, run R35
    :header-rows: 1
    :widths: 46 10 32 6 6
 
@@ -1407,8 +1407,8 @@ The repairs after release 1.4 change the RTL of eight units and lay it out again
 1.4 floorplan. The outline, pins, obstructions and supply straps are unchanged, and ``make
 check-abstract`` compares the abstract shape by shape with release 1.3's summary and passes,
 so a chip floorplanned on 1.3 or 1.4 takes these views without change. The views are built by
-``make views`` into ``build/flow/views`` from commit ``58543f9`` (run R34, whose layout is that
-of run R33 byte for byte). The netlist, parasitics and timing models are new. Each corner's
+``make views`` into ``build/flow/views`` from commit ``af03f6a`` (run R36, whose layout is that
+of run R35 byte for byte). The netlist, parasitics and timing models are new. Each corner's
 parasitics are extracted on their own, with every capacitance 1.12 times the nominal at the
 slow corner and 0.88 times at the fast one, as the block's sign-off times them, so the slow
 and fast parasitics and timing models differ in their wires as well as in their cells. The
@@ -1476,8 +1476,8 @@ the timing models the chip's constraints hold the following.
 
 The block's shift timing is signed off with the same crossing bounds and no hold check
 between the scan clocks, and its capture timing with every path between the aligned scan
-clocks timed for setup and hold (run R33: shift setup +1.315 ns and hold +0.090 ns, capture
-setup +19.183 ns and hold +0.022 ns, each the worst corner). The chip times its scan ports
+clocks timed for setup and hold (run R35: shift setup +1.226 ns and hold +0.100 ns, capture
+setup +19.329 ns and hold +0.032 ns, each the worst corner). The chip times its scan ports
 against the budget above and relies on that sign-off for the block's inside.
 
 Measured figures
@@ -1491,10 +1491,10 @@ gave the same figures. Release 1.4's clock tree, which delays clk_ref to clk_dsp
 arrival, is given in the Sirtaki-DUC specification, Clock tree (run R22): clk_dsp 1.889 ns of
 insertion and 0.148 ns of skew at the slow corner, clk_fab 1.572 and 0.153 ns, clk_ref 1.818
 and 0.021 ns, and worst recovery and removal +1.652 and +0.217 ns. Its port skew is 0.108 ns.
-The layout of the repaired RTL, timed on each corner's own parasitics (run R33), has clk_dsp
-2.061 ns of insertion and 0.142 ns of skew at the slow corner, clk_fab 1.698 and 0.120 ns,
-clk_ref 2.112 and 0.035 ns, worst recovery and removal +2.021 and +0.222 ns, and a port skew
-of 0.066 ns. The limits are those of the Sirtaki-DUC specification, Clock
+The layout of the repaired RTL, timed on each corner's own parasitics (run R35), has clk_dsp
+1.865 ns of insertion and 0.166 ns of skew at the slow corner, clk_fab 1.779 and 0.111 ns,
+clk_ref 1.721 and 0.030 ns, worst recovery and removal +1.766 and +0.224 ns, and a port skew
+of 0.062 ns. The limits are those of the Sirtaki-DUC specification, Clock
 tree and Clock and reset scheme.
 
 Insertion delay is the latest arrival of the rising clock edge at a register or SRAM

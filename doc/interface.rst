@@ -454,7 +454,9 @@ Bus rules
 ---------
 
 A transfer starts when ``ahb_hsel`` and ``ahb_hready`` are 1 and ``ahb_htrans`` is
-NONSEQ or SEQ. IDLE and BUSY transfers get OKAY with no wait state. Only 32-bit word
+NONSEQ or SEQ. ``ahb_hready`` must be the bus's HREADY, which is this block's own
+``ahb_hreadyout`` while a data phase of this block is open, because the port follows its
+data phase through it while ``rst_fab_n`` is asserted. IDLE and BUSY transfers get OKAY with no wait state. Only 32-bit word
 accesses are served. Every access is a single word, and ``ahb_hburst`` and
 ``ahb_hprot`` are not used. Fabric registers answer with no wait state. Registers in
 the clk_dsp and clk_ref domains are reached through a bridge and answer after wait
