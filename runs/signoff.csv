@@ -3,19 +3,19 @@ sirtaki_duc,bench_carrier_msps,15.0006
 sirtaki_duc,bench_latency_cycles,31
 sirtaki_duc,bench_slew_error_ns,146.5
 sirtaki_duc,bench_slew_time_us,1112.4
-sirtaki_duc,cell_area_um2,1.48549e+06
+sirtaki_duc,cell_area_um2,1.49054e+06
 sirtaki_duc,core_area_um2,5.25813e+06
 sirtaki_duc,die_area_um2,5.36223e+06
 sirtaki_duc,excepted_endpoints,5400
 sirtaki_duc,exceptions,31
-sirtaki_duc,hold_slack_ns,0.021602
+sirtaki_duc,hold_slack_ns,0.032275
 sirtaki_duc,max_delays_ns,8
 sirtaki_duc,period_ns,8.333
-sirtaki_duc,power_mw,53.7729
-sirtaki_duc,setup_slack_ns,0.532214
-sirtaki_duc,synth_cells,74284
-sirtaki_duc,timed_endpoints,96162
-sirtaki_duc,wire_length_um,4.71656e+06
+sirtaki_duc,power_mw,55.4216
+sirtaki_duc,setup_slack_ns,0.572121
+sirtaki_duc,synth_cells,74012
+sirtaki_duc,timed_endpoints,96161
+sirtaki_duc,wire_length_um,4.63083e+06
 sirtaki_duc_eco,bench_carrier_msps,15.0006
 sirtaki_duc_eco,bench_latency_cycles,31
 sirtaki_duc_eco,bench_slew_error_ns,146.5

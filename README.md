@@ -18,29 +18,29 @@ The run records are in `runs/`, and the tools that run each step in `tools/READM
 
 ## Status
 
-**Repairs after release 1.4, signed off**, on commit `c7ef97f` (build inputs of `58543f9`; runs R33 and R34).
-The RTL is mended in ten cases where release 1.4 broke the interface specification, the
+**Repairs after release 1.4, fourth round**, build inputs of commit `af03f6a` (runs R35 and R36).
+The RTL is mended in eleven cases where release 1.4 broke the interface specification, the
 specification or the requirements at its ports: six in a first round (R25), three in a second
 (R28: an AHB transfer taken at an earlier edge of `rst_fab_n` ends with ERROR, the clock
 monitor watches each clock through `rst_fab_n`, and the tick test compares the whole count),
-and one in a third (R33): the AHB port no longer answers an idle master with ERROR after the
-power-up reset, since it drops its record of an open data phase while clk_dsp and clk_ref are
-both in reset. The specification's `parser` run sets its `OFFSET` past its last packet and
-passes, and `tb/pending` is empty. The repaired RTL is synthesized at high effort and laid out
-once more on the release 1.4 floorplan (run R33, 52.19% over the L), and its whole sign-off run
-passed. `make signoff` from a fresh clone of `58543f9` with an empty build folder rebuilt that
-layout byte for byte (DEF digest `51faf654...`, netlist `4c98f8a9...`) and ended in
-**SIGNOFF PASS**: 31 checks passed, record 19 of 19 and faults 12 of 12, and every own check
-passed (run R34, `runs/r33_third_repairs.rst`). `signoff run signoff/sirtaki_duc.toml --release` on
-the same build, with the checkout moved to `c7ef97f`, which changes no build input, ended in
-**SIGNOFF PASS**, release true, with nothing open or not run. On the workload the block draws
-**53.8 mW** (target at most 75 mW). Clean-clone CI on `c7ef97f`: 8 passed, 0 failed, 528 s.
+one in a third (R33: the AHB port no longer answers an idle master with ERROR after the
+power-up reset) and one in a fourth (R35): the AHB port answers the bus while `rst_fab_n` is
+asserted, from flops without reset, so a transfer taken during a reset of all three domains
+ends with ERROR and without effect instead of OKAY without effect. The specification's `parser`
+run sets its `OFFSET` past its last packet and passes, and `tb/pending` is empty. The repaired
+RTL is synthesized at high effort and laid out once more on the release 1.4 floorplan (run
+R35, 52.31% over the L). `make signoff` from a fresh clone of `af03f6a` with an empty build
+folder rebuilt that layout byte for byte (DEF digest `53821504...`, netlist `7f886793...`) and
+ended in **SIGNOFF PASS**: 30 checks passed, faults 12 of 12, and every own check passed (run
+R36, `runs/r35_fourth_repairs.rst`). `signoff run signoff/sirtaki_duc.toml --release` on the
+same build is the next step. On the workload the block draws **55.4 mW** (target at most
+75 mW).
 
 What changed from release 1.4, and why:
 
 | Change | Reason |
 |---|---|
-| `rtl/ahb_regs.sv`: the address phase is held in registers without reset and served at the block's first live edge after `rst_fab_n` if it came in the last three edges; a flop without reset follows the data phase, and one taken at an earlier edge of the reset ends with ERROR at that edge; while the clk_dsp and clk_ref domains are both in reset, as at power-up, that flop is cleared at each edge where `ahb_hready` is 0; the transfer control takes a transfer at the edge that raises `ahb_hreadyout` | a transfer during `rst_fab_n` or in the first cycles after it ended OKAY without its effect (cases `ahb_reset`, `ahb_reset_early`); after the power-up reset, on a bus with this block as its only slave, the flop kept its start value, and at 1 the port answered the idle master with a two-cycle ERROR (case `ahb_power_up`) |
+| `rtl/ahb_regs.sv`: the address phase is held in registers without reset and served at the block's first live edge after `rst_fab_n` if it came in the last three edges; while `rst_fab_n` is asserted the port answers the bus from flops without reset, with OKAY and no wait state where no data phase of this block is open, wait states where one is, and ERROR during the reset once the transfer can no longer be served; the transfer control takes a transfer at the edge that raises `ahb_hreadyout` | a transfer during `rst_fab_n` or in the first cycles after it ended OKAY without its effect (cases `ahb_reset`, `ahb_reset_early`); after the power-up reset the port answered an idle master with ERROR (case `ahb_power_up`); a transfer taken during a reset of all three domains ended OKAY without its effect (case `ahb_all_reset`) |
 | `rtl/reg_bridge.sv`: a far reset holds the bridge as after an abort until the far side is seen cleared, and the acknowledge and alive synchronizers have no reset | after a short `rst_ref_n` pulse the reference bridge ran one access behind (case `ref_bridge`; `dsp_bridge` checks the DSP bridge) |
 | `rtl/scheduler.sv`, `playout_buffer.sv`, `sample_crossing.sv`: a discard up to a descriptor 32 or more samples ahead of the FIFO head jumps the fabric read index through a third toggle handshake | a descriptor still ahead after a late skip or a clk_dsp stop was skipped as late (cases `late_skip`, `stop_restart`) |
 | `rtl/dsp_timebase.sv`: a long interval is a clk_ref pause only if the whole captured tick count advanced by one, compared when the tick is captured; a gap with lost ticks ends its holdover so that its error steps | a clk_dsp stop that hid ticks was slewed, not stepped: two ticks (case `lost_tick`), or four or eight within one `rst_fab_n`, which the test of two count bits took for one (case `lost_tick_reset`) |
@@ -61,7 +61,8 @@ register address, field and reset value are those of release 1.4. The hand-off v
 
 | Release | Commit | Build | Sign-off configuration |
 |---|---|---|---|
-| repairs after 1.4, third round, signed off | `c7ef97f` (build inputs of `58543f9`) | `make signoff` | `signoff/sirtaki_duc.toml` |
+| repairs after 1.4, fourth round, release run next | build inputs of `af03f6a` | `make signoff` | `signoff/sirtaki_duc.toml` |
+| repairs after 1.4, third round, signed off | `c7ef97f` (build inputs of `58543f9`) | `git checkout c7ef97f`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
 | repairs after 1.4, second round, signed off | `168c0e6` (build inputs of `f3689b2`) | `git checkout 168c0e6`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
 | repairs after 1.4, first round, not signed off | `e8860b1` | `git checkout e8860b1`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
 | 1.4 | `caaee54` (layout of `62eebdc`) | `git checkout caaee54`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
@@ -70,37 +71,37 @@ register address, field and reset value are those of release 1.4. The hand-off v
 | 1.1 | `d604fda` | `git checkout d604fda`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
 | 1.0 | `7bb98bf` | `git checkout 7bb98bf`, `make signoff` | as recorded in `runs/r7_release.rst` |
 
-Figures of the repaired design come from run R33's whole sign-off run and own checks, and
-run R34's `make signoff`, whose layout is R33's, gave the same. Release 1.4's come from R24.
+Figures of the repaired design come from run R36's `make signoff` in a fresh clone, whose
+layout is run R35's byte for byte. Release 1.4's come from R24.
 
-| Target | Limit | Repaired (R33, R34) | Release 1.4 (R24) | State |
+| Target | Limit | Repaired (R35, R36) | Release 1.4 (R24) | State |
 |---|---|---|---|---|
-| Power on the workload | at most 75 mW | 53.8 mW (clock 10.7, registers 27.0, logic 7.7, SRAMs 8.4) | 55.1 mW | met |
+| Power on the workload | at most 75 mW | 55.4 mW (clock 12.4, registers 26.9, logic 7.8, SRAMs 8.4) | 55.1 mW | met |
 | Die area, bounding box of the L | 5,460,000 um2 | 5,362,227 um2 | 5,362,227 um2 | met |
-| Utilization over the L (own) | 52% +/- 0.5 point | 52.19% | 52.49% | met |
-| Setup, func, slow / typical / fast corner | 8.333 / 10 / 100 ns | +0.532 / +2.224 / +2.936 ns | +0.676 / +2.154 / +2.863 ns | met |
-| Hold, func, slow / typical / fast corner | 0.05 ns uncertainty | +0.318 / +0.158 / +0.070 ns | +0.292 / +0.164 / +0.073 ns | met |
-| Scan shift (25 MHz), setup / hold, worst corner | 40 ns | +1.315 / +0.090 ns | +0.842 / +0.074 ns | met |
-| Scan capture (25 MHz), setup / hold, slow / typical / fast | 40 ns; 1.5 / 0.35 ns between clocks | +19.183 / +22.937 / +25.048 ns; +0.318 / +0.158 / +0.022 ns | +20.856 / +23.760 / +25.459 ns; +0.292 / +0.164 / +0.016 ns | met |
-| `scan_en` into each domain, capture, worst hold slack (own) | 0 ns | +0.024 ns (fast, clk_ref); setup +18.867 ns (slow, clk_dsp) | +0.015 ns (fast, clk_dsp); setup +20.541 ns | met |
+| Utilization over the L (own) | 52% +/- 0.5 point | 52.31% | 52.49% | met |
+| Setup, func, slow / typical / fast corner | 8.333 / 10 / 100 ns | +0.572 / +2.292 / +2.967 ns | +0.676 / +2.154 / +2.863 ns | met |
+| Hold, func, slow / typical / fast corner | 0.05 ns uncertainty | +0.310 / +0.185 / +0.100 ns | +0.292 / +0.164 / +0.073 ns | met |
+| Scan shift (25 MHz), setup / hold, worst corner | 40 ns | +1.226 / +0.100 ns | +0.842 / +0.074 ns | met |
+| Scan capture (25 MHz), setup / hold, slow / typical / fast | 40 ns; 1.5 / 0.35 ns between clocks | +19.329 / +22.899 / +24.981 ns; +0.310 / +0.185 / +0.032 ns | +20.856 / +23.760 / +25.459 ns; +0.292 / +0.164 / +0.016 ns | met |
+| `scan_en` into each domain, capture, worst hold slack (own) | 0 ns | +0.055 ns (fast, clk_fab); setup +19.084 ns (slow, clk_dsp) | +0.015 ns (fast, clk_dsp); setup +20.541 ns | met |
 | Capture simulation, pins aligned and each clock 0.3 ns early and late, both corners (own) | no mismatch | 14 of 14 captures, no mismatch | 14 of 14 captures, no mismatch | met |
-| Clock insertion and skew, each domain, gated branches included (own) | 2.7 / 0.6 ns | 2.112 ns (clk_ref, slow) / 0.142 ns (clk_dsp, slow) worst, each corner on its own parasitics | 1.889 / 0.148 ns worst (clk_dsp, nominal wires) | met |
-| Recovery and removal, every reset pin (own) | 0 ns | +2.021 / +0.222 ns | +1.652 / +0.217 ns (nominal wires) | met |
+| Clock insertion and skew, each domain, gated branches included (own) | 2.7 / 0.6 ns | 1.865 ns / 0.166 ns worst (clk_dsp, slow), each corner on its own parasitics | 1.889 / 0.148 ns worst (clk_dsp, nominal wires) | met |
+| Recovery and removal, every reset pin (own) | 0 ns | +1.766 / +0.224 ns | +1.652 / +0.217 ns (nominal wires) | met |
 | Latency, compare to IF output | 34 cycles | 31 cycles | 31 cycles | met |
 | Carrier throughput | 15 MS/s | 15.0006 MS/s | 15.0006 MS/s | met |
 | Rate loop range, 15 MS/s stream at 1,000 ppm slow | held | passes (`make rate-stream-sims`) | passes | met |
 | The specification's testbench, twelve runs | every run passes | 12 of 12, on the RTL and on both netlists from three random starts and all ones | 12 of 12 | met |
-| Repair cases (own, `make repair-sims`) | each passes | 17 of 17 runs, no listed miss | 9 of 11 first-round runs fail | met |
+| Repair cases (own, `make repair-sims`) | each passes | 20 of 20 runs, no listed miss | 9 of 11 first-round runs fail | met |
 | DRC (main rules), LVS, routing, antenna, electrical in every mode | clean | clean | clean | met |
-| The kit's extra DRC rules (own run) | clean | only the 14 density rules fail, 137 markers, since the block carries no fill (R33) | the same (R26) | density not met; fill is left to the chip |
+| The kit's extra DRC rules (own run) | clean | running on R35's layout; on R33's only the 14 density rules fail, 137 markers, since the block carries no fill | the same (R26) | density not met; fill is left to the chip |
 | Clock stops with the layout's delays (own) | pass | 6 of 6 | 6 of 6 | met |
 | Equivalence with the RTL (sign-off) | proved | pass | pass | met as the sign-off command judges it |
 | Gated RTL against release 1.2 RTL (own) | proved | not applicable: the repairs change the function | proved, 12,330 registers paired | not run |
-| Coverage, lines and branches | 90% | 98.5% / 97.9% | 98.5% / 97.9% | met |
+| Coverage, lines and branches | 90% | 98.5% / 98.0% | 98.5% / 97.9% | met |
 | Mutants, general and control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | 86.7% / 90% | met |
-| Static IR drop | 3% per rail | 0.060% (VDD) / 0.066% (VSS) | 0.060% | met |
-| No capture hold cell on a path inside one domain | none, accepted exceptions | 51 cells at the data pins of each carrier's `sample_staged` and resampler `history`, and 4 at the bridges' far clear synchronizers; func setup through any capture delay cell +2.783 ns or more (specification, Crossings) | 64 cells, +2.105 ns | met with the exceptions |
-| Fresh-clone release run | SIGNOFF PASS, release true | SIGNOFF PASS, release true (R34); `make signoff` SIGNOFF PASS and every own check passing | SIGNOFF PASS, release true | met |
+| Static IR drop | 3% per rail | 0.061% (VDD) / 0.048% (VSS) | 0.060% | met |
+| No capture hold cell on a path inside one domain | none, accepted exceptions | 46 cells at the data pins of each carrier's `sample_staged` and resampler `history`, and 2 at the bridges' far clear synchronizers; func setup through any capture delay cell +1.775 ns or more (specification, Crossings) | 64 cells, +2.105 ns | met with the exceptions |
+| Fresh-clone release run | SIGNOFF PASS, release true | `make signoff` SIGNOFF PASS and every own check passing (R36); the release run is next | SIGNOFF PASS, release true | open |
 
 ### Release 1.4
 
@@ -349,31 +350,35 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
 
 - Repairs after release 1.4. What stands:
   - The general mutant draw catches 26 of 30, one above its bar, and the control draw 18 of 20
-    (runs R31 and R33). The survivors are 3, 11, 28 and 31 (general) and 91 and 109 (control); 109 is the
+    (runs R31, R33 and R36). The survivors are 3, 11, 28 and 31 (general) and 91 and 109 (control); 109 is the
     `stream_id` select that release 1.3's survivor 108 was, and the others are explained below.
     Mutant 0, `guard_seconds` in the parser never reset, changes no output, since the late
     check reads what it leads to only once `threshold_valid` is 1. The sign-off command proved it
-    equivalent on the RTL of runs R29 to R34 (and of R25, in a measurement without the `parser`
-    run), but on the RTL of R28 its proof ran out of
-    its 20 s and counted it a survivor, and the draw fell to 25 of 30. Any RTL change that makes
-    that proof harder can do the same.
-  - An AHB transfer held through a reset of all three domains ends OKAY without its effect,
-    unless it was taken at one of the last three edges of `rst_fab_n` (interface specification,
-    Ports during reset), which breaks the requirement that no port accepts a transfer while the
-    logic behind it is in reset. Such a reset can't be told from the power-up reset, where the
-    flop that follows the data phase starts at any value and, on a bus with this block as its
-    only slave, no edge loads it; the port therefore drops that record while clk_dsp and clk_ref
-    are both in reset. A reset of `rst_fab_n` alone, or with one other domain, keeps it. The
-    integration notes (Before using a port) ask for the three pins to be asserted together only
-    with no transfer to this block outstanding. No case tests a transfer held through such a
-    reset.
+    equivalent on the RTL of runs R29 to R36 (and of R25, in a measurement without the `parser`
+    run), but on the RTL of R28, and on a first form of the fourth repair that gated
+    `ahb_hreadyout` with the synchronized reset, its proof ran out of its time and counted it a
+    survivor, and the draw fell to 25 of 30. Any RTL change that makes that proof harder can do
+    the same.
+  - The clock tree's slew reaches 149.81 ps at one clk_dsp coefficient register at the typical
+    corner, against sign-off's limit of 150 ps (run R35).
   - The repair runs are not in the sign-off bench, whose twelve runs the specification's bench
     fills, so they count for neither coverage nor mutants. They run in the simulator in CI
-    (`make repair-sims`, not part of `make signoff`). `ahb_reset` and `ahb_reset_early` force the
-    bench's `hready` net for one address phase, which in Verilator would also force the block's
-    own `ahb_hreadyout` register, so they run in the event simulator only. `ahb_power_up` starts
-    the AHB register block and the reset synchronizers at 1 with the simulator's two-state start
-    (`tools/README.rst`), and tests that one start value only.
+    (`make repair-sims`, not part of `make signoff`). `ahb_reset`, `ahb_reset_early` and
+    `ahb_all_reset` force the bench's `hready` net for one address phase, which in Verilator
+    would also force the block's own response flop, so they run in the event simulator only.
+    The three `ahb_power_up` runs (resets released together, `rst_fab_n` first, `rst_fab_n`
+    last, 0.6 us apart) start the AHB register block and the reset synchronizers at 1 with the
+    simulator's two-state start (`tools/README.rst`), and test that one start value only; in the
+    far domains `rst_dsp_n` and `rst_ref_n` are released together.
+  - `ahb_all_reset` asserts the three resets together or the far two ahead, and lets `rst_fab_n`
+    rise 2 to 25 edges after the address phase, so every one of its 288 transfers ends with
+    ERROR. A transfer that is served at the first edge after the release is tested with
+    `rst_fab_n` alone (`ahb_reset`, `ahb_reset_early`), not with the far resets also asserted.
+    The cases print the number of wait states before the ERROR and do not judge it.
+  - No case tests a fabric register transfer whose zero wait state data phase `rst_fab_n` meets
+    between two edges, where the assertion takes `ahb_hreadyout` low at once. A reset that meets
+    an ERROR's second cycle shows its first cycle again, `ahb_hresp` 1 with `ahb_hreadyout` 0,
+    before the second; no case has that timing.
   - `dsp_bridge` passes on release 1.4 too: the DSP bridge's far side is cleared by the clk_dsp
     reset synchronizer before the near side counts it idle, so the fault of the reference bridge
     was not found there, and the case stands as a check of the repaired bridge. On release 1.4
@@ -435,7 +440,10 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   (`runs/far_reset_sdf_third_repairs.txt`) it ends the same way: `reset_dsp` fails at both corners
   on the torn `if_data` sample, and `reset_ref` and `stop_carrier` pass; its setup reports at the
   bridges and at the AHB register file's flops that take the far in-reset, idle and done bits
-  were not traced.
+  were not traced. On the layout of run R35 (`runs/far_reset_sdf_fourth_repairs.txt`)
+  `reset_dsp` fails at the slow corner on the torn `if_data` sample and passes at the fast one,
+  `reset_ref` and `stop_carrier` pass, and the OKAY and ERROR counts of the far reset trials are
+  R33's; its setup reports were not traced.
 - `make far-reset-sdf` on the release 1.3 layout (run R18, `runs/far_reset_sdf_1_3.txt`) ends as
   on releases 1.1 and 1.2: `reset_dsp` fails at both corners on the torn `if_data` sample
   (below), `reset_ref` and `stop_carrier` pass, and every trial count equals release 1.2's. Its
@@ -454,24 +462,25 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   capture mode. What stands:
   - Two exceptions to the rule that no capture hold cell goes on a path inside one domain are
     accepted (Sirtaki-DUC specification, Crossings). Each carrier's `sample_staged` and resampler
-    `history` read one of 16 FIFO words through a multiplexer tree with clk_dsp selects, and 51
+    `history` read one of 16 FIFO words through a multiplexer tree with clk_dsp selects, and 46
     delay cells at those registers' data pins slow the clk_dsp paths through the tree too (run
-    R33; 67 in R31, 55 in R25, 64 in release 1.4). Delay ahead of the tree for every such end took
+    R35; 51 in R33, 67 in R31, 55 in R25, 64 in release 1.4). Delay ahead of the tree for every such end took
     utilization over the L to 52.60%, over its bound of 52.5% (run R22). The first stage of each
     register bridge's far clear synchronizer takes the far reset and the near side's abort hold
-    through one gate, so 4 cells on the clk_fab path there delay the far reset too (R33; 5 in
-    R31, 2 in R25, which its record did not name). Setup through any capture delay cell keeps at
-    least +2.783 ns in `func` at the slow corner by the flow's own timing (run R33).
-  - Utilization over the L is 52.19% (run R33). Capture hold at the fast corner is +0.022 ns at
-    sign-off, from `u_time_snapshot.ref_hold_time[42]` (clk_dsp) into `ref_time[42]` (clk_ref)
-    through two delay cells (`runs/worst_paths_third_repairs.txt`; +0.030 ns in R31). The ECO
+    through one gate, so 2 cells on the clk_fab path there delay the far reset too (R35; 4 in
+    R33, 5 in R31, 2 in R25, which its record did not name). Setup through any capture delay cell
+    keeps at least +1.775 ns in `func` at the slow corner by the flow's own timing (run R35;
+    +2.783 ns in R33).
+  - Utilization over the L is 52.31% (run R35). Capture hold at the fast corner is +0.032 ns at
+    sign-off, from `u_dsp_bridge.rdata_hold[16]` (clk_dsp) into `u_dsp_bridge.rdata[16]` (clk_fab)
+    through one delay cell (`runs/worst_paths_fourth_repairs.txt`; +0.022 ns in R33, +0.030 ns in R31). The ECO
     stage repairs capture hold between domains to 0.03 ns by the flow's own timing; sign-off's
-    parasitics read this crossing lower. `scan_en` hold is +0.024 ns into clk_ref
-    (run R33; +0.034 ns into clk_dsp in R31).
-  - The capture simulation draws one pattern for each clock pin setting. In run R33 a capture
-    changes 874 to 2,658 of the 12,215 chain flops, and D changes after the edge at 741 to
-    2,472 of them, where a hold race would show; of the 694 fast-corner ends that R21 lists on
-    the chains, 63 to 148 change and D moves at 26 to 72 in a capture (run R24: 1,215 to 3,217
+    parasitics can read a crossing lower. `scan_en` hold is +0.055 ns into clk_fab
+    (run R35; +0.024 ns into clk_ref in R33).
+  - The capture simulation draws one pattern for each clock pin setting. In run R35 a capture
+    changes 1,665 to 2,966 of the 12,215 chain flops, and D changes after the edge at 1,435 to
+    2,305 of them, where a hold race would show; of the 694 fast-corner ends that R21 lists on
+    the chains, 30 to 108 change and D moves at 19 to 64 in a capture (run R24: 1,215 to 3,217
     of 12,330, and 32 to 195 of R21's ends). On the release 1.3 layout it exposed
     122 of those 698 flops at the fast corner and none at the slow corner, so the timing
     sign-off, not the simulation, covers every path. It changes
@@ -481,10 +490,10 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   - `flow/sources.sdc` repairs the fabric and reference inputs' hold against a source that
     changes 1 ns after the clock pin edge, as the testbench's sources do. Sign-off reads only
     the functional constraints, which count port delays from the mean clock arrival, so it
-    does not judge this margin (+0.034 ns at the slow corner and +0.029 ns at the fast one in
-    run R33 by the flow's own timing, +0.031 ns at the slow corner in run R31, +0.032 ns in run R25,
+    does not judge this margin (+0.031 ns at the slow corner and +0.067 ns at the fast one in
+    run R35 by the flow's own timing, +0.034 and +0.029 ns in run R33, +0.031 ns at the slow corner in run R31, +0.032 ns in run R25,
     +0.213 ns in run R22, −0.041 ns on the release 1.3 layout).
-  - The clock gating checks pass within the slack check of every mode; runs R22 to R34 give
+  - The clock gating checks pass within the slack check of every mode; runs R22 to R36 give
     no separate gating figure.
   - The capture simulation's annotation check did not run in the R23 candidate run, without
     showing it; it has run since run R24 and finds no fault on either corner's SDF.
@@ -566,8 +575,8 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   Metal1 to Metal5 in the middle and east of the L, are under the kit's minimums. Fill is
   left to the chip; no fill step was written for the block.
 - Size: the planned size of about 32,000 instances was an estimate made before the RTL; the
-  block has 74,284 synthesized cells after the repairs (run R33, synthesis at high effort;
-  74,307 in run R31, 76,125 in run R25, 75,642 in releases 1.3 and 1.4,
+  block has 74,012 synthesized cells after the repairs (run R35, synthesis at high effort;
+  74,284 in run R33, 74,307 in run R31, 76,125 in run R25, 75,642 in releases 1.3 and 1.4,
   83,126 in release 1.2) with `CARRIERS` at
   its minimum of 2, within the specification's limit (specification, Size).
 
