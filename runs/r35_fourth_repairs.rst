@@ -150,7 +150,11 @@ R36: fresh clone and release run
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran in a fresh clone of commit ``af03f6a``
 beside the specification's locked limits, with an empty build folder (23:37:29 to 01:01:04 UTC,
-5,015 s, exit 0), beside the last of R35's own checks. The release run on the same build follows.
+5,015 s, exit 0), beside the last of R35's own checks. The checkout was then moved to commit
+``d499985``, whose changes (documents, run records and README) are no build input, and
+``signoff run signoff/sirtaki_duc.toml --release -j 8`` ran on the same build. A clean-clone CI
+run on ``d499985`` ran beside it: ``ci: 8 passed, 0 failed`` in 496 s, with ``repair-sims`` 20
+runs and 0 failed.
 
 .. list-table::
    :header-rows: 1
@@ -171,13 +175,21 @@ beside the specification's locked limits, with an empty build folder (23:37:29 t
    * - own checks
      - about 40 min (to 01:01:04), of which the capture simulation about 35 min
      - all pass, with R35's figures in every row above; the reset simulation 14 of 14
+   * - ``signoff run ... --release -j 8``
+     - 1,766 s (01:08:59 to 01:38:25)
+     - SIGNOFF PASS, release true, nothing not run: 31 checks, record 19 of 19, faults 12
+       of 12, and the figures of the run above
 
 Lines of the runs are in ``signoff_fourth_repairs.txt``.
 
 Extra DRC rules and far resets
 ------------------------------
 
-``make extra-drc THREADS=4`` runs on a copy of R35's layout in the main build.
+``make extra-drc THREADS=4`` ran in the main build on a copy of the R35 layout (00:21 to 01:13
+UTC, 3,066 s in the check). As on the layouts of R31, R25 and release 1.4, 3 of 17 items pass
+and only the 14 density rules have markers, 136 in all, because the block carries no Activ or
+metal fill (``signoff_drc.txt``). The sign-off configuration's comment on the extra rules still
+names run R31's layout.
 
 ``make far-reset-sdf`` ran on R35's layout (``far_reset_sdf_fourth_repairs.txt``): ``reset_dsp``
 fails at the slow corner on the torn ``if_data`` sample and passes at the fast one, where it

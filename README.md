@@ -18,7 +18,7 @@ The run records are in `runs/`, and the tools that run each step in `tools/READM
 
 ## Status
 
-**Repairs after release 1.4, fourth round**, build inputs of commit `af03f6a` (runs R35 and R36).
+**Repairs after release 1.4, signed off**, on commit `d499985` (build inputs of `af03f6a`; runs R35 and R36).
 The RTL is mended in eleven cases where release 1.4 broke the interface specification, the
 specification or the requirements at its ports: six in a first round (R25), three in a second
 (R28: an AHB transfer taken at an earlier edge of `rst_fab_n` ends with ERROR, the clock
@@ -33,8 +33,10 @@ R35, 52.31% over the L). `make signoff` from a fresh clone of `af03f6a` with an 
 folder rebuilt that layout byte for byte (DEF digest `53821504...`, netlist `7f886793...`) and
 ended in **SIGNOFF PASS**: 30 checks passed, faults 12 of 12, and every own check passed (run
 R36, `runs/r35_fourth_repairs.rst`). `signoff run signoff/sirtaki_duc.toml --release` on the
-same build is the next step. On the workload the block draws **55.4 mW** (target at most
-75 mW).
+same build, with the checkout moved to `d499985`, which changes no build input, ended in
+**SIGNOFF PASS**, release true, with 31 checks passed (record 19 of 19) and nothing open or not
+run. On the workload the block draws **55.4 mW** (target at most 75 mW). Clean-clone CI on
+`d499985`: 8 passed, 0 failed, 496 s.
 
 What changed from release 1.4, and why:
 
@@ -52,7 +54,7 @@ What changed from release 1.4, and why:
 | `tools/synth.tcl`: synthesis at high effort | at the default effort the routed layout of the repaired RTL came to 52.53% and 52.52% over the L (runs R28, R29); at high effort the netlist is 17,226 um2 smaller and the layout 52.25% (R31) |
 | `flow/eco.tcl`: a mode's ECO session reports a change only where it added, resized, moved or removed a cell | a capture hold path inside one domain at +0.029 ns, under the stage's 0.03 ns margin for paths between domains, was tried in every round without a change, and the stage failed after three rounds (run R33) |
 | `flow/rc_rules.py` and `flow/corner_rc.tcl`: each corner extracted with its own rules, capacitance 1.12 times nominal at slow and 0.88 times at fast, for the views, the ECO stage and every own per-corner check | the flow read one nominal extraction at both corners, so the slow and fast views and figures rested on nominal wires |
-| `make extra-drc` and the configuration's reason for leaving the extra rules out | the reason said that they passed; on the release 1.4 layout and on those of R25, R31 and R33 only the 14 density rules fail (runs R26, R32, R33) |
+| `make extra-drc` and the configuration's reason for leaving the extra rules out | the reason said that they passed; on the release 1.4 layout and on those of R25, R31, R33 and R35 only the 14 density rules fail (runs R26, R32, R33, R35) |
 | `tools/sdf_annotation.sh` counts each selected negative delay value | it counted rows, and a fast SDF with two negative values in one row failed the check |
 
 Ports, pins, outline, floorplan, clocks, constraints, margins, the latency (31 cycles) and every
@@ -61,7 +63,7 @@ register address, field and reset value are those of release 1.4. The hand-off v
 
 | Release | Commit | Build | Sign-off configuration |
 |---|---|---|---|
-| repairs after 1.4, fourth round, release run next | build inputs of `af03f6a` | `make signoff` | `signoff/sirtaki_duc.toml` |
+| repairs after 1.4, fourth round, signed off | `d499985` (build inputs of `af03f6a`) | `make signoff` | `signoff/sirtaki_duc.toml` |
 | repairs after 1.4, third round, signed off | `c7ef97f` (build inputs of `58543f9`) | `git checkout c7ef97f`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
 | repairs after 1.4, second round, signed off | `168c0e6` (build inputs of `f3689b2`) | `git checkout 168c0e6`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
 | repairs after 1.4, first round, not signed off | `e8860b1` | `git checkout e8860b1`, `make signoff` | `signoff/sirtaki_duc.toml` of that commit |
@@ -93,7 +95,7 @@ layout is run R35's byte for byte. Release 1.4's come from R24.
 | The specification's testbench, twelve runs | every run passes | 12 of 12, on the RTL and on both netlists from three random starts and all ones | 12 of 12 | met |
 | Repair cases (own, `make repair-sims`) | each passes | 20 of 20 runs, no listed miss | 9 of 11 first-round runs fail | met |
 | DRC (main rules), LVS, routing, antenna, electrical in every mode | clean | clean | clean | met |
-| The kit's extra DRC rules (own run) | clean | running on R35's layout; on R33's only the 14 density rules fail, 137 markers, since the block carries no fill | the same (R26) | density not met; fill is left to the chip |
+| The kit's extra DRC rules (own run) | clean | only the 14 density rules fail, 136 markers, since the block carries no fill (R35) | the same (R26) | density not met; fill is left to the chip |
 | Clock stops with the layout's delays (own) | pass | 6 of 6 | 6 of 6 | met |
 | Equivalence with the RTL (sign-off) | proved | pass | pass | met as the sign-off command judges it |
 | Gated RTL against release 1.2 RTL (own) | proved | not applicable: the repairs change the function | proved, 12,330 registers paired | not run |
@@ -101,7 +103,7 @@ layout is run R35's byte for byte. Release 1.4's come from R24.
 | Mutants, general and control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | 86.7% / 90% | met |
 | Static IR drop | 3% per rail | 0.061% (VDD) / 0.048% (VSS) | 0.060% | met |
 | No capture hold cell on a path inside one domain | none, accepted exceptions | 46 cells at the data pins of each carrier's `sample_staged` and resampler `history`, and 2 at the bridges' far clear synchronizers; func setup through any capture delay cell +1.775 ns or more (specification, Crossings) | 64 cells, +2.105 ns | met with the exceptions |
-| Fresh-clone release run | SIGNOFF PASS, release true | `make signoff` SIGNOFF PASS and every own check passing (R36); the release run is next | SIGNOFF PASS, release true | open |
+| Fresh-clone release run | SIGNOFF PASS, release true | SIGNOFF PASS, release true (R36); `make signoff` SIGNOFF PASS and every own check passing | SIGNOFF PASS, release true | met |
 
 ### Release 1.4
 
@@ -453,7 +455,8 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   while `pub_valid` is 1 could tear both the tick and its valid bit; no run has that case, and
   the capture path is release 1.2's.
 - The kit's extra DRC rules with density (`make extra-drc`, `runs/signoff_drc.txt`): on the
-  layout of run R33 (3,666 s, 137 markers, 11 windows of `M1Fil.h` where the others have 10), on
+  layout of run R35 (3,066 s, 136 markers), on that of run R33 (3,666 s, 137 markers, 11 windows
+  of `M1Fil.h` where the others have 10), on
   that of run R31 (run R32, 3,260 s), on R25's and on release 1.4's (run R26) 3 of 17 items
   pass, and only the 14 density rules have markers, 136 on each, as on the R11, release 1.2 and
   release 1.3 layouts (below).
@@ -569,11 +572,12 @@ crossing and reset paths) and what the chip's constraints must hold in each mode
   reset paths, so they are tighter than the block on those paths (integration notes,
   What the timing models leave out).
 - DRC: the sign-off runs check the kit's main rules. Runs of their own with the extra rules
-  and the density rules on the R11, release 1.2, release 1.3, release 1.4, R25, R31 and R33 layouts
+  and the density rules on the R11, release 1.2, release 1.3, release 1.4, R25, R31, R33 and R35 layouts
   (`runs/signoff_drc.txt`) found markers of density rules only, the same on each: the block carries no Activ or metal fill, so the global densities of Activ,
   Metal1 to Metal5 and TopMetal1 and TopMetal2, and the 800 um window coverage of Activ and
   Metal1 to Metal5 in the middle and east of the L, are under the kit's minimums. Fill is
-  left to the chip; no fill step was written for the block.
+  left to the chip; no fill step was written for the block. The sign-off configuration's
+  comment on the extra rules still names the layout of run R31, whose result R35's repeats.
 - Size: the planned size of about 32,000 instances was an estimate made before the RTL; the
   block has 74,012 synthesized cells after the repairs (run R35, synthesis at high effort;
   74,284 in run R33, 74,307 in run R31, 76,125 in run R25, 75,642 in releases 1.3 and 1.4,
